@@ -1,0 +1,581 @@
+canberra-fec design specification
+==================================
+
+canberra-fec is a spatially coupled LDPC window decoder for a 100G coherent
+transport DSP. Four identical engines (``fec_engine``) each decode one coupled
+chain. The top level (``canberra_fec``) stages the LLR stream into them,
+reorders their decisions onto one output, and closes a normalization loop
+that is driven by a BER monitor. The block is built on ASAP7 at 1.0 GHz under
+the long-life set-up of the requirements. The engine is a hardened partition
+placed four times.
+
+Fixed names
+-----------
+
+=====================  =====================================================
+Item                   Name
+=====================  =====================================================
+Levels                 ``fec_engine`` (partition), ``canberra_fec`` (top)
+Instances              ``u_engine0`` to ``u_engine3``
+Modes                  ``func``, ``shift``
+Clocks                 ``core_clk`` on port ``clk``, ``apb_clk`` on ``pclk``
+Resets                 ``rst_n`` (core), ``presetn`` (APB), both active low
+Top port prefixes      ``llr_`` (west), ``dec_`` (east), ``apb_`` (south),
+                       ``scan_`` and ``test_mode`` (south)
+Engine port prefixes   ``in_``, ``out_``, ``mon_``, ``norm_``, ``cfg_``,
+                       ``scan_``
+Figures                ``FIGURE throughput_mbps`` (top bench),
+                       ``FIGURE position_cycles`` (top bench, per engine)
+=====================  =====================================================
+
+Code
+----
+
+The code is a (3,24)-regular protograph SC-LDPC code with lifting Z = 64
+and coupling memory 2. Each position t holds 24 block columns of 64 code
+bits (1,536 bits). Code bit 64j + b of a position is variable b of block
+column j. Each position adds 3 block rows of 64 checks.
+
+The coupled base matrix is split into B0, B1 and B2, each 3 x 24 with exactly
+one nonzero in every column and eight in every row. Check row r of position c
+joins block column j of position c - d when Bd has its nonzero of column j in
+row r, with the circulant shift S[d][j]. The rows are fixed as
+
+* B0 has column j in row (j mod 3),
+* B1 has column j in row ((j + 1) mod 3),
+* B2 has column j in row ((j + 2) mod 3).
+
+A circulant with shift s joins check m (0 to 63) of the block row to variable
+(m + s) mod 64 of the block column.
+
+Columns 21, 22 and 23 carry parity and fall in B0 rows 0, 1 and 2. Because
+no other column of B0 row r is a parity column, each parity column is found
+from its own row alone, and encoding needs no iteration. Columns 0 to 20 are
+information columns, so a position carries 21 x 64 = 1,344 information bits.
+
+The shifts are listed in the table of circulant shifts below. They were found
+by the search in the code script of the reference model (section
+Verification), which also prints the properties that the schedule relies on.
+
+.. include:: shifts.rst
+
+Properties that follow from the row assignment, for any shifts:
+
+* the three rows of one position are disjoint in block columns,
+* consecutive layers in the processing order share no block column, also
+  from the last layer of one shift to the first layer of the next.
+
+Properties that the shifts were chosen for:
+
+* in every block row, exactly 12 of the 24 edges have (j + S[d][j]) even,
+  which is the bank rule of section APP memory,
+* the girth printed by the code script (no cycle of length 4).
+
+Window and schedule
+-------------------
+
+Quantization
+~~~~~~~~~~~~
+
+=================  ===========================================================
+Quantity           Format
+=================  ===========================================================
+Channel LLR L      4-bit two's complement, -8 to 7; positive favours bit 0
+APP value P        7-bit two's complement
+V2C message Q      6-bit two's complement, saturated to -31 to 31
+C2V message R      5-bit sign and magnitude, magnitude 0 to 15
+Decision           bit = 1 exactly when P < 0
+=================  ===========================================================
+
+sat(x, m) clamps x to the range -m to m.
+
+Window
+~~~~~~
+
+The decoder runs shifts numbered n = 0, 1, 2 and so on from the start of a
+chain. Shift n has window index t = n - 3. It processes the check positions
+c = t to t + 3 for which c >= 0, oldest first, and within one check position
+rows 0, 1 and 2. Each such block row is a layer. A shift has 12 layers
+(fewer in shifts 0 to 2, where checks of negative positions are skipped).
+
+A variable position p is in one of three states during shift n:
+
+* known zero, when p < 0. Its bits are taken as decided zeros. Its memory is
+  never read or written.
+* frozen, when 0 <= p < t. It is decided, and read but never written.
+* active, when p >= t. It is read and updated.
+
+Position p is loaded before shift p starts (before shift 0 for position 0)
+and decided at the end of shift p + 3 (window index t = p). It is retired
+(decisions sent out and corrected bits counted) during shift p + 4, while it
+is frozen. Every position therefore takes part in four shifts before it is
+decided, the first positions of a chain included.
+
+Layer update
+~~~~~~~~~~~~
+
+A layer for check row r of position c has 24 edges, eight from each of B0,
+B1 and B2. For each of its 64 checks, edge e (0 to 23, in the order of the
+edge table of section Schedule ROM) carries the variable v_e with the APP
+value P_e. The check's stored message from the previous shift is R_old_e.
+
+1. Form the input of each edge.
+
+   * Active edge, check position c < t + 3: Q_e = sat(P_e - R_old_e, 31).
+   * Active edge, check position c = t + 3 (first shift of this check):
+     Q_e = sat(P_e, 31), since no message is stored yet.
+   * Frozen edge: Q_e = -31 when P_e < 0, else +31. No message is
+     subtracted, because the frozen APP is never updated.
+   * Known-zero edge: Q_e = +31.
+
+2. Reduce the inputs. min1 and min2 are the smallest and second smallest
+   |Q_e|, idx is the edge of min1, and sp is the exclusive OR of the sign
+   bits (sign bit 1 when Q_e < 0). The reduction starts from min1 = min2 = 31
+   and idx = 0. An edge replaces min1 only when |Q_e| < min1 (the old min1
+   then becomes min2), and otherwise replaces min2 only when |Q_e| < min2.
+   When two edges tie for the minimum, min1 = min2 and R1 = R2, so the
+   choice of idx among them changes no message, no decision and no count.
+
+3. Form the two output magnitudes with the offset o and scale k of the
+   shift::
+
+       R1 = min(15, max(0, floor(k * min1 / 8) - o))
+       R2 = min(15, max(0, floor(k * min2 / 8) - o))
+
+4. Form each edge's new message. Its magnitude is R2 for edge idx and R1 for
+   every other edge, and its sign bit is sp XOR sign(Q_e).
+
+5. Update the active edges: P_e = sat(Q_e + R_e, 63). Frozen and known-zero
+   edges are not written.
+
+6. Store R1, R2, idx and sp of each check and the sign bit of every Q_e for
+   the next shift. There R_old_e has the magnitude R2 when e = idx, else R1,
+   and the sign bit sp XOR (stored sign of Q_e).
+
+A check is unsatisfied when its sp is 1. The unsatisfied-check count of a
+shift is the number of unsatisfied checks over all its layers (0 to 768).
+
+Because the 64 checks of one layer touch each of its variables once, the
+result of a layer does not depend on the order in which its checks or edges
+are processed.
+
+Offset and scale
+~~~~~~~~~~~~~~~~
+
+The offset o (0 to 3) and scale k (4 to 8, in eighths) of shift n are chosen
+by the BER monitor (section BER monitor) and are in force for every layer of
+that shift. R1 and R2 are formed from them at the end of each half-pass, so
+a change never reaches a layer of another shift.
+
+Retirement and counts
+~~~~~~~~~~~~~~~~~~~~~
+
+During shift n with t >= 1, position t - 1 is retired. Its decisions are the
+sign bits of its APP values. Its 21 information columns go out as 64-bit
+words, column 0 first, bit b of a word being code bit 64j + b. Its
+corrected-bit count is the number of its 1,536 decisions that differ from
+the channel decision (bit 1 exactly when L < 0). Shifts 0 to 3 retire
+nothing and report a corrected-bit count of 0.
+
+Engine
+------
+
+The engine works on one half of a block row at a time with 32 check lanes.
+In half h (0 or 1), lane i takes check 2i + h of the layer. Because 64 is
+even, the 32 variables that such a half needs from one block column all have
+the parity (h + s) mod 2 for circulant shift s. APP memory stores each block
+column as two processing words, the even and the odd variables, and lane i
+needs element (i + floor((h + s) / 2)) mod 32 of that word. The rotator is
+therefore a 32-way cyclic shift.
+
+A half-pass reads one word for each of the 24 edges, one per cycle. A layer
+takes 48 cycles and a shift 12 x 48 = 576 cycles of streaming. The
+requirement allows 640 cycles per position, which leaves 64 cycles for the
+shift boundary.
+
+Units
+~~~~~
+
+================  ============================================================
+Unit              Function
+================  ============================================================
+Schedule          edge ROM, layer, half and edge counters, memory addresses,
+                  free-slot arbitration, shift start
+APP memory        four ``fakeram_256x128`` as two banks of 256-bit words
+Rotator           32 x 7-bit cyclic shift into the lanes, inverse shift on
+                  write-back; the SRAM output is registered before it
+Check lanes       32 lanes, each forming Q, running min1, min2, idx and sp
+                  over 24 edges in a one-cycle compare-select loop
+V2C FIFO          three ``fakeregfile_64x64`` as one 192-bit FIFO of
+                  32 x 6-bit Q, depth 64
+Minima memory     one ``fakeram7_64x256``
+Sign memory       one ``fakeram_256x128``
+APP update        P = sat(Q + R, 63), inverse rotation, write-back
+Counters          unsatisfied checks of the shift, corrected bits of the
+                  retired position
+Loading           two 128-bit input words form the even and odd words of one
+                  block column, channel signs collect into six words
+Retirement        re-read of the frozen position t - 1, decision words onto
+                  the decision bus, corrected-bit count
+================  ============================================================
+
+Schedule ROM
+~~~~~~~~~~~~
+
+For each row r the ROM lists the 24 edges (d, j, S[d][j]) of that row in
+the processing order of half 0. Half 1 takes the same edges in reverse
+order. The order is fixed as follows. List the row's edges by d and then by
+j, both ascending. The edges with (j + S[d][j]) even take the even edge
+numbers 0, 2, 4 to 22 in that order, and the others the odd numbers 1, 3, 5
+to 23. Edge e of half 0 then needs a word of bank (e mod 2), which the bank
+rule makes possible. The edge table is generated with the shifts (section
+Code).
+
+APP memory
+~~~~~~~~~~
+
+APP memory holds eight position slots (position p in slot p mod 8). A slot
+has 48 processing words and 6 channel-sign words. Each bank holds 32 words
+of every slot, at address 32 x slot + index.
+
+======================================  ========================  ==========
+Word                                    Bank                      Index
+======================================  ========================  ==========
+processing word of column j, parity w   (j + w) mod 2             j
+channel-sign word k (0 to 5)            k mod 2                   24 + k/2
+======================================  ========================  ==========
+
+A processing word holds 32 APP values, element u (variable 2u + w) in bits
+7u + 6 to 7u. Bits 255 to 224 are written as zero. A channel-sign word k
+holds the channel decisions of columns 4k to 4k + 3, column 4k + q in bits
+64q + 63 to 64q, bit b being variable b.
+
+Half 0 of a layer reads the word of parity S mod 2, and half 1 the other
+one, for each edge. The read bank is the cycle number of the shift modulo 2
+(every layer starts on an even cycle, as 48 is even). With the edge order of
+the ROM, half 0 reads bank (e mod 2) at edge e. In half 1 the order is
+reversed and the parity is the other one, so the bank is again the cycle
+number modulo 2.
+
+The write-back of an edge follows its read by a fixed odd lag L, with
+24 < L < 48. It therefore always uses the bank that is not being read. The
+lag is below 48 so that a layer's write-back ends before the layer after
+next starts to read, and consecutive layers share no column. A shift starts
+only an even number of cycles after the previous one started, so the read
+bank of a new shift is also opposite to the write-back still running from the
+last layer of the previous shift.
+
+Loading and retirement use the bank that is not being read, in a cycle with
+no write-back. Frozen and known-zero edges leave such slots, 144 in a full
+shift, and the boundary between shifts leaves more.
+
+The per-shift load is as follows.
+
+=====================  ==========================  ========================
+Memory                 Reads                       Writes
+=====================  ==========================  ========================
+APP (two banks)        576 processing,             432 write-back,
+                       48 + 6 retirement           48 + 6 loading
+V2C FIFO               576                         576
+Sign memory            144                         144
+Minima memory          48                          48
+=====================  ==========================  ========================
+
+Sign and minima memories
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both are indexed by check-position slot (position c in slot c mod 4).
+
+The sign memory holds one bit for each edge of each check: for each
+half-pass 24 edges x 32 lanes = 768 bits in six 128-bit words (edges
+4m to 4m + 3 in word m, edge 4m + q of lane i in bit 32q + i). A check
+position takes 36 words, at address 36 x slot + 6 x (2r + h) + m.
+
+The minima memory holds, for each half-pass, two 256-bit words. Lane i
+occupies bits 14i + 13 to 14i of the concatenated 512-bit pair (R1 in bits
+3 to 0, R2 in 7 to 4, idx in 12 to 8, sp in 13), word 0 holding bits 255 to
+0. A check position takes 12 words, at address 12 x slot + 2 x (2r + h) +
+word.
+
+The stored values of check c are read in shifts c - 2, c - 1 and c (where
+c >= 0), and are always those written in the shift before.
+
+Engine ports
+~~~~~~~~~~~~
+
+Every engine output is driven by a flop and every engine input is registered
+before logic, except the ready and valid pairs, which are used within the
+cycle on the receiving side.
+
+==================  ====  =====  ============================================
+Port                Dir   Width  Function
+==================  ====  =====  ============================================
+clk                 in    1      core clock
+rst_n               in    1      synchronous reset, already synchronized
+in_data             in    128    shared input bus from the stager
+in_valid            in    1      word on in_data is for this engine
+in_ready            out   1      the engine takes a word in this cycle
+out_data            out   64     decision word
+out_valid           out   1      out_data holds a decision word
+out_ready           in    1      grant: the word is taken in this cycle
+mon_unsat           out   10     unsatisfied checks of the last shift
+mon_corrected       out   11     corrected bits of the last retirement
+mon_valid           out   1      one-cycle pulse: counts of a shift are final
+mon_ready           out   1      ready to start the next shift
+norm_offset         in    2      offset for the next shift
+norm_scale          in    4      scale for the next shift
+norm_valid          in    1      one-cycle pulse: register offset and scale
+cfg_start           in    1      one-cycle pulse: start the next shift
+cfg_restart         in    1      one-cycle pulse: return to the chain start
+scan_en             in    1      scan shift enable, also on the clock gates
+scan_in             in    1      scan chain input
+scan_out            out   1      scan chain output
+==================  ====  =====  ============================================
+
+The engine takes the 48 words of a position in order, word 2j holding
+variables 0 to 31 and word 2j + 1 variables 32 to 63 of column j (LLR k of
+a word in bits 4k + 3 to 4k). It takes the words of position n + 1 while
+shift n runs or after it ends, and of position 0 before shift 0. It keeps
+in_ready low once the next position is complete, until the next shift
+starts.
+
+mon_ready is high when the next position is loaded, the retirement of the
+current shift and its counts are done, and offset and scale for the next
+shift have been registered since the last start. The top raises cfg_start
+for all four engines in the same cycle.
+
+Top level
+---------
+
+Input stager
+~~~~~~~~~~~~
+
+The stager accepts ``llr_data`` with ``llr_valid`` and ``llr_ready``. A frame
+is 192 words: position f of chain 0 (48 words in code-bit order), then of
+chains 1, 2 and 3. Frame f holds position f of every chain, and chain e is
+decoded by ``u_engine``\ e. Two ``fakeram_256x128`` form a ping-pong buffer
+of one frame each. A frame is written into one buffer while the other is
+sent to the engines over the shared bus, one word per cycle, each word to
+the engine whose chain it belongs to, the engines being served in turn.
+
+Output reorder
+~~~~~~~~~~~~~~
+
+Retired words reach the reorder over one decision bus. The reorder grants
+one engine per cycle, so its ``fakeram_256x64`` takes at most one write per
+cycle. It holds two frames of 84 words (21 from each engine) and sends them
+on ``dec_data`` with ``dec_valid`` and ``dec_ready`` as 32-bit words: for
+frame f, the 42 words of chain 0, then of chains 1, 2 and 3. The decision
+word of column j goes out as bits 31 to 0 first, then bits 63 to 32. When
+both frames are in use, retirement waits, and so does the next shift.
+
+BER monitor
+~~~~~~~~~~~
+
+At the end of each shift the monitor receives the four unsatisfied-check
+counts U0 to U3 and the four corrected-bit counts. It selects offset and
+scale for the next shift from U = U0 + U1 + U2 + U3 (0 to 3,072). With the
+monitor enabled (``CTRL.MON_EN``), the selected entry is the first i of the
+threshold table (0 to 7) with U <= THRESH[i], or entry 7 when there is none,
+and offset and scale are NORM_TABLE[i]. With the monitor disabled they are
+FIXED_NORM. A scale field below 4 is taken as 4 and one above 8 as 8. Shift 0
+of a chain is selected with U = 0.
+
+The loop from the engines' count registers to the parameters registered in
+all four engines takes seven cycles: engine output register, top input
+register, sum, compare, select, top output register, engine input register.
+The requirement allows nine.
+
+The monitor also keeps histograms in two ``fakeram7_256x32``, by
+read-modify-write with a bypass for back-to-back hits on one word.
+
+===========  =========  ====================================================
+Memory       Word       Content
+===========  =========  ====================================================
+HIST_UNSAT   0 to 255   count of engine-shifts whose U_e >> 2 equals the word
+HIST_CORR    0 to 247   count of engine-shifts whose corrected count >> 3
+                        equals the word
+HIST_CORR    248 to 251 sum of corrected bits of engine 0 to 3
+HIST_CORR    252        number of shifts counted
+===========  =========  ====================================================
+
+Every word adds modulo 2^32. Every shift of every engine is counted, the
+first four shifts of a chain included (with a corrected count of 0). After
+every core reset the monitor writes zero to all words of both memories
+before any update. APB reads of the histograms wait until that is done.
+
+Configuration
+~~~~~~~~~~~~~
+
+The only copy of the configuration (CTRL, FIXED_NORM, THRESH, NORM_TABLE)
+lives in the core domain, as a shadow set written over APB and an active set
+that the decoder uses. Writing COMMIT requests a copy from the shadow set to
+the active set at the next shift boundary. The boundary of shift n is
+
+* for n = 0, the cycle in which the first word of the chain is accepted on
+  ``llr_``,
+* for n >= 1, the cycle in which the monitor receives the counts of shift
+  n - 1.
+
+At that boundary a pending commit is applied first, APPLIED_SHIFT is set to
+n, and offset and scale for shift n are then selected with the new active
+set. So the whole set changes at once and from a known shift.
+
+Restart
+~~~~~~~
+
+Writing RESTART ends the current chain. The stager accepts input to the end
+of the frame it is receiving (discarding that frame), then holds
+``llr_ready`` low. The engines, stager and reorder return to the chain
+start, discarding all old-chain data, without waiting for a shift. A word
+already offered on ``dec_data`` stays offered until it is taken, and no other
+old-chain word follows it. Then ``llr_ready`` rises, and the next accepted
+word is word 0 of position 0 of the new chain. Configuration and histograms
+are kept.
+
+APB interface
+~~~~~~~~~~~~~
+
+The APB3 slave runs on ``apb_clk``. Every read and write goes through a
+four-phase request and acknowledge handshake with two-flop synchronizers in
+each direction, and ``apb_pready`` stays low until it completes. Register
+details are in the interface description.
+
+Clocks, resets and test
+-----------------------
+
+=============  ======  ===================================  =============
+Clock          Port    func                                 shift
+=============  ======  ===================================  =============
+``core_clk``   clk     1.0 ns                               10 ns
+``apb_clk``    pclk    10 ns, asynchronous to core_clk      10 ns
+=============  ======  ===================================  =============
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each passes
+through a two-flop synchronizer in its own domain, and the functional flops
+take the synchronized reset synchronously, because ASAP7 has no scan flop
+with an asynchronous reset. With ``test_mode`` high the synchronizers are
+bypassed, so that the tester controls reset directly. The ready and valid
+outputs of every port are gated by the synchronized reset, so no port
+accepts or offers a transfer from the edge at which its logic enters reset.
+Every clock-gate wrapper ORs the synchronized reset into its enable, so that
+gated flops are clocked during reset.
+
+==========  ========================================================
+Reset       Minimum length
+==========  ========================================================
+rst_n       32 cycles of clk and 8 cycles of pclk, both running
+presetn     8 cycles of pclk and 32 cycles of clk, both running
+==========  ========================================================
+
+These lengths let each domain's synchronizer, pipelines and its side of the
+APB handshake clear, and let the other domain see the reset through its own
+synchronizer. The outcome of each reset alone and of both together is given
+in the interface description.
+
+Every functional flop is a mux-D scan flop (SDFH) on a chain of its own
+clock domain, stitched by placement, and no chain ends on a synchronizer's
+first stage. Clock gates are ICG cells with SE on ``scan_en``. The shift mode
+holds ``scan_en`` and ``test_mode`` at 1 by case analysis, and the functional
+mode holds both at 0. Each engine has one chain. The top has one chain in
+the core domain and one in the APB domain, so ``scan_in`` and ``scan_out``
+are 6 bits wide: bits 0 to 3 for the engines, 4 for the top core domain and
+5 for the APB domain.
+
+Floorplan
+---------
+
+Utilization is standard cells, taps and macros (at the top, the engines too)
+over the core area: 54% in the engine and 52% at the top. The outlines
+follow from the measured cell area, and the figures below are the plan's
+estimates until the first placement replaces them.
+
+=====================  ============================  ========================
+Estimate               Engine                        Top
+=====================  ============================  ========================
+Cells                  21,000                        13,000 of its own
+Standard-cell area     about 3,200 um2               about 2,000 um2
+Macro area             9,281 um2 (9 macros)          4,213 um2 (5 macros) and
+                                                     four engines
+Core                   about 192 x 120 um            about 550 x 345 um
+=====================  ============================  ========================
+
+The engine is about 1.6:1. Its nine macros stand as columns across its
+height in mirrored pairs (MY, logic, R0), so that every macro's pin edge
+faces a logic column. Both APP banks face the lane and rotator columns, the
+three FIFO register files stack into one 84 um column beside the lanes, and
+the sign and minima macros face the control column. The band between the
+84 um macros and the engine's long edges holds the pipeline registers, the
+counters and the port logic. The data and scan pins (``in_``, ``out_``,
+``scan_``) sit on the engine's outer long edge. Its ``clk``, ``mon_``,
+``norm_`` and ``cfg_`` pins sit on the inner long edge at the end nearest the
+centre of the array.
+
+The top is a 2 x 2 array of engines with a horizontal and a vertical channel,
+each at most 12 um wide, carrying the clock trunk, the monitor loop and
+power only. The engines are placed R0 (``u_engine0``, north-west), MY
+(``u_engine1``, north-east), MX (``u_engine2``, south-west) and R180
+(``u_engine3``, south-east). The west band holds the stager, the input
+ping-pong SRAMs, the ``llr_`` pins and the ``clk`` pin. The north and south
+bands carry the shared input bus and the decision bus to the engines' outer
+edges. The east band holds the reorder, its SRAM and the ``dec_`` pins. The
+south band holds the APB registers, the BER monitor and the two histogram
+SRAMs under the vertical channel, beside the ``apb_`` and ``scan_`` pins.
+
+Budgets
+-------
+
+Setup is timed at SS (0.63 V, 100 C) with 30 ps of uncertainty. Cells and
+nets get 0.95 early and 1.05 x 1.07 = 1.1235 late. The SRAMs have only a
+typical view, so they get 0.90 early and 1.10 x 1.07 = 1.177 late. Hold is
+timed at SS and at FF with 8 ps of uncertainty, and FF takes 0.95 and 1.05
+without aging. The SRAM clock-to-output of 218 ps derates to about 257 ps,
+so every SRAM output is registered before any logic. SRAM figures rest on a
+typical-only model and are estimates.
+
+==========================================  ==================================
+Budget                                      Value
+==========================================  ==================================
+Insertion delay, every flop and macro       590 ps: top ``clk`` to engine
+clock pin, SS derated                       ``clk`` pin 300 ps, engine internal
+                                            260 ps, 30 ps spare
+Skew, all sinks of the block, flat at SS    100 ps: 30 ps inside an engine,
+                                            30 ps at the top, 40 ps of derate
+                                            on paths the levels don't share
+Clock of top flops next to an engine        from the buffer that drives that
+                                            engine's ``clk`` pin
+Maximum transition                          100 ps data, 60 ps clock, every
+                                            corner
+Static IR drop per rail                     2%: 0.8% in an engine, 1.2% at
+                                            the top
+Macro power for IR                          3 mW per 256x128 or 64x256,
+                                            1.5 mW per smaller macro
+SLVT cells                                  at most 25% at each level
+Routing layers                              engine M1 to M6, top M1 to M7,
+                                            power on M8 and M9 at the top
+Clock trunks above the last buffer level    M5 and M6 in an engine, M6 and
+                                            M7 at the top
+Top port delays                             ``llr_`` and ``dec_`` inputs
+                                            400 ps, outputs 450 ps; ``apb_``
+                                            5 ns each way; ``scan_`` 2 ns in
+                                            shift
+Engine ports                                registered on both sides; half a
+                                            period each way for setup, and a
+                                            minimum delay for hold that covers
+                                            the derate spread
+Throughput                                  640 cycles per position and
+                                            engine; 8,400 Mb/s for the block
+==========================================  ==================================
+
+Verification
+------------
+
+A bit-exact Python reference model (model/) holds the code, the encoder, an
+AWGN channel with 4-bit quantization, the window decoder, the monitor and
+the reorder. Its code script searches and checks the shifts, and runs the
+bank schedule of a whole shift for the chosen lag. It writes vector files to
+tests/cases/, which the self-checking testbench reads. The testbench is
+written from this specification and the interface description, runs in
+Verilator and in the four-state simulator, and prints ``FIGURE
+throughput_mbps`` and ``FIGURE position_cycles`` from a sustained workload
+that also gives the activity for power.
