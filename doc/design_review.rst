@@ -1,0 +1,190 @@
+canberra-fec design review
+==========================
+
+The plan was read against the requirements alone, and each finding below was
+shown with a concrete failing case before the plan was changed. The table
+keeps the failing case, its severity, the fix that the specification now
+carries, and the test or run that covers it. Rows R1 to R13 come from the
+first reading of the plan, rows R14 to R18 from a second one. The status of
+each covering test is given in the README and in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - APP bank alternation held only inside a half-pass. With a write-back
+       lag of 31 cycles, 34 of the 48 write-backs of a fully active layer hit
+       the bank that is being read, because half 1 starts in the bank where
+       half 0 ended.
+     - blocker
+     - The read bank is the cycle number of the shift modulo 2, every layer
+       starts in bank 0, half 1 reads its edges in reverse order, and the lag
+       is odd.
+     - bank schedule of a whole shift for every odd lag in the code script;
+       engine assertion that no bank gets two accesses in one cycle
+   * - R2
+     - The shared input bus had no ready. A frame completing at shift cycle
+       330 sends 48 words while neither APP bank has a free port until cycle
+       576, so words are lost or about 6,000 flops are needed.
+     - blocker
+     - Each engine has ``in_ready`` and takes a word only when it can store
+       it, the stager serves the engines in turn, and a two-word register
+       joins the even and odd words.
+     - bench run ``bursts``; the bank assertion; bench run ``workload``
+   * - R3
+     - Channel sign bits were lost on every APP write-back, because the lanes
+       keep only the 6-bit Q and the SRAM has no write mask, so the
+       corrected-bit count compared against junk.
+     - serious
+     - Six channel-sign words per position in APP memory, written at loading
+       and read at retirement. Processing words hold 7-bit APP values only.
+     - histograms of corrected bits compared with the model in every bench
+       run
+   * - R4
+     - Retirement at the end of a shift put 84 decision words from four
+       lockstep engines into the single-port reorder SRAM within 64 cycles,
+       losing at least 20 words or taking 660 cycles per shift (8.15 Gb/s).
+     - serious
+     - Retirement runs in the next shift's free APP slots, over one shared
+       64-bit decision bus with a grant per engine, at most one reorder
+       write per cycle.
+     - bench run ``workload`` (``position_cycles`` at most 640,
+       ``throughput_mbps`` at least 8,400); reorder assertion of one SRAM
+       access per cycle
+   * - R5
+     - New offset and scale reached the last half-pass of the shift before.
+       Its write-backs ran until about cycle 606 while the new parameters
+       landed at about 587, so 19 of 24 updates per lane used the wrong ones.
+     - serious
+     - Each lane forms R1 and R2 once per half-pass from its own shift's
+       parameters, and new parameters apply from the next shift boundary.
+     - bench run ``table`` (selection changes every shift, bit-exact against
+       the model); monitor assertion that the loop takes at most nine cycles
+   * - R6
+     - A port accepted a transfer in the cycle its reset asserted. The
+       demapper counted word W as taken while the stager's capture register
+       cleared at the same edge.
+     - serious
+     - Reset asserts synchronously through the synchronizer, and every
+       port's ready and valid are gated by the synchronizer's output.
+     - bench runs ``reset_core``, ``reset_apb`` and ``reset_both``, with
+       port assertions that no transfer completes in reset
+   * - R7
+     - After a reset of one domain alone, the APB copy and the core copy of
+       the configuration differed without any sign.
+     - serious
+     - The only copy of the configuration is in the core domain, every APB
+       access goes through the handshake, and a sticky bit reports a core
+       reset.
+     - bench runs ``reset_core`` and ``reset_apb``, with configuration reads
+       and decoding checked against the model
+   * - R8
+     - A synchronous reset did not reach flops behind a closed clock gate, so
+       ``dec_valid`` could power up at 1 and stay unknown through reset in a
+       four-state run.
+     - serious
+     - Every clock-gate wrapper ORs the synchronized reset into its enable.
+     - four-state simulation from an unknown state (no control output
+       unknown after reset); bench run ``reset_both`` from a random start
+   * - R9
+     - A configuration write in traffic took effect at a shift that depended
+       on the clock phase, so decoding could not be predicted.
+     - serious
+     - Configuration is committed as a whole at the next shift boundary, and
+       APPLIED_SHIFT records the shift.
+     - bench run ``commit`` (model applies the change at the recorded shift)
+   * - R10
+     - The top outline of 380 x 237 um left 28 um for the west and east
+       bands and 13 um for the south band, and 52% utilization of the top's
+       own area was out of reach (about 16%).
+     - blocker
+     - Utilization counts cells, taps and macros (engines at the top) over
+       the core, as the floorplan tool and the sign-off count it, and the
+       outline follows from it with bands around the array.
+     - floorplan check on the placed top (utilization, aspect, channel
+       widths)
+   * - R11
+     - Nine macros in a 170 x 106 um engine left about 21 um per logic
+       column, and the outer APP and FIFO macros faced the back of another
+       macro across 3.4 um (164 tracks for 269 pins).
+     - blocker
+     - Macros stand in mirrored pairs facing logic columns, the FIFO register
+       files stack into one column, and the outline follows from 54%
+       utilization.
+     - floorplan check on the placed engine (orientation, pin sides); global
+       route of the engine with no overflow
+   * - R12
+     - The 12 um horizontal channel carried about 324 wires against about
+       220 usable tracks.
+     - serious
+     - The shared buses run in the north and south bands to the engines'
+       outer edges, and the channels carry only the clock trunk, the monitor
+       loop and power.
+     - global route of the top with no overflow in the first full pass
+   * - R13
+     - The 100 ps skew budget left out the aging derate on clock paths that
+       the two levels do not share (40 to 84 ps), and boundary hops needed
+       hold margin that neither level's budget gave.
+     - serious
+     - Top flops next to an engine are clocked from the buffer that drives
+       that engine's ``clk`` pin, skew is split 30, 30 and 40 ps, and engine
+       ports carry minimum-delay budgets.
+     - flat timing script (setup and hold at SS and FF over both levels'
+       netlists and parasitics); insertion delay and skew script
+   * - R14
+     - Frozen positions subtracted a check message that was never added to
+       their APP. A bit with +4 from other sources and R = +2 from check
+       p + 2 reads APP = +6. Shift p + 1 stores R = +8 without updating the
+       frozen APP, and shift p + 2 forms Q = 6 - 8 = -2, so a correctly
+       decided bit enters with the wrong sign.
+     - serious
+     - A frozen edge feeds the lane -31 or +31 with the sign of the decided
+       APP and subtracts nothing. The model follows the same rule.
+     - model unit test of the frozen rule; every bench run bit-exact
+       against the model
+   * - R15
+     - A shift that starts an odd number of cycles after the previous start
+       collides with the previous shift's write-back. With a lag of 33 and a
+       start at cycle 595, the new reads and the old write-backs both need
+       bank 0 from cycle 595 to 608.
+     - serious
+     - A shift starts only an even number of cycles after the previous
+       start (one phase bit for all four engines, at most one cycle lost).
+     - code script (odd start offsets collide, even ones do not); engine
+       assertions on start spacing and bank use; bench run ``bursts``
+   * - R16
+     - The first positions of a chain were decided after fewer iterations.
+       Position 0 was decided after one shift, so a bit with LLR -4 whose
+       checks each hold an unrefined LLR of magnitude 1 is decided wrongly
+       and frozen.
+     - serious
+     - A chain starts at window index t = -3 with one position loaded per
+       shift, checks below position 0 are skipped, and the first three
+       shifts output nothing, so every position takes part in four shifts.
+     - model and every bench run (bit-exact from the first output frame)
+   * - R17
+     - An APB restart did not define which LLR word begins the new chain.
+       With one buffer full and the other holding 57 of 192 words, keeping
+       the data decodes old positions against false zeros, and clearing it
+       misaligns every later frame.
+     - serious
+     - On restart the stager takes input to the end of the current frame and
+       discards it, holds ``llr_ready`` low while the engines, stager and
+       reorder return to the chain start, and the next accepted word is word
+       0 of position 0.
+     - bench run ``restart``
+   * - R18
+     - The histogram SRAMs were never cleared. A bin that powers up as
+       0x9C3F0012 reads that value plus the true count, and a later core
+       reset leaves old counts while the shift counter restarts.
+     - serious
+     - After every core reset the monitor writes zero to all words of both
+       histogram SRAMs before any update, and APB reads wait until that is
+       done.
+     - bench run ``histogram``; gate-level runs from random memory contents
