@@ -138,9 +138,9 @@ Bit   Name               Access  Meaning
 3     HIST_CLEARING      RO      the histograms are being cleared
 ====  =================  ======  ==============================================
 
-NORM_NOW holds the offset (bits 1 to 0), scale (bits 7 to 4) and selected
-entry (bits 10 to 8, 0 when the monitor is disabled) in force for the last
-shift that started.
+NORM_NOW holds the offset (bits 1 to 0), scale (bits 7 to 4, after the
+clamp to 4 to 8) and selected entry (bits 10 to 8, 0 when the monitor is
+disabled) in force for the last shift that started.
 
 =====  ==============  ===============
 i      THRESH[i]       NORM_TABLE[i]

@@ -53,17 +53,21 @@ no other column of B0 row r is a parity column, each parity column is found
 from its own row alone, and encoding needs no iteration. Columns 0 to 20 are
 information columns, so a position carries 21 x 64 = 1,344 information bits.
 
-The shifts are listed in the table of circulant shifts below. They were found
-by the search in the code script of the reference model (section
-Verification), which also prints the properties that the schedule relies on.
+The shifts are listed in the table of circulant shifts below, which is the
+table of record. The code script of the reference model (section
+Verification) checks them against the properties that the schedule relies
+on.
 
 .. include:: shifts.rst
 
 Properties that follow from the row assignment, for any shifts:
 
-* the three rows of one position are disjoint in block columns,
-* consecutive layers in the processing order share no block column, also
-  from the last layer of one shift to the first layer of the next.
+* the three rows of one position are disjoint in block columns, so their
+  order does not change the decoding,
+* with the rows of a position taken in the order 2, 1, 0, layers in
+  adjacent slots share no block column, also from the last layer of one
+  shift to the first layer of the next. (In the order 0, 1, 2, row 2 of
+  position c and row 0 of position c + 1 share 16 block columns.)
 
 Properties that the shifts were chosen for:
 
@@ -94,9 +98,10 @@ Window
 
 The decoder runs shifts numbered n = 0, 1, 2 and so on from the start of a
 chain. Shift n has window index t = n - 3. It processes the check positions
-c = t to t + 3 for which c >= 0, oldest first, and within one check position
-rows 0, 1 and 2. Each such block row is a layer. A shift has 12 layers
-(fewer in shifts 0 to 2, where checks of negative positions are skipped).
+c = t to t + 3, oldest first, and within one check position rows 2, 1 and 0.
+Each block row is a layer, and a shift has 12 layer slots of 48 cycles. In
+shifts 0 to 2 the slots of negative check positions stay idle, so every
+shift takes the same time and the same memory schedule.
 
 A variable position p is in one of three states during shift n:
 
@@ -129,10 +134,10 @@ value P_e. The check's stored message from the previous shift is R_old_e.
    * Known-zero edge: Q_e = +31.
 
 2. Reduce the inputs. min1 and min2 are the smallest and second smallest
-   |Q_e|, idx is the edge of min1, and sp is the exclusive OR of the sign
+   ``|Q_e|``, idx is the edge of min1, and sp is the exclusive OR of the sign
    bits (sign bit 1 when Q_e < 0). The reduction starts from min1 = min2 = 31
-   and idx = 0. An edge replaces min1 only when |Q_e| < min1 (the old min1
-   then becomes min2), and otherwise replaces min2 only when |Q_e| < min2.
+   and idx = 0. An edge replaces min1 only when ``|Q_e|`` < min1 (the old min1
+   then becomes min2), and otherwise replaces min2 only when ``|Q_e|`` < min2.
    When two edges tie for the minimum, min1 = min2 and R1 = R2, so the
    choice of idx among them changes no message, no decision and no count.
 
@@ -297,8 +302,8 @@ occupies bits 14i + 13 to 14i of the concatenated 512-bit pair (R1 in bits
 0. A check position takes 12 words, at address 12 x slot + 2 x (2r + h) +
 word.
 
-The stored values of check c are read in shifts c - 2, c - 1 and c (where
-c >= 0), and are always those written in the shift before.
+The stored values of check c are read while the window index t is c - 2,
+c - 1 and c, and are always those written in the shift before.
 
 Engine ports
 ~~~~~~~~~~~~
@@ -389,15 +394,15 @@ The requirement allows nine.
 The monitor also keeps histograms in two ``fakeram7_256x32``, by
 read-modify-write with a bypass for back-to-back hits on one word.
 
-===========  =========  ====================================================
-Memory       Word       Content
-===========  =========  ====================================================
-HIST_UNSAT   0 to 255   count of engine-shifts whose U_e >> 2 equals the word
-HIST_CORR    0 to 247   count of engine-shifts whose corrected count >> 3
-                        equals the word
-HIST_CORR    248 to 251 sum of corrected bits of engine 0 to 3
-HIST_CORR    252        number of shifts counted
-===========  =========  ====================================================
+===========  ==========  ====================================================
+Memory       Word        Content
+===========  ==========  ====================================================
+HIST_UNSAT   0 to 255    count of engine-shifts whose U_e >> 2 equals the word
+HIST_CORR    0 to 247    count of engine-shifts whose corrected count >> 3
+                         equals the word
+HIST_CORR    248 to 251  sum of corrected bits of engine 0 to 3
+HIST_CORR    252         number of shifts counted
+===========  ==========  ====================================================
 
 Every word adds modulo 2^32. Every shift of every engine is counted, the
 first four shifts of a chain included (with a corrected count of 0). After
