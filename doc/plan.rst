@@ -99,9 +99,11 @@ Window
 The decoder runs shifts numbered n = 0, 1, 2 and so on from the start of a
 chain. Shift n has window index t = n - 3. It processes the check positions
 c = t to t + 3, oldest first, and within one check position rows 2, 1 and 0.
-Each block row is a layer, and a shift has 12 layer slots of 48 cycles. In
-shifts 0 to 2 the slots of negative check positions stay idle, so every
-shift takes the same time and the same memory schedule.
+Each block row is a layer, and a full shift has 12 layers of 48 cycles.
+Shifts 0 to 2 skip the checks of negative positions and have 3, 6 and 9
+layers. After each of them the next shift starts only once its write-back
+has ended, because its last layer and the next shift's first layer can
+share block columns.
 
 A variable position p is in one of three states during shift n:
 

@@ -62,14 +62,9 @@ def edge_table(shifts=SHIFTS):
     return [row_edges(shifts, r) for r in range(ROWS)]
 
 
-def shift_slots(n, row_order=ROW_ORDER):
-    # Every shift keeps twelve layer slots; those of negative check positions stay idle
-    t = n - 3
-    return [(c, r) for c in range(t, t + 4) for r in row_order]
-
-
 def shift_layers(n, row_order=ROW_ORDER):
-    return [(c, r) for c, r in shift_slots(n, row_order) if c >= 0]
+    t = n - 3
+    return [(c, r) for c in range(max(t, 0), t + 4) for r in row_order]
 
 
 def variable_state(p, t):
@@ -258,9 +253,7 @@ def bank_schedule(shifts, n, lag, row_order=ROW_ORDER):
     t = n - 3
     reads = []
     writes = []
-    for layer, (c, r) in enumerate(shift_slots(n, row_order)):
-        if c < 0:
-            continue
+    for layer, (c, r) in enumerate(shift_layers(n, row_order)):
         for cycle, (e, half, d, j, s, parity) in enumerate(layer_reads(shifts, r)):
             k = layer * LAYER_CYCLES + cycle
             p = c - d
@@ -324,7 +317,11 @@ def sweep_pairs(shifts, lag, row_order):
     early_hazards = []
     late_hazards = []
     for n in range(PAIR_SHIFTS):
-        for offset in range(FULL_SHIFT, SHIFT_BUDGET + 1, 2):
+        reads, writes = bank_schedule(shifts, n, lag, row_order)
+        # A shortened shift is followed only once its write-back has ended
+        start = FULL_SHIFT if len(reads) == FULL_SHIFT else max(k for k, bank, word in writes) + 1
+        start += start % 2
+        for offset in range(start, SHIFT_BUDGET + 1, 2):
             collision, hazard = schedule_pair(shifts, n, lag, offset, row_order)
             if collision is not None:
                 collisions.append((n, offset, collision))
@@ -387,11 +384,11 @@ def check_structure(report, shifts):
 
 def check_consecutive_layers(report, row_order, shifts_run=9):
     print(f"consecutive layers, rows in the order {row_order}")
-    # Only layers in adjacent slots can meet, since a write-back ends within the next slot
-    sequence = [(n, c, r) for n in range(shifts_run) for c, r in shift_slots(n, row_order)]
+    # Skip the step after a shortened shift, which waits for its write-back
+    sequence = [(n, c, r) for n in range(shifts_run) for c, r in shift_layers(n, row_order)]
     clashes = []
     for (n0, c0, r0), (n1, c1, r1) in zip(sequence, sequence[1:]):
-        if c0 < 0 or c1 < 0:
+        if n0 != n1 and n0 < 3:
             continue
         shared = layer_columns(c0, r0) & layer_columns(c1, r1)
         if shared:
