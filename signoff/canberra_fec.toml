@@ -1,0 +1,124 @@
+include = "signoff/canberra_fec.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/canberra_fec/synth/synth.v"
+def = "build/canberra_fec/final/6_final.def"
+gds = "build/canberra_fec/final/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/canberra_fec.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/canberra_fec.shift.sdc"]
+
+# Needed: the SDC times every port in both modes (check_setup is clean only so), and the
+# sdc check fails any port with a delay, driver or load that no [[timing.port]] covers.
+# The locked file covers llr_/dec_/apb_ in func and scan_ in shift only.
+# functional ports keep their budgets in shift mode
+[[timing.port]]
+name = "llr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "dec_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# scan ports in functional mode keep the shift share, a fifth of the period
+# (0.2 ns on core_clk, 2 ns for scan_in[5]/scan_out[5] on apb_clk)
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# clk, pclk, rst_n, presetn and test_mode: driver only (resets are bounded by set_max_delay)
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[macro]]
+name = "fec_engine"
+lef = "build/fec_engine/views/fec_engine.lef"
+gds = "build/fec_engine/final/6_final.gds"
+lib = { slow = "build/fec_engine/views/fec_engine_SS.lib", fast = "build/fec_engine/views/fec_engine_FF.lib" }
+# (a typical view too if [power] needs it; until the views exist the early run takes the
+#  engine as a black box with its RTL's ports, and leaves out its paths)
+
+# the top's own memories and, as 'signoff help levels' asks, the engine's memories too
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.v"]
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's two chains (scan_in[4]/scan_out[4] core, [5] APB) are stitched after global placement; the engines' chains come with their layouts"
+
+# Crossings (names from rtl/canberra_fec.v and rtl/fec_apb.v as of 22:30; check with a
+# first run, which writes crossings/unlisted.toml)
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each through fec_reset_sync (u_core_reset, u_apb_reset) in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that the tester drives reset directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.u_sync.stage2"]
+reason = "the synchronized core reset enters the APB domain through u_apb.u_core_reset_sync, so that accesses fail while the core is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.ack"]
+reason = "four-phase request and acknowledge, each through a two-flop fec_sync (u_request_sync, u_ack_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.address", "u_apb.write", "u_apb.wdata"]
+reason = "held by the APB side while request is up; the core captures them through u_capture_gate, enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.core_rdata", "u_apb.core_error"]
+reason = "held by the core side while ack is up; the APB side takes them when the synchronized acknowledge is seen"
