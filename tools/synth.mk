@@ -1,0 +1,30 @@
+# Synthesis of both levels
+
+SYNTH_THREADS ?= 8
+
+# The engine reads its own hierarchy. The top reads all of the RTL, since a
+# black box must still be declared.
+SYNTH_RTL_fec_engine := $(sort $(wildcard $(ROOT)/rtl/fec_engine*.v) \
+    $(addprefix $(ROOT)/rtl/,fec_clock_gate.v fec_sram_256x128.v fec_sram_64x256.v fec_regfile_64x64.v))
+SYNTH_RTL_canberra_fec := $(sort $(wildcard $(ROOT)/rtl/*.v))
+synth_constraints = $(sort $(wildcard $(ROOT)/constraints/$(1).*.sdc $(ROOT)/constraints/$(1).*.tcl) $(ROOT)/constraints/long_life.tcl)
+
+# The top reads the engine's slow timing view once the layout has written it.
+ENGINE_SLOW_VIEW ?= $(BUILD)/fec_engine/views/fec_engine_SS.lib
+synth_engine_view = $(if $(filter canberra_fec,$(1)),$(wildcard $(ENGINE_SLOW_VIEW)))
+
+.PHONY: synth synth-fec_engine synth-canberra_fec
+synth: synth-fec_engine synth-canberra_fec
+synth-fec_engine: $(BUILD)/fec_engine/synth/synth.v
+synth-canberra_fec: $(BUILD)/canberra_fec/synth/synth.v
+
+.PRECIOUS: $(BUILD)/%/synth/inputs.sha256
+$(BUILD)/%/synth/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(ROOT)/tools/synth.tcl $(SYNTH_RTL_$*) $(call synth_constraints,$*) $(call synth_engine_view,$*),gatesyn --version)
+
+$(BUILD)/%/synth/synth.v: $(BUILD)/%/synth/inputs.sha256
+	@echo "synthesizing $* with $(SYNTH_THREADS) threads"
+	rm -rf $(@D)/synth.v $(@D)/summary.txt $(@D)/stages
+	cd $(ROOT) && set -o pipefail && \
+	    gatesyn tools/synth.tcl $* $(@D) $(SYNTH_THREADS) "$(SYNTH_RTL_$*)" "$(call synth_engine_view,$*)" 2>&1 | tee $(@D)/synth.log
+	@cat $(@D)/summary.txt
