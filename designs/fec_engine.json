@@ -44,6 +44,7 @@
       "rtl/fec_sram_256x32.v",
       "rtl/fec_sram_256x64.v",
       "rtl/fec_stager.v",
+      "rtl/fec_sync.v",
       "rtl/fec_top_arbiter.v",
       "rtl/fec_top_histogram.v",
       "tb/canberra_fec_tb.sv",

@@ -467,7 +467,7 @@ module fec_engine #(
         start_odd <= shift_start ? 1'b1 : !start_odd;
     end
 
-    start_spacing_even: assert property (@(posedge clk) disable iff (reset)
+    start_spacing_even: assert property (@(posedge clk) disable iff (reset !== 1'b0)
         !(shift_start && start_seen && start_odd));
 
 endmodule

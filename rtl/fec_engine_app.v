@@ -175,10 +175,10 @@ module fec_engine_app (
     assign read_data1 = captured1;
 
     // Allow one access per bank and cycle (DR1)
-    bank0_single_access: assert property (@(posedge clk) disable iff (reset)
+    bank0_single_access: assert property (@(posedge clk) disable iff (reset !== 1'b0)
         !(read0 && writeback0) && !(read0 && slot0) && !(writeback0 && slot0));
 
-    bank1_single_access: assert property (@(posedge clk) disable iff (reset)
+    bank1_single_access: assert property (@(posedge clk) disable iff (reset !== 1'b0)
         !(read1 && writeback1) && !(read1 && slot1) && !(writeback1 && slot1));
 
 endmodule
