@@ -90,7 +90,10 @@ cases:
 
 * the address is not in the register map,
 * the core domain is in reset, or was in reset at any point during the
-  access.
+  access, as seen through the synchronizer into ``pclk``. A core reset that
+  starts within about three cycles of ``pclk`` before the access completes
+  may be missed, and the access then completes without an error although
+  it took effect just before the reset.
 
 An access completes normally when its setup phase begins 6 or more cycles of
 ``pclk`` after ``rst_n`` rose, the core clock running. One that begins
@@ -110,10 +113,10 @@ Offset     Name           Access  Reset         Content
 0x004      CTRL           RW      0x00000001    bit 0 MON_EN (shadow)
 0x008      COMMIT         WO      --            bit 0: 1 requests a commit
 0x00C      RESTART        WO      --            bit 0: 1 requests a restart
-0x010      STATUS         RO/W1C  0x00000001    see below
+0x010      STATUS         RO/W1C  0x00000009    see below
 0x014      SHIFT_COUNT    RO      0             shifts started in this chain
 0x018      APPLIED_SHIFT  RO      0             shift n of the last commit
-0x01C      NORM_NOW       RO      see below     parameters of the last shift
+0x01C      NORM_NOW       RO      0             parameters of the last shift
 0x020      FIXED_NORM     RW      0x00000061    bits 1 to 0 offset, 7 to 4
                                                 scale (shadow)
 0x040+4i   THRESH[i]      RW      see below     bits 11 to 0 threshold
@@ -138,9 +141,15 @@ Bit   Name               Access  Meaning
 3     HIST_CLEARING      RO      the histograms are being cleared
 ====  =================  ======  ==============================================
 
+STATUS reads 0x00000009 right after a core reset, and HIST_CLEARING falls
+about 256 cycles of ``clk`` after the reset ends.
+
 NORM_NOW holds the offset (bits 1 to 0), scale (bits 7 to 4, after the
 clamp to 4 to 8) and selected entry (bits 10 to 8, 0 when the monitor is
 disabled) in force for the last shift that started.
+
+THRESH[7] is stored and read back, but it does not change the selection,
+because entry 7 is taken whenever no earlier entry matches.
 
 =====  ==============  ===============
 i      THRESH[i]       NORM_TABLE[i]

@@ -346,6 +346,11 @@ shift n runs or after it ends, and of position 0 before shift 0. It keeps
 in_ready low once the next position is complete, until the next shift
 starts.
 
+The stager may withdraw a word from in_valid that the engine has not
+taken and offer another engine's word instead. An engine takes a word only
+in a cycle with both in_valid and in_ready high, and receives its own words
+in order.
+
 mon_ready is high when the next position is loaded, the retirement of the
 current shift and its counts are done, and offset and scale for the next
 shift have been registered since the last start. The top raises cfg_start
@@ -438,7 +443,8 @@ start, discarding all old-chain data, without waiting for a shift. A word
 already offered on ``dec_data`` stays offered until it is taken, and no other
 old-chain word follows it. Then ``llr_ready`` rises, and the next accepted
 word is word 0 of position 0 of the new chain. Configuration and histograms
-are kept.
+are kept. Counts of the old chain that arrive during the restart start no
+boundary and are not added to the histograms.
 
 APB interface
 ~~~~~~~~~~~~~
