@@ -84,7 +84,14 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/decoder.py",
-  "macros": [],
+  "macros": [
+    "fec_engine",
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram7_64x256",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": null,

@@ -73,7 +73,11 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/decoder.py",
-  "macros": [],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": null,
