@@ -27,20 +27,24 @@ module canberra_fec (
 
     // Resets
     wire core_reset_n;
+    wire core_port_enable;
     wire apb_reset_n;
+    wire apb_port_enable;
 
     fec_reset_sync u_core_reset (
         .clk         (clk),
         .reset_n_in  (rst_n),
         .test_mode   (test_mode),
-        .reset_n_out (core_reset_n)
+        .reset_n_out (core_reset_n),
+        .port_enable (core_port_enable)
     );
 
     fec_reset_sync u_apb_reset (
         .clk         (pclk),
         .reset_n_in  (presetn),
         .test_mode   (test_mode),
-        .reset_n_out (apb_reset_n)
+        .reset_n_out (apb_reset_n),
+        .port_enable (apb_port_enable)
     );
 
     // Engine buses
@@ -87,6 +91,7 @@ module canberra_fec (
     fec_stager u_stager (
         .clk           (clk),
         .reset_n       (core_reset_n),
+        .port_enable   (core_port_enable),
         .scan_en       (scan_en),
         .llr_data      (llr_data),
         .llr_valid     (llr_valid),
@@ -103,6 +108,7 @@ module canberra_fec (
     fec_reorder u_reorder (
         .clk           (clk),
         .reset_n       (core_reset_n),
+        .port_enable   (core_port_enable),
         .scan_en       (scan_en),
         .out_data      (out_data),
         .out_valid     (out_valid),
@@ -185,6 +191,7 @@ module canberra_fec (
     fec_apb u_apb (
         .pclk           (pclk),
         .apb_reset_n    (apb_reset_n),
+        .apb_port_enable (apb_port_enable),
         .apb_psel       (apb_psel),
         .apb_penable    (apb_penable),
         .apb_pwrite     (apb_pwrite),

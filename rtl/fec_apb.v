@@ -3,6 +3,7 @@
 module fec_apb (
     input              pclk,
     input              apb_reset_n,
+    input              apb_port_enable,
     input              apb_psel,
     input              apb_penable,
     input              apb_pwrite,
@@ -138,8 +139,8 @@ module fec_apb (
             rdata <= 32'd0;
     end
 
-    assign apb_pready = ready & apb_reset_n;
-    assign apb_pslverr = ready & error & apb_reset_n;
+    assign apb_pready = ready & apb_port_enable;
+    assign apb_pslverr = ready & error & apb_port_enable;
     assign apb_prdata = rdata;
 
     // Capture the access in the core once the request is seen

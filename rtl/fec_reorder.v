@@ -3,6 +3,7 @@
 module fec_reorder (
     input              clk,
     input              reset_n,
+    input              port_enable,
     input              scan_en,
     input      [255:0] out_data,
     input      [3:0]   out_valid,
@@ -241,7 +242,7 @@ module fec_reorder (
         word <= read_data;
 
     // Send the low half, then the high half
-    assign dec_valid = offer & reset_n;
+    assign dec_valid = offer & port_enable;
     wire dec_take = dec_valid & dec_ready;
     wire move = word_valid & (~offer | dec_take) & ~restart_hold;
 

@@ -3,6 +3,7 @@
 module fec_stager (
     input              clk,
     input              reset_n,
+    input              port_enable,
     input              scan_en,
     input      [127:0] llr_data,
     input              llr_valid,
@@ -59,7 +60,7 @@ module fec_stager (
     reg [127:0] capture1;
 
     // Accept a word
-    assign llr_ready = ready & reset_n;
+    assign llr_ready = ready & port_enable;
     wire accept = llr_valid & llr_ready;
     wire last_word = write_count == LAST_WORD;
     wire frame_end = accept & last_word;
