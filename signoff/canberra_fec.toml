@@ -62,7 +62,7 @@ load_ff = 5.0
 name = "fec_engine"
 lef = "build/fec_engine/views/fec_engine.lef"
 gds = "build/fec_engine/final/6_final.gds"
-lib = { slow = "build/fec_engine/views/fec_engine_SS.lib", fast = "build/fec_engine/views/fec_engine_FF.lib" }
+lib = { slow = "build/fec_engine/views/fec_engine_SS.lib", typical = "build/fec_engine/views/fec_engine_TT.lib", fast = "build/fec_engine/views/fec_engine_FF.lib" }
 # (a typical view too if [power] needs it; until the views exist the early run takes the
 #  engine as a black box with its RTL's ports, and leaves out its paths)
 

@@ -1,0 +1,72 @@
+# Layout settings of canberra_fec
+
+set top_module canberra_fec
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
+set block_lefs [list $::env(FLOW_ENGINE_VIEWS)/fec_engine.lef]
+set block_libs [list $::env(FLOW_ENGINE_VIEWS)/fec_engine_%CORNER%.lib]
+
+# floorplan
+set utilization 52.0
+set utilization_tolerance 0.5
+set aspect_ratio 1.6
+set core_margin 2.16
+set min_routing_layer M2
+set max_routing_layer M7
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set hold_buffers_per_pin 5
+set hold_buffer_master BUFx2_ASAP7_75t_R
+
+# Keep four rows clear around each macro, so that no cell abuts its blocked layers.
+set edge_halo [expr {4 * 0.27}]
+
+# Engine array: copies by instance and orientation, north-west, north-east, south-west and
+# south-east. The channels carry only the clock trunk, the monitor loop and power.
+set engines {u_engine0 R0 u_engine1 MY u_engine2 MX u_engine3 R180}
+set channel 10.8
+
+# Shares of the space around the array taken by the west and the south band
+set west_share 0.55
+set south_share 0.55
+
+# band SRAMs: instance, master, orientation
+set input_srams {{u_input0 fakeram_256x128 R0} {u_input1 fakeram_256x128 R0}}
+set reorder_sram {u_reorder_ram fakeram_256x64 MY}
+set histogram_srams {{u_hist_unsat fakeram7_256x32 MY} {u_hist_corr fakeram7_256x32 R0}}
+set histogram_gap 10.8
+
+# Pin groups by side, each in the order given along the edge (west to east, south to north).
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_sides {
+    left   {0.20 0.50} {llr_data* llr_valid llr_ready}
+    left   {0.52 0.60} {rst_n clk}
+    right  {0.30 0.70} {dec_data* dec_valid dec_ready}
+    bottom {0.20 0.45} {apb_*}
+    bottom {0.45 0.50} {pclk presetn}
+    bottom {0.55 0.80} {scan_* test_mode}
+}
+
+# power grid
+set grid_pin_layers {M9}
+set rail_width 0.018
+set strap_m5 {0.12 0.072 5.4 0.3}
+set strap_m6 {0.288 0.096 5.4 0.513}
+set macro_strap_m5 {0.12 0.072 2.16 0.54}
+set strap_m7 {0.544 0.256 10.8 1.0}
+set strap_m8 {1.6 1.0 21.6 2.0}
+set strap_m9 {1.6 1.0 21.6 2.0}
+
+# scan
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx1 DFFHQNx3 SDFHx1}
+set scan_chains {
+    {scan_in[4] scan_out[4] clk}
+    {scan_in[5] scan_out[5] pclk}
+}
+set scan_column_width 20.0
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# placement
+set place_density 0.60
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

@@ -1,0 +1,70 @@
+# Layout settings of fec_engine
+
+set top_module fec_engine
+set macro_masters {fakeram_256x128 fakeram7_64x256 fakeregfile_64x64}
+set block_lefs {}
+set block_libs {}
+
+# floorplan
+set utilization 54.0
+set utilization_tolerance 0.5
+set aspect_ratio 1.6
+set core_margin 2.16
+set min_routing_layer M2
+set max_routing_layer M6
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Keep four rows clear around each macro, so that no cell abuts its blocked layers.
+set edge_halo [expr {4 * 0.27}]
+set hold_buffers_per_pin 5
+set hold_buffer_master BUFx2_ASAP7_75t_R
+
+# Columns from west to east: logic columns share the free width by weight, macro columns
+# name their instances from south to north.
+set columns {
+    {logic fifo_lanes 1.0}
+    {macro R0 fakeregfile_64x64 {u_fifo0 u_fifo1 u_fifo2}}
+    {macro MY fakeram_256x128 {u_app0_lo}}
+    {logic lanes_low 1.5}
+    {macro R0 fakeram_256x128 {u_app1_lo}}
+    {macro MY fakeram_256x128 {u_app0_hi}}
+    {logic lanes_high 1.5}
+    {macro R0 fakeram_256x128 {u_app1_hi}}
+    {macro MY fakeram7_64x256 {u_minima}}
+    {logic control 1.2}
+    {macro R0 fakeram_256x128 {u_sign}}
+}
+
+# Pin groups by side, each in the order given along the edge from west to east. Outer is
+# north and inner is south for the copy at R0. The data pins sit at the east end of the outer
+# edge, so that in every mirrored copy they lie beside the vertical channel, halfway between
+# the stager and the reorder. The inner group sits at the east end as well.
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_sides {
+    top    {0.40 0.50} {scan_in scan_en scan_out}
+    top    {0.55 0.78} {out_ready out_valid out_data*}
+    top    {0.78 0.99} {in_data* in_valid in_ready}
+    bottom {0.90 0.99} {cfg_* norm_* mon_* rst_n clk}
+}
+
+# power grid
+set grid_pin_layers {M5 M6}
+set rail_width 0.018
+set strap_m5 {0.12 0.072 5.4 0.3}
+set strap_m6 {0.288 0.096 5.4 0.513}
+set macro_strap_m5 {0.12 0.072 2.16 0.54}
+
+# scan
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx1 DFFHQNx3 SDFHx1}
+set scan_chains {
+    {scan_in scan_out clk}
+}
+set scan_column_width 10.0
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# placement
+set place_density 0.60
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

@@ -1,0 +1,142 @@
+# Scan stitching by location after a first global placement
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Find the clock port that reaches a flop, through buffers, inverters and clock gates.
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        set source [$driver getInst]
+        set input [$source findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$source findITerm A]
+        }
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    error "no clock port reaches [$inst getName]"
+}
+
+# Find the net of a port.
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "no port $name"
+    }
+    return [$bterm getNet]
+}
+
+# collect the scan flops by clock port
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        dict lappend flops [clock_port $inst] $inst
+    }
+}
+dict for {port members} $flops {
+    puts "scan flops on $port: [llength $members]"
+}
+
+# Flops whose first synchronizer stage must not end a chain
+proc first_stage {inst} {
+    set name [$inst getName]
+    if {![regexp {^(.*[./])stage1([$./].*)?$} $name -> prefix suffix]} {
+        return 0
+    }
+    return [expr {[[ord::get_db_block] findInst ${prefix}stage2$suffix] ne "NULL"}]
+}
+
+# Order a chain's flops in columns from west to east, down the first column and up the next.
+# The number of columns is even, so that a chain that starts on the north edge ends there too.
+set core [$block getCoreArea]
+set column_width [expr {round($scan_column_width * $dbu)}]
+set columns [expr {int(ceil(double([$core dx]) / $column_width))}]
+if {$columns % 2} {
+    incr columns
+}
+set column_width [expr {int(ceil(double([$core dx]) / $columns))}]
+set chain_report {}
+foreach chain $scan_chains {
+    lassign $chain scan_in scan_out clock
+    if {![dict exists $flops $clock]} {
+        error "no scan flop on $clock for chain $scan_in"
+    }
+    set order {}
+    foreach inst [dict get $flops $clock] {
+        lassign [$inst getLocation] x y
+        set column [expr {min($columns - 1, ($x - [$core xMin]) / $column_width)}]
+        set key [expr {$column % 2 ? $y : -$y}]
+        lappend order [list $column $key $inst]
+    }
+    set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $order]] {lindex $entry 2}]
+
+    # move the last flop that is no first synchronizer stage to the end
+    set last [expr {[llength $order] - 1}]
+    while {$last >= 0 && [first_stage [lindex $order $last]]} {
+        incr last -1
+    }
+    if {$last < 0} {
+        error "chain $scan_in holds only first synchronizer stages"
+    }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+    # connect scan_in, each flop's QN to the next SI, and the last QN to scan_out
+    set net [port_net $scan_in]
+    foreach inst $order {
+        [$inst findITerm SI] connect $net
+        set net [[$inst findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block [$inst getName]_scan]
+            [$inst findITerm QN] connect $net
+        }
+    }
+
+    # Drive scan_out from the last flop through its port buffer, made here if the port has
+    # only a tie cell.
+    set out_net [port_net $scan_out]
+    set driver NULL
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL" || [llength [$out_net getITerms]] > 1} {
+        error "$scan_out is not driven by a tie cell or a port buffer alone"
+    }
+    if {[string match TIE* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+        set driver [odb::dbInst_create $block [$db findMaster $scan_out_buffer] \
+            scan_buffer_[regsub -all {\W} $scan_out _]]
+        [$driver findITerm Y] connect $out_net
+    } elseif {[string match BUF* [[$driver getMaster] getName]]} {
+        set tied [[$driver findITerm A] getNet]
+        [$driver findITerm A] disconnect
+        if {$tied ne "NULL" && [llength [$tied getITerms]] == 1} {
+            odb::dbInst_destroy [[lindex [$tied getITerms] 0] getInst]
+            odb::dbNet_destroy $tied
+        }
+    } else {
+        error "$scan_out is driven by [$driver getName] of [[$driver getMaster] getName]"
+    }
+    [$driver findITerm A] connect $net
+    puts "scan chain $scan_in to $scan_out on $clock: [llength $order] flops"
+    lappend chain_report [list $scan_in $scan_out $clock [lmap inst $order {$inst getName}]]
+}
