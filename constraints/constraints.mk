@@ -10,7 +10,7 @@ early-fec_engine: $(ENGINE_PLACED_DEF)
 early-synth-fec_engine: $(BUILD)/fec_engine/synth/synth.v
 	cd $(ROOT) && signoff run signoff/fec_engine.toml --early $(call early_path,$<)
 
-early-canberra_fec: $(BUILD)/canberra_fec/synth/synth.v
+early-canberra_fec: $(BUILD)/canberra_fec/synth/synth.v views-fec_engine
 	cd $(ROOT) && signoff run signoff/canberra_fec.toml --early $(call early_path,$<)
 
 # Add the checks of both levels to CI

@@ -1,0 +1,37 @@
+# canberra-fec build
+
+SHELL := /bin/bash
+ROOT  := $(abspath .)
+BUILD := $(ROOT)/build
+LEVELS := fec_engine canberra_fec
+
+.PHONY: all ci docs-check signoff-ci clean
+
+all: bench
+
+include model/model.mk
+include tb/bench.mk
+include tools/tools.mk
+include flow/flow.mk
+
+# Render the documents, failing on any markup error
+docs-check:
+	python3 -c "import sys, docutils.core; \
+[docutils.core.publish_string(open(f).read(), source_path=f, writer_name='null', \
+settings_overrides={'report_level': 2, 'halt_level': 2}) or print('rendered', f) for f in sys.argv[1:]]" \
+	    $(wildcard doc/*.rst) tests/cases/README.rst
+
+# Run the function checks of the sign-off command at both levels
+signoff-ci:
+	@status=0; for level in $(LEVELS); do \
+	    echo "== signoff $$level: lock, design, bench, coverage, mutants"; \
+	    signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
+	        --out build/signoff/ci_$$level || status=1; \
+	done; exit $$status
+
+# Everything that CI runs
+ci: docs-check model-check vectors-check bench signoff-ci ci-flow
+	@echo "ci: all checks ran"
+
+clean:
+	rm -rf $(BUILD)/*
