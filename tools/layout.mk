@@ -29,7 +29,7 @@ endef
 .PHONY: $(foreach level,$(LAYOUT_LEVELS),floorplan-$(level) place-$(level)) views-fec_engine
 $(foreach level,$(LAYOUT_LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/floorplan/2_scan.odb))
 $(foreach level,$(LAYOUT_LEVELS),$(eval place-$(level): $(BUILD)/$(level)/place/3_place.png))
-views-fec_engine: $(ENGINE_VIEWS)/fec_engine_SS.lib $(ENGINE_VIEWS)/fec_engine_FF.lib
+views-fec_engine: $(ENGINE_VIEWS)/fec_engine_SS.lib $(ENGINE_VIEWS)/fec_engine_FF.lib $(ENGINE_VIEWS)/fec_engine_TT.lib
 
 .PRECIOUS: $(BUILD)/%/floorplan/1_floorplan.sha256 $(BUILD)/%/floorplan/1_floorplan.odb \
     $(BUILD)/%/floorplan/2_pdn.sha256 $(BUILD)/%/floorplan/2_pdn.odb \
