@@ -1,0 +1,25 @@
+Runs
+====
+
+Each row is one run of the flow on the committed scripts at the named
+commit, at SS (0.63 V, 100 C) with the long-life derates and the clocks
+ideal up to the clock tree. Setup slack is the worst negative slack (WNS) and
+total negative slack (TNS) of the functional mode. Hold, overflow and DRC
+columns stay empty until the stage that measures them has run.
+
+==========  ==========  ===========  =========  =========  ======  ========  =====  ==============  =========================================
+Run         Commit      Stage        WNS (ps)   TNS (ps)   Hold    Overflow  DRC    Area (um2)      Decided
+==========  ==========  ===========  =========  =========  ======  ========  =====  ==============  =========================================
+synth-1     c4605c1     synthesis    +53.3      0          --      --        --     3,721.6 engine  LANES = 32 (23,599 cells per engine)
+synth-2     6c5dce2     synthesis    -114.0     --         --      --        --     1,165.9 top     top's own logic is 6,608 cells
+place-1     c4605c1     placement    +81.0      0          --      --        --     5,182.3 engine  engine floorplan and macro columns hold
+place-1     c4605c1     placement    -116.0     -439.6     --      --        --     2,079.0 top     reset bypass path, see place-1-top
+place-2     6c5dce2     placement    +36.5      0          --      --        --     2,143.7 top     top placed within 5% of the period
+==========  ==========  ===========  =========  =========  ======  ========  =====  ==============  =========================================
+
+Records
+-------
+
+* ``sizing.rst``: the first synthesis and the choice of LANES.
+* ``row-order.rst``: the code script's finding on the order of rows.
+* ``place-1-top.rst``: the reset path at the top's first placement.
