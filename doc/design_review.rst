@@ -5,7 +5,8 @@ The plan was read against the requirements alone, and each finding below was
 shown with a concrete failing case before the plan was changed. The table
 keeps the failing case, its severity, the fix that the specification now
 carries, and the test or run that covers it. Rows R1 to R13 come from the
-first reading of the plan, rows R14 to R18 from a second one. The status of
+first reading of the plan, rows R14 to R18 from a second one, and row R19
+from the code script's first run on the plan's schedule. The status of
 each covering test is given in the README and in runs/.
 
 .. list-table::
@@ -188,3 +189,15 @@ each covering test is given in the README and in runs/.
        histogram SRAMs before any update, and APB reads wait until that is
        done.
      - bench run ``histogram``; gate-level runs from random memory contents
+   * - R19
+     - The plan took the rows of a check position in the order 0, 1, 2 and
+       claimed that consecutive layers share no block column. Row 2 of
+       position c and row 0 of position c + 1 share 16 block columns, and the
+       later layer reads some of them up to 25 cycles before the earlier
+       layer's write-back, for every odd lag from 25 to 47.
+     - blocker
+     - Rows are taken in the order 2, 1, 0, which changes no result because
+       the rows of one position are disjoint. The shift after a shortened
+       shift 0 to 2 starts only once its write-back has ended.
+     - code script (adjacent layers share no column, no word read before its
+       write-back for any start offset); every bench run bit-exact
