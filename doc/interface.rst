@@ -81,9 +81,11 @@ APB
 ---
 
 The slave is APB3 with ``apb_pready`` and ``apb_pslverr``. Addresses are
-byte addresses, and bits 1 and 0 are ignored. Every access takes at least
-four cycles of ``pclk`` in the access phase, because it crosses into the core
-domain and back.
+byte addresses, and bits 1 and 0 are ignored. Every access that reaches
+the core takes at least four cycles of ``pclk`` in the access phase,
+because it crosses into the core domain and back. An access made while the
+APB side sees the core in reset completes with an error in its first
+access cycle.
 
 An access completes with ``apb_pslverr`` high, and has no effect, in these
 cases:

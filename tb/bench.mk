@@ -36,6 +36,8 @@ BENCH_INJECTIONS := \
 	applied:workload:APPLIED_SHIFT.reads \
 	regmap:fixed:ID..0x000..reads \
 	ready_rise:reset_core:llr_ready.high.only \
+	chain:fixed:back-to-back.read.of.THRESH.3 \
+	reset_race:histogram:read.begun.as.the.core.reset.asserts.completed.with.pslverr.0 \
 	watchdog:workload:watchdog:.no.decoded \
 	llr_reset:workload:llr_.transfer.completed \
 	dec_reset:workload:dec_.transfer.completed \

@@ -354,8 +354,11 @@ module canberra_fec_tb;
     // drive APB transfers
     bit apb_setup_started = 1'b0;
 
+    // A chained transfer starts its setup phase at the edge on which the
+    // last one completed, so that psel stays high between the two.
     task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] write_data,
-                                output logic [31:0] read_data, output logic error, output logic cut);
+                                output logic [31:0] read_data, output logic error, output logic cut,
+                                input bit chained = 1'b0);
         int waits;
         string kind;
         kind = write ? "write" : "read";
@@ -366,7 +369,8 @@ module canberra_fec_tb;
             @(posedge pclk);
 
         // start the setup phase
-        @(posedge pclk);
+        if (!chained)
+            @(posedge pclk);
         if (presetn !== 1'b1) begin
             cut = 1'b1;
             return;
@@ -791,6 +795,8 @@ module canberra_fec_tb;
             expect_read(ADDRESS_NORM_TABLE + 12'(4 * i), (i << 4) | (i & 3), $sformatf("NORM_TABLE[%0d]", i));
         end
 
+        check_back_to_back();
+
         // restore the reset values
         apb_write(ADDRESS_CTRL, 32'h00000001);
         apb_write(ADDRESS_FIXED_NORM, 32'h00000061);
@@ -800,6 +806,39 @@ module canberra_fec_tb;
         end
         check_configuration_reset();
         $display("bench: register map checks done");
+    endtask
+
+    // run transfers back to back
+    task automatic check_back_to_back();
+        logic [31:0] data;
+        logic [31:0] expected;
+        logic error;
+        logic cut;
+
+        // write and read back the thresholds with no idle cycle between transfers
+        for (int i = 0; i < 8; i++) begin
+            apb_transfer(1'b1, ADDRESS_THRESH + 12'(4 * i), 32'h300 + 32'(17 * i), data, error, cut, i > 0);
+            if (error !== 1'b0 || cut)
+                fail($sformatf("back-to-back write of THRESH[%0d] completed with pslverr or was cut", i));
+        end
+        for (int i = 0; i < 8; i++) begin
+            apb_transfer(1'b0, ADDRESS_THRESH + 12'(4 * i), 32'd0, data, error, cut, 1'b1);
+            expected = 32'h300 + 32'(17 * i);
+            if (inject == "chain" && i == 3)
+                expected = expected ^ 32'd1;
+            if (error !== 1'b0 || cut || data !== expected)
+                fail($sformatf("back-to-back read of THRESH[%0d] gives 0x%08h (pslverr %b), expected 0x%08h", i,
+                               data, error, expected));
+        end
+
+        // put an error between two normal transfers
+        apb_transfer(1'b0, 12'h024, 32'd0, data, error, cut, 1'b1);
+        if (error !== 1'b1 || cut)
+            fail("back-to-back read of the unmapped address 0x024 completed without pslverr");
+        apb_transfer(1'b0, ADDRESS_ID, 32'd0, data, error, cut, 1'b1);
+        if (error !== 1'b0 || cut || data !== ID_VALUE)
+            fail($sformatf("back-to-back read of ID after an error gives 0x%08h (pslverr %b)", data, error));
+        $display("bench: back-to-back transfers checked");
     endtask
 
     // configure a stream
@@ -1353,6 +1392,9 @@ module canberra_fec_tb;
     // read histograms in traffic and through clearing
     task automatic histogram_races();
         logic [31:0] status;
+        logic [31:0] data;
+        logic error;
+        logic cut;
         int filled;
         write_configuration(1'b0);
         start_stream(0, OFFER_ALWAYS);
@@ -1366,7 +1408,26 @@ module canberra_fec_tb;
         for (int w = 0; w < 256; w++)
             if (s0_hist_unsat[w] != 0 && filled == 0)
                 filled = w;
-        pulse_reset(1'b1, 1'b0);
+
+        // Assert rst_n within a clk cycle of a read's setup phase. The request
+        // reaches the core only after its synchronized reset has asserted, so
+        // the access can only end with pslverr.
+        fork
+            begin
+                apb_transfer(1'b0, ADDRESS_ID, 32'd0, data, error, cut);
+                if (error !== 1'b1 || cut)
+                    fail($sformatf("read begun as the core reset asserts completed with pslverr %b (cut %b)", error,
+                                   cut));
+                else
+                    $display("bench: read begun as the core reset asserts completed with pslverr");
+            end
+            begin
+                wait (apb_setup_started);
+                if (inject == "reset_race")
+                    wait (!apb_setup_started);
+                pulse_reset(1'b1, 1'b0);
+            end
+        join
         wait_core_access_allowed();
         read_status(status);
         if (status[STATUS_HIST_CLEARING] !== 1'b1)
@@ -1391,7 +1452,8 @@ module canberra_fec_tb;
     endtask
 
     // Each +inject=NAME makes one check fail once. data, hist, norm, applied,
-    // regmap and ready_rise expect a wrong value, and watchdog stops taking
+    // regmap, ready_rise and chain expect a wrong value, reset_race asserts
+    // rst_n only after the read it should meet, and watchdog stops taking
     // decoded words. llr_reset, dec_reset, apb_reset, dec_hold, unknown_ready
     // and unknown_prdata feed the assertions a bad port value; the last two
     // can show only in four states.

@@ -4,7 +4,6 @@ import argparse
 import os
 import re
 import shlex
-import shutil
 import subprocess
 import sys
 import time
@@ -24,15 +23,13 @@ SCAN_CELL = re.compile(r"^\s*(SDFH\w*_ASAP7_75t_\w+)\s+(\S+)\s*\(")
 SHIFT_PERIOD_NS = 10
 MARGIN_CYCLES = 200
 
-# Chains of each level: scan port bit, clock and where the length comes from
+# Inputs held high during the shift, and the top's scan bits that run through an engine
 LEVELS = {
     "fec_engine": {
-        "ports": "scalar",
         "inputs_high": ["scan_en", "rst_n"],
         "engine_chains": [],
     },
     "canberra_fec": {
-        "ports": "vector",
         "inputs_high": ["scan_en", "test_mode", "rst_n", "presetn"],
         "engine_chains": [0, 1, 2, 3],
     },
