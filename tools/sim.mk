@@ -59,3 +59,7 @@ bench-4state-inject: $(SIM_FILES)
 	done; \
 	echo "$$missed injections not detected"; \
 	[ $$missed -eq 0 ]
+
+# netlist simulations
+-include tools/scan.mk
+-include tools/xcheck.mk
