@@ -19,7 +19,7 @@ docs-check:
 	python3 -c "import sys, docutils.core; \
 [docutils.core.publish_string(open(f).read(), source_path=f, writer_name='null', \
 settings_overrides={'report_level': 2, 'halt_level': 2}) or print('rendered', f) for f in sys.argv[1:]]" \
-	    $(wildcard doc/*.rst) tests/cases/README.rst
+	    $(wildcard doc/*.rst runs/*.rst) tests/cases/README.rst tools/README.rst
 
 # Run the function checks of the sign-off command at both levels
 signoff-ci:
