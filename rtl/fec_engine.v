@@ -467,7 +467,15 @@ module fec_engine #(
         start_odd <= shift_start ? 1'b1 : !start_odd;
     end
 
-    start_spacing_even: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    // Arm the checks once reset has acted, since gate-level runs start from any state
+    reg checks_waiting;
+
+    always @(posedge clk) begin
+        if (reset)
+            checks_waiting <= 1'b0;
+    end
+
+    start_spacing_even: assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_waiting !== 1'b0)
         !(shift_start && start_seen && start_odd));
 
 endmodule

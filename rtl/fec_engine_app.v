@@ -174,11 +174,19 @@ module fec_engine_app (
     assign read_data0 = captured0;
     assign read_data1 = captured1;
 
+    // Arm the checks once reset has acted, since gate-level runs start from any state
+    reg checks_waiting;
+
+    always @(posedge clk) begin
+        if (reset)
+            checks_waiting <= 1'b0;
+    end
+
     // Allow one access per bank and cycle (DR1)
-    bank0_single_access: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    bank0_single_access: assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_waiting !== 1'b0)
         !(read0 && writeback0) && !(read0 && slot0) && !(writeback0 && slot0));
 
-    bank1_single_access: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    bank1_single_access: assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_waiting !== 1'b0)
         !(read1 && writeback1) && !(read1 && slot1) && !(writeback1 && slot1));
 
 endmodule

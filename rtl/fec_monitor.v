@@ -166,9 +166,17 @@ module fec_monitor (
         end
     end
 
+    // Arm the checks once reset has acted, since gate-level runs start from any state
+    reg checks_waiting;
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            checks_waiting <= 1'b0;
+    end
+
     // Check the loop to the engines' input registers takes at most nine cycles (DR5).
     // counts_in follows the last mon_valid by one cycle, and the engines register norm_valid one cycle later.
-    dr5_loop: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    dr5_loop: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || checks_waiting !== 1'b0)
         $past(counts_in, 6) |-> (norm_valid || $past(norm_valid, 1) || $past(norm_valid, 2)
                                  || $past(norm_valid, 3) || $past(norm_valid, 4) || $past(norm_valid, 5)));
 

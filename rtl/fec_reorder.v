@@ -276,14 +276,22 @@ module fec_reorder (
     always @(posedge output_clk)
         dec_data <= half ? word[63:32] : word[31:0];
 
+    // Arm the checks once reset has acted, since gate-level runs start from any state
+    reg checks_waiting;
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            checks_waiting <= 1'b0;
+    end
+
     // Check one grant and one SRAM access per cycle (DR4)
-    dr4_one_grant: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    dr4_one_grant: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || checks_waiting !== 1'b0)
         (out_ready & (out_ready - 4'd1)) == 4'd0);
 
-    dr4_one_access: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    dr4_one_access: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || checks_waiting !== 1'b0)
         !(taken && read_issue));
 
-    dr4_write_kept: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    dr4_write_kept: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || checks_waiting !== 1'b0)
         taken |=> (sram_enable && sram_write));
 
 endmodule
