@@ -5,9 +5,10 @@ The block is verified at the ports of ``canberra_fec`` by one self-checking
 testbench, ``canberra_fec_tb``. It reads the vector cases that the reference
 model writes, offers their LLR words on ``llr_``, takes the decoded words on
 ``dec_`` and compares each with the model, and drives the APB registers on
-``pclk``. The engine has no bench of its own. It is verified inside the top,
-and the sign-off configuration of ``fec_engine`` runs the same bench with its
-mutants and coverage taken in ``u_engine0``.
+``pclk``. A second bench, ``fec_engine_tb``, drives one ``fec_engine`` at
+its own ports from the engine cases of the model. The sign-off configuration
+of ``fec_engine`` runs both, the top bench with its mutants and coverage taken
+in ``u_engine0`` and the engine bench on the engine alone.
 
 Two smaller scripts check the netlists. The scan shift simulation pushes a
 pattern through every chain of the placed netlist, and the four-state reset
@@ -29,6 +30,9 @@ Target                            What it does
                                   must fail its run with the expected message
 ``make bench-4state``             the twelve runs in four states
 ``make bench-4state-inject``      the two faults that only four states can show
+``make engine-bench``             the ten engine bench runs in Verilator
+``make engine-bench-inject``      each injected fault of the engine bench, which
+                                  must fail its run with the expected message
 ``make scan-sim-fec_engine``      scan shift simulation of the placed engine
 ``make scan-sim-canberra_fec``    scan shift simulation of the placed top, with
                                   the placed engine netlist in each engine
@@ -124,12 +128,130 @@ unknown_ready   workload      assertion on an unknown ``llr_ready`` (four states
 unknown_prdata  workload      assertion on unknown APB read data (four states)
 ==============  ============  ===================================================
 
+Engine bench
+------------
+
+The engine bench reads an engine case, offers the 48 input words of each
+position on ``in_``, pulses ``norm_valid`` with the offset and scale of the
+next shift, and raises ``cfg_start`` once ``mon_ready`` is high. It starts
+shifts only on even cycles, so that starts are an even number of cycles
+apart, and at least four cycles after the pulse that carries the shift's
+parameters. It takes the decision words on ``out_`` and compares every word,
+and ``mon_unsat`` and ``mon_corrected`` at every ``mon_valid``, with the
+model. In cycles without an offer ``in_data`` carries random words, as
+another engine's would, and between pulses ``norm_offset`` and
+``norm_scale`` carry random values. Each run resets the engine for 32 cycles
+first and keeps checking for 400 cycles after the last count.
+
+==============================  ==================================================
+Rule                            Check
+==============================  ==================================================
+Decision words                  every word equals the model's, none comes after
+                                the last, and none before the shift that retires
+                                it has started
+Counts                          one ``mon_valid`` for each started shift, with
+                                both counts equal to the model's and all 21 words
+                                of the retired position taken before it
+Held word                       ``out_valid`` and ``out_data`` hold from a cycle
+                                with ``out_ready`` low until the word is taken,
+                                across ``cfg_restart`` too
+``in_ready``                    low from the last word of the next position until
+                                the start of that position's shift
+``mon_ready``                   high only after a ``norm_valid`` pulse since the
+                                last start, with the next position complete and
+                                the counts of the current shift given, from the
+                                fourth cycle after a start or a restart
+Reset                           ``in_ready``, ``out_valid``, ``mon_valid`` and
+                                ``mon_ready`` low from the third cycle of
+                                ``rst_n`` low
+Restart                         from the fifth cycle after ``cfg_restart``, no
+                                old-chain word offered except one already held,
+                                and no old-chain counts
+Watchdog                        a word taken, a decision word, a count or a start
+                                at least every 20,000 cycles, and at most 200,000
+                                cycles in all
+==============================  ==================================================
+
+================================  ==================================================
+Run                               What it adds
+================================  ==================================================
+engine_workload, seed 1           input offered in every cycle, ``out_ready`` high,
+                                  ``norm_valid`` 2 to 40 cycles after each start,
+                                  cycles per position printed
+engine_gaps, seeds 2 and 8        input in bursts of 1 to 60 cycles and gaps of 0
+                                  to 90, with a quarter of the burst cycles left
+                                  out so that offers are withdrawn, ``out_ready``
+                                  random, starts delayed by up to 40 cycles
+engine_scale, seed 3              scale fields 0 to 15 at 5.0 dB, ``norm_valid``
+                                  2 to 700 cycles into each shift
+engine_norm, seeds 4 and 10       ``norm_valid`` only once the counts of the shift
+                                  are given and the next position is in, 1 to 150
+                                  cycles later
+engine_backpressure, seed 5       ``out_ready`` low for 300 to 2,500 cycles at a
+                                  time
+engine_restart, seeds 6 and 9     ``cfg_restart`` 10 to 560 cycles into shift 6 of
+                                  chain 0, then chain 1 from its start
+engine_reset, seed 7              ``rst_n`` low for 4 to 12 cycles in shift 6 of
+                                  chain 0, then chain 1 from its start
+================================  ==================================================
+
+The gaps, backpressure, restart and reset runs pick one of three times for each
+``norm_valid``, early, at any time in the shift or late, and in three of four
+shifts put a pulse with random values before it. The engine must use the
+last pulse before the start.
+
+The engine ports leave some behaviour open, and the bench assumes the
+following. A scale field outside 4 to 8 is decoded with the layer update
+formula as it stands, without the top's clamp. A word offered on ``out_``
+when ``cfg_restart`` comes stays offered until it is taken, and no other
+old-chain word follows, as for ``dec_`` at the top. A reset of 4 to 12 cycles
+returns the engine to the chain start. ``norm_valid`` may come at any time
+after a start.
+
+In ``make engine-bench`` on this revision all ten runs passed in 0.1 s each.
+engine_workload took 546.3 cycles per position over its 16 shifts, of which
+shifts 0 to 2 are short. The same ten runs also
+passed in the four-state simulator, at 0.2 to 0.6 s each, started by hand
+with the engine's file list. No make target runs them in four states yet.
+
+Each fault below is a plusarg ``+inject=NAME`` that feeds one check a bad
+value. ``make engine-bench-inject`` runs them all, and every one failed its
+run with the expected message on this revision.
+
+================  ===================  =============================================
+Fault             Run                  Check that fails
+================  ===================  =============================================
+data              engine_workload      decision word 5
+unsat             engine_workload      ``mon_unsat`` of shift 2
+corrected         engine_workload      ``mon_corrected`` of shift 5
+hold              engine_workload      held word, taken word 30 seen as not taken
+in_ready_full     engine_workload      ``in_ready`` with position 2 complete
+ready_norm        engine_norm          ``mon_ready`` without ``norm_valid``
+ready_loaded      engine_gaps          ``mon_ready`` before the position is complete
+ready_counts      engine_workload      ``mon_ready`` before the counts of the shift
+counts_words      engine_workload      counts of shift 5 before its last word
+mon_valid_extra   engine_workload      ``mon_valid`` with no shift waiting
+reset_outputs     engine_workload      ``in_ready`` in reset
+restart_quiet     engine_restart       old-chain word after the restart
+extra_word        engine_workload      a word after the last expected one
+early_word        engine_workload      word 21 before shift 5 starts
+watchdog          engine_workload      watchdog, ``out_ready`` held low
+cycle_cap         engine_workload      cycle cap, lowered to 2,000
+meta              engine_workload      shift count in meta.hex against the words
+short_files       engine_workload      a vector file one line short
+files             engine_workload      a case folder that does not exist
+second_chain      engine_workload      run and case disagree on a second chain
+none              engine_unknown       an unknown test name
+================  ===================  =============================================
+
 Coverage and mutants
 --------------------
 
 These figures come from ``signoff run signoff/fec_engine.toml --only
 coverage,mutants`` and ``signoff run signoff/canberra_fec.toml --only
-coverage,mutants`` on this revision of the bench.
+coverage,mutants`` on this revision of the benches. The engine column
+counts the top bench and the engine bench together. The engine's
+coverage is the same as with the top bench alone.
 
 ============================  ==========================  ==========================
 Figure                        fec_engine                  canberra_fec
@@ -138,7 +260,7 @@ Lines                         99.8% (566 of 567)          99.5% (1,072 of 1,077)
 Branches                      99.6% (279 of 280)          99.1% (528 of 533)
 Mutants, all                  26 of 30 (1 proved          27 of 30 (1 set aside)
                               equivalent)
-Mutants, control logic        17 of 20 (2 proved          18 of 20 (3 proved
+Mutants, control logic        19 of 20 (2 proved          18 of 20 (3 proved
                               equivalent)                 equivalent)
 ============================  ==========================  ==========================
 
@@ -151,10 +273,22 @@ the test-mode arm of the reset synchronizer.
 Survivors
 ~~~~~~~~~
 
+The engine bench catches two mutants that survived the top bench in the
+engine's draw. With ``fec_engine_monitor.v:42``, start inverted for
+``offset``, the offset of a shift follows a ``norm_valid`` that comes during
+it, and the counts differ from the model. With ``fec_engine_monitor.v:47``,
+``norm_pending`` never cleared, ``mon_ready`` rises without a
+``norm_valid`` since the last start. The sign-off run records
+engine_scale, seed 3, as the catching run of both. Its notes also give the
+figures of the top bench alone, which are what a release counts, since an
+extra bench does not count there. For the engine these are 26 of 30 and 17
+of 20.
+
 None of the survivors below changes a port or register of ``canberra_fec``
 in a way that the specification rules out. With each of them, the workload,
 bursts, backpressure and restart runs of the sign-off build also ended in the
-same cycle as without a mutant, except with the reorder grant mutant.
+same cycle as without a mutant, except with the reorder grant mutant. The
+engine's survivors also pass every run of the engine bench.
 
 ==================================  ==============================================
 Mutant                              Why the top cannot show it
@@ -164,7 +298,9 @@ Mutant                              Why the top cannot show it
 ``taken_accept``                    register through the input buffer only after
                                     a take, and offers that engine its next word
                                     several cycles later, when ``in_ready`` is
-                                    high again.
+                                    high again. In the engine bench only the
+                                    rate of taking words changes, for which the
+                                    specification gives no rule.
 ``fec_engine_signs.v:83``, lost     ``read_done`` differs only in the first cycle
 reset of ``read_done``              of a reset. The word register is clocked
                                     during reset anyway, and the top holds the
@@ -175,22 +311,14 @@ in the R2 clamp                     next Q of the check is unchanged. A decision
                                     changes only when the weakest edge holds
                                     Q = 14 against the message while every other
                                     edge is at 16 or more, at the check's last
-                                    update. No case reaches that; it needs a
-                                    stream searched for it with the model.
+                                    update. The engine_scale run saturates R2
+                                    far more often with scale fields up to 15,
+                                    but no output changed either. A case needs a
+                                    stream searched for it with the model, and
+                                    the lane that a draw picks varies.
 ``fec_engine_schedule.v:244``,      The edge pipeline is clocked in every cycle.
 ``s1_valid`` stuck at 1 in          Every stage that is read is qualified by its
 ``line_enable``                     valid or active bit, so only power changes.
-``fec_engine_monitor.v:42``,        The offset follows the registered offset
-start inverted for ``offset``       except in the start cycle. The top pulses
-                                    ``norm_valid`` only before shift 0 or after
-                                    the engine reports the counts of a shift,
-                                    when its half-passes are done, so every
-                                    layer still sees the offset of its shift.
-``fec_engine_monitor.v:47``,        ``mon_ready`` no longer waits for
-``norm_pending`` never cleared      ``norm_valid``. The top starts a shift only
-                                    when its own parameters are loaded and all
-                                    four engines are ready, and the other three
-                                    still wait.
 ``fec_engine_lane.v:102``, lane     The index is not cleared at the start of a
 28, ``start_index`` not             half-pass. It is kept only when every
 restarted                           ``|Q|`` is 31, and then R1 equals R2, so no
@@ -198,7 +326,8 @@ restarted                           ``|Q|`` is 31, and then R1 equals R2, so no
 ``fec_engine_loader.v:251``,        ``in_ready`` is high during reset and
 engine 1, ``in_ready`` set          restart. The stager offers no word in those
 in reset                            cycles, and ``in_ready`` is high right after
-                                    them while position 0 loads.
+                                    them while position 0 loads. The engine
+                                    bench checks ``in_ready`` in reset.
 ``fec_sram_64x256.v:12``,           The minima macro of engine 3 reads in idle
 engine 3, ``ce_in`` stuck at 1      cycles. The read registers take its output
                                     only after a read that the minima memory
@@ -219,11 +348,17 @@ pointer update inverted             eligible, so the grant order becomes a fixed
 engine 2, ``norm_valid``            in every cycle but the pulse. The top holds
 inverted for ``next_offset``        ``norm_offset`` and ``norm_scale`` from one
                                     pulse to the next and starts a shift at least
-                                    three cycles after it.
+                                    three cycles after it. The engine bench
+                                    changes both inputs between pulses.
 ==================================  ==============================================
 
-An engine-level bench that drives the engine ports alone would reach the
-loader, monitor and ``in_ready`` mutants, since the top masks them.
+The rows of ``fec_engine_loader.v:251`` and ``fec_engine_monitor.v:37`` come
+from the top's draw, in which the engine bench does not run. With each change made by hand in a copy of the engine's RTL, all ten
+engine bench runs failed, on ``in_ready`` in reset and on the counts of shift
+1, 2 or 3. With the ``taken_accept`` change made the same way, all ten
+passed. The other engine survivors, in the sign memory, the schedule and the
+lanes, leave the engine ports unchanged by the reasoning above, and the
+sign-off's proof did not show them equivalent.
 
 Scan shift simulation
 ---------------------
@@ -285,9 +420,10 @@ unknown right after the release, and the check failed as intended.
 What is not checked
 -------------------
 
-* The engine ports are seen only through the top. Engine behaviour that the
-  top never exercises, such as ``norm_valid`` within a shift or a short
-  engine reset, is not checked.
+* The engine bench checks no rate at which the engine takes input words,
+  because the specification sets none.
+* The engine bench runs in the four-state simulator only by hand. No make
+  target or sign-off entry runs it there.
 * The order in which the reorder grants the engines is not checked, as the
   specification does not fix it.
 * The minimum of four access cycles on APB is not checked. An access made

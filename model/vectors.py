@@ -19,6 +19,7 @@ COMMIT_FRAME = 8
 COMMIT_BEFORE = 3
 COMMIT_AFTER = 3
 NORM_CANDIDATES = (0x71, 0x70, 0x81, 0x61, 0x62, 0x52, 0x53, 0x43)
+ENGINE_CUT_SHIFT = 6
 
 
 class Stream:
@@ -268,6 +269,110 @@ def commit_case(root):
     case.finish()
 
 
+def engine_norms(count, rng, low, high):
+    # Draw an offset and a scale field for every shift, each unlike the one before
+    norms = []
+    for _ in range(count):
+        while True:
+            offset = int(rng.integers(0, 4))
+            scale = int(rng.integers(low, high + 1))
+            if not norms or (offset != norms[-1][0] and scale != norms[-1][1]):
+                break
+        norms.append((offset, scale))
+    return norms
+
+
+def engine_decode(llr, norms):
+    # Decode one chain with the offset and scale of each shift given as they
+    # reach the engine, with no clamp of the scale field
+    app = llr.astype(np.int16)
+    store = model.CheckStore(1, llr.shape[1])
+    channel_bits = (llr < 0).astype(np.uint8)
+    result = model.Result()
+    result.words = []
+    result.unsatisfied = []
+    result.corrected = []
+    for n, (offset, scale) in enumerate(norms):
+        t = n - 3
+        unsatisfied = 0
+        for c, r in model.code.shift_layers(n):
+            unsatisfied += int(model.layer_update(app, store, c, r, t, offset, scale)[0])
+        corrected = 0
+        if t >= 1:
+            decisions = (app[:, t - 1] < 0).astype(np.uint8)
+            corrected = int((decisions != channel_bits[:, t - 1]).sum())
+            halves = model.output_words(decisions[:, :model.INFO_COLUMNS])
+            result.words += [low | (high << 32) for low, high in zip(halves[0::2], halves[1::2])]
+        result.unsatisfied.append(unsatisfied)
+        result.corrected.append(corrected)
+    return result
+
+
+def engine_agrees_with_decode(stream):
+    # Run the whole-block decoder on one chain and feed its norms to the
+    # engine decoder, which must give the same words and counts
+    llr = stream.llr[:1]
+    whole = model.decode(llr, {0: model.Config()})
+    norms = [(offset, scale) for entry, offset, scale in whole.norms]
+    engine = engine_decode(llr, norms)
+    halves = [low | (high << 32) for low, high in zip(whole.words[0::2], whole.words[1::2])]
+    if engine.words != halves:
+        raise AssertionError("engine decoder: decision words differ from the block decoder")
+    if engine.unsatisfied != [row[0] for row in whole.unsatisfied]:
+        raise AssertionError("engine decoder: unsatisfied counts differ from the block decoder")
+    if engine.corrected != [row[0] for row in whole.corrected]:
+        raise AssertionError("engine decoder: corrected counts differ from the block decoder")
+    print(f"  engine decoder agrees with the block decoder on {len(norms)} shifts of one chain")
+
+
+def engine_chain(case, index, positions, ebn0, seed, scale_range):
+    stream = Stream(f"chain {index}", positions, ebn0, seed)
+    llr = stream.llr[:1]
+    norms = engine_norms(positions, np.random.default_rng(seed + 50), *scale_range)
+    result = engine_decode(llr, norms)
+    prefix = f"s{index}"
+    case.write(f"{prefix}_llr.hex", model.stream_words(llr), 32)
+    case.write(f"{prefix}_norm.hex", [(offset << 4) | scale for offset, scale in norms], 2)
+    case.write(f"{prefix}_dec.hex", result.words, 16)
+    case.write(f"{prefix}_unsat.hex", result.unsatisfied, 3)
+    case.write(f"{prefix}_corrected.hex", result.corrected, 3)
+    case.meta[2 * index] = positions * model.WORDS_IN
+    case.meta[2 * index + 1] = len(result.words)
+    case.meta[4 + index] = positions
+    # Report the decoding of the chain
+    retired = result.corrected[model.LATENCY_FRAMES:]
+    sent = np.array(model.expected_words(stream.info[:1], positions - model.LATENCY_FRAMES), dtype=np.uint64)
+    got = np.array([part for word in result.words for part in (word & model.WORD_MASK, word >> 32)],
+                   dtype=np.uint64)
+    errors = sum(bin(int(x)).count("1") for x in sent ^ got)
+    print(f"  {case.name} chain {index}: Eb/N0 {ebn0} dB, {positions} positions, scales {[k for o, k in norms]}, "
+          f"offsets {[o for o, k in norms]}")
+    print(f"  {case.name} chain {index}: unsatisfied {result.unsatisfied}, corrected {result.corrected}, "
+          f"decoded errors {errors}, corrected bits per position max {max(retired)}")
+    return stream
+
+
+def engine_case(root, name, chains, ebn0, seed, scale_range=(4, 8), cut_shift=0):
+    print(f"case {name}")
+    case = CaseWriter(root, name)
+    streams = [engine_chain(case, index, positions, ebn0, seed + index, scale_range)
+               for index, positions in enumerate(chains)]
+    case.meta[6] = cut_shift
+    case.finish()
+    return streams
+
+
+def engine_cases(root):
+    streams = engine_case(root, "engine_workload", (16,), MODERATE_EBN0, 2001)
+    engine_agrees_with_decode(streams[0])
+    engine_case(root, "engine_gaps", (14,), TABLE_EBN0, 2101)
+    engine_case(root, "engine_scale", (14,), NOISE_EBN0, 2201, scale_range=(0, 15))
+    engine_case(root, "engine_norm", (14,), TABLE_EBN0, 2301)
+    engine_case(root, "engine_backpressure", (12,), MODERATE_EBN0, 2401)
+    engine_case(root, "engine_restart", (12, 10), TABLE_EBN0, 2501, cut_shift=ENGINE_CUT_SHIFT)
+    engine_case(root, "engine_reset", (12, 10), TABLE_EBN0, 2601, cut_shift=ENGINE_CUT_SHIFT)
+
+
 def build(root):
     start = time.time()
     root.mkdir(parents=True, exist_ok=True)
@@ -287,6 +392,7 @@ def build(root):
     two_stream_case(root, "restart", (8, 8), MODERATE_EBN0, 1001, keep_histograms=True, parameter_a=RESTART_WORDS)
     single_case(root, "fixed", 10, MODERATE_EBN0, 1101, writes=[(0x004, 0x0), (0x020, 0x70)])
     single_case(root, "histogram", 12, TABLE_EBN0, 1201)
+    engine_cases(root)
     # Check the size of the set
     size = sum(path.stat().st_size for path in root.rglob("*") if path.is_file())
     print(f"vectors written to {root}: {size / 1e6:.2f} MB in {time.time() - start:.1f} s")

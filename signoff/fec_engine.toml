@@ -50,6 +50,23 @@ model = ["tb/macros/fakeram_256x64.v"]
 name = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.v"]
 
+# the engine's own bench, which drives the engine ports directly
+[[extra_bench]]
+top = "fec_engine_tb"
+files = ["tb/fec_engine_tb.sv"]
+plusargs = [
+    "+test=engine_workload +seed=1",
+    "+test=engine_gaps +seed=2",
+    "+test=engine_scale +seed=3",
+    "+test=engine_norm +seed=4",
+    "+test=engine_backpressure +seed=5",
+    "+test=engine_restart +seed=6",
+    "+test=engine_reset +seed=7",
+    "+test=engine_gaps +seed=8",
+    "+test=engine_restart +seed=9",
+    "+test=engine_norm +seed=10",
+]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]

@@ -105,4 +105,5 @@ bench-inject: $(BENCH_BINARY)
 	echo "$$missed injections not detected"; \
 	[ $$missed -eq 0 ]
 
+include tb/engine_bench.mk
 -include tools/sim.mk
