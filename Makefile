@@ -30,7 +30,7 @@ signoff-ci:
 	done; exit $$status
 
 # Everything that CI runs
-ci: docs-check model-check vectors-check bench signoff-ci ci-flow
+ci: docs-check model-check vectors-check bench engine-bench signoff-ci ci-flow
 	@echo "ci: all checks ran"
 
 clean:

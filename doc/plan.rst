@@ -351,6 +351,12 @@ taken and offer another engine's word instead. An engine takes a word only
 in a cycle with both in_valid and in_ready high, and receives its own words
 in order.
 
+norm_valid may come at any time after a start, and the offset and scale of
+the last pulse before cfg_start are in force for that shift. The engine
+applies the scale as given, since the monitor sends only 4 to 8. After
+cfg_restart or a reset the engine is at the chain start, and an out_ word
+already offered stays offered until out_ready takes it.
+
 mon_ready is high when the next position is loaded, the retirement of the
 current shift and its counts are done, and offset and scale for the next
 shift have been registered since the last start. The top raises cfg_start
