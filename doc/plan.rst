@@ -354,7 +354,7 @@ in order.
 norm_valid may come at any time after a start, and the offset and scale of
 the last pulse before cfg_start are in force for that shift. The engine
 applies the scale as given, since the monitor sends only 4 to 8. After
-cfg_restart or a reset the engine is at the chain start, and an out_ word
+cfg_restart or a reset the engine is at the chain start, and a decision word
 already offered stays offered until out_ready takes it.
 
 mon_ready is high when the next position is loaded, the retirement of the
