@@ -52,7 +52,10 @@ foreach entry $input_srams {
     lassign $entry name master orientation
     set inst [find_macro $master $name]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-    set y [expr {double([[$inst getBBox] yMax]) / $dbu}]
+
+    # Leave the wide-metal spacing of M4 between the stacked SRAMs, whose lowest pins lie 48 nm
+    # above their edge, next to the M4 obstruction of the SRAM below.
+    set y [expr {double([[$inst getBBox] yMax]) / $dbu + $stack_spacing}]
 }
 
 # reorder SRAM in the east band, its pins to the reorder

@@ -20,6 +20,7 @@ set hold_buffer_master BUFx2_ASAP7_75t_R
 
 # Keep four rows clear around each macro, so that no cell abuts its blocked layers.
 set edge_halo [expr {4 * 0.27}]
+set stack_spacing 0.072
 
 # Engine array: copies by instance and orientation, north-west, north-east, south-west and
 # south-east. The channels carry only the clock trunk, the monitor loop and power.
@@ -70,3 +71,35 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 # placement
 set place_density 0.60
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# clock tree
+set clock_wire_layer M6
+set clock_trunk_layers M6-M7
+set clock_buffers {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_max_skew 30
+set clock_cluster_diameter 60
+set clock_buffer_distance 100
+set engine_names {u_engine0 u_engine1 u_engine2 u_engine3}
+set engine_clock_buffer BUFx16f_ASAP7_75t_SL
+
+# Repairs after the tree leave out BUFx2: routed, it drives two SRAM inputs at 105 ps at SS,
+# over the 100 ps limit.
+set tree_dont_use {BUFx2_ASAP7_75t_*}
+set port_buffer BUFx4_ASAP7_75t_R
+set constant_ports {scan_en test_mode}
+set slew_margin 20
+set setup_margin 10
+# Hold is repaired with 20 ps in hand at FF, as the routed wires took up to 26 ps from input
+# paths that met at the placement.
+set hold_margin {SS 10 FF 20}
+
+# routing
+set routing_adjustment 0.25
+set eco_hold_margin 5
+set clock_slew_aim 55
+
+# finish
+set filler_cells {
+    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

@@ -64,7 +64,9 @@ foreach column $columns {
         set inst [find_macro $master $name]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
         set box [$inst getBBox]
-        set y [expr {double([$box yMax]) / $dbu}]
+        # Leave the wide-metal spacing of M4 between stacked macros. Their M4 obstructions span
+        # the whole width, and the snap of the pins to the tracks alone leaves them 32 nm apart.
+        set y [expr {double([$box yMax]) / $dbu + $stack_spacing}]
         puts [format "macro %-24s %-18s %-4s at %8.3f %8.3f" [$inst getName] $master \
             [$inst getOrient] [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
     }

@@ -4,8 +4,13 @@ set corner $::env(FLOW_CORNER)
 source [file dirname [info script]]/common.tcl
 set source_stage $::env(FLOW_VIEW_SOURCE)
 open_stage $source_stage
+
+# Time with the built tree and the extracted wires of this corner, from constraints without
+# driving cells.
+set ::clock_tree_built 1
 read_mode_sdc func $::env(FLOW_SDC_VIEW)
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(FLOW_VIEW_PARASITICS)
 
 # write the views
 file mkdir $results/views

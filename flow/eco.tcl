@@ -1,0 +1,101 @@
+# Hold repair at the fast corner on the routed database
+
+set corner FF
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/stages.tcl
+open_stage $results/route/5_route.odb
+set ::clock_tree_built 1
+read_mode_sdc func $::env(FLOW_SDC_FUNC)
+set_dont_use [concat $dont_use $tree_dont_use]
+run_hook repair
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_trunk_layers
+
+# time on the extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/route/5_2_eco_before_$corner.spef
+read_spef $results/route/5_2_eco_before_$corner.spef
+report_stage "detailed route, extracted" $results/route/5_2_eco.before.rpt
+
+# route the changes incrementally
+global_route -start_incremental
+
+# Put a buffer halfway in front of each clock pin whose edge is slower than the aim, as the
+# tree can leave a long wire across a channel.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set slow {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set pin [sta::db_to_sta_pin $iterm]
+        if {[get_property $pin slew_max] > $clock_slew_aim} {
+            lappend slow [list $pin [$driver getInst] [$iterm getInst] [get_property $pin slew_max]]
+        }
+    }
+}
+set count 0
+foreach entry $slow {
+    lassign $entry pin source sink slew
+    lassign [$source getLocation] x y
+    lassign [$sink getLocation] sink_x sink_y
+    insert_buffer -buffer_cell [[$source getMaster] getName] -load_pins $pin \
+        -location [list [expr {($x + $sink_x) / 2.0 / $dbu}] [expr {($y + $sink_y) / 2.0 / $dbu}]] \
+        -buffer_name clock_repeater -net_name clock_repeater
+    puts [format "clock repeater in front of %s, whose edge took %.1f ps" [get_full_name $pin] $slew]
+    incr count
+}
+puts "clock repeaters: $count"
+
+# Repair hold alone, since setup binds at the slow corner, where the routed database has slack
+# for a few buffers.
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+global_connect
+global_route -end_incremental
+detailed_route -output_drc $results/route/5_2_eco.drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -droute_end_iter 64 -verbose 1
+
+# Route the nets that the markers left name once more from nothing, as wires that the router
+# keeps can hem in a pin.
+for {set round 1} {$round <= 2} {incr round} {
+    set handle [open $results/route/5_2_eco.drc.rpt]
+    set matches [regexp -all -inline -- {net:(\S+)} [read $handle]]
+    close $handle
+    set names [lsort -unique [lmap {match name} $matches {set name}]]
+    if {[llength $names] == 0} {
+        break
+    }
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "round $round: routing [llength $names] nets again: $names"
+    detailed_route -output_drc $results/route/5_2_eco.drc.rpt -bottom_routing_layer $min_routing_layer \
+        -top_routing_layer $max_routing_layer -droute_end_iter 64 -verbose 1
+}
+
+# count the markers left
+set handle [open $results/route/5_2_eco.drc.rpt]
+set markers [regexp -all -- {violation type:} [read $handle]]
+close $handle
+puts "routing markers left after the repair: $markers"
+
+# time the repaired database
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/route/5_2_eco_$corner.spef
+read_spef $results/route/5_2_eco_$corner.spef
+report_clock_tree $results/route/5_2_eco.clock.rpt
+report_stage "hold repaired at $corner on the routes, extracted" $results/route/5_2_eco.rpt
+report_checks -path_delay min -group_path_count 20 -fields {fanout capacitance slew} \
+    -format full_clock > $results/route/5_2_eco.hold_paths.rpt
+
+write_stage $results/route/5_2_eco

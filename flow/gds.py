@@ -1,0 +1,69 @@
+# GDS merge of a routed DEF with the cell layouts
+
+import argparse
+import re
+import sys
+
+import klayout.db as db
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Stream a routed DEF to GDS with the layouts of its cells.")
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
+    parser.add_argument("--top", required=True, help="name of the design's top cell")
+    parser.add_argument("--tech", required=True, help="KLayout technology file with the layer map")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cells' LEFs")
+    parser.add_argument("--gds", nargs="+", required=True, help="GDS files of the standard cells")
+    parser.add_argument("--blocks", nargs="*", default=[], help="GDS files of hardened blocks, each with its own cells")
+    parser.add_argument("--empty", default="", help="regular expression of cells that may have no layout")
+    parser.add_argument("--out", required=True, help="GDS file to write")
+    args = parser.parse_args()
+
+    # read the DEF with the platform's layer map, every cell as an empty placeholder
+    technology = db.Technology()
+    technology.load(args.tech)
+    options = technology.load_layout_options
+    options.lefdef_config.lef_files = args.lef
+    options.lefdef_config.macro_resolution_mode = 2
+    layout = db.Layout()
+    layout.read(args.def_file, options)
+    top = layout.cell(args.top)
+    if top is None:
+        sys.exit(f"gds: {args.def_file} has no cell {args.top}")
+    print(f"gds: read {args.def_file}, {top.child_cells()} cells under {args.top}")
+
+    # Fill the placeholders from the cell libraries. A block's own copies of the standard cells
+    # are skipped, so that each cell keeps the one layout of its library.
+    for path in args.gds:
+        layout.read(path)
+        print(f"gds: read {path}")
+    for path in args.blocks:
+        block_options = db.LoadLayoutOptions()
+        block_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+        layout.read(path, block_options)
+        print(f"gds: read block {path}")
+
+    # every cell needs a layout, but those that may stand empty
+    allowed = re.compile(args.empty) if args.empty else None
+    missing = []
+    for index in top.called_cells():
+        cell = layout.cell(index)
+        if cell.is_ghost_cell() or cell.is_empty():
+            if allowed and allowed.fullmatch(cell.name):
+                cell.ghost_cell = False
+                print(f"gds: {cell.name} stands empty")
+            else:
+                missing.append(cell.name)
+    if missing:
+        sys.exit(f"gds: no layout for {len(missing)} cells: {' '.join(sorted(missing)[:20])}")
+
+    # write the top cell's tree alone
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.select_cell(top.cell_index())
+    layout.write(args.out, save)
+    print(f"gds: wrote {args.out} with {len(top.called_cells())} cells under {args.top}")
+
+
+if __name__ == "__main__":
+    main()
