@@ -1,17 +1,23 @@
-# Floorplan, power grid, scan and placement of both levels
+# Layout of both levels, from the floorplan to the GDS and the engine's views
 
 LAYOUT_THREADS ?= 8
 LAYOUT_VERSION := laypnr -version
 LAYOUT_LEVELS := fec_engine canberra_fec
 FLOW := $(ROOT)/flow
 ENGINE_VIEWS := $(BUILD)/fec_engine/views
-PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+PLATFORM_LEF := $(PLATFORM)/lef
+LAYOUT_CORNERS := SS FF TT
+LAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 
 layout_common = $(FLOW)/common.tcl $(FLOW)/$(1).tcl $(ROOT)/tools/layout.hooks.tcl
 layout_other = $(filter-out $(1),$(LAYOUT_LEVELS))
 layout_sdc = $(filter-out $(foreach other,$(call layout_other,$(1)),$(ROOT)/constraints/$(other).%), \
     $(sort $(wildcard $(ROOT)/constraints/*.sdc $(ROOT)/constraints/*.tcl)))
 layout_blocks = $(if $(filter canberra_fec,$(1)),$(ENGINE_VIEWS)/fec_engine.lef $(ENGINE_VIEWS)/fec_engine_SS.lib)
+layout_views = $(if $(filter canberra_fec,$(1)),$(ENGINE_VIEWS)/fec_engine.lef \
+    $(foreach corner,$(LAYOUT_CORNERS),$(ENGINE_VIEWS)/fec_engine_$(corner).lib))
+layout_block_gds = $(if $(filter canberra_fec,$(1)),$(BUILD)/fec_engine/final/6_final.gds)
 
 # Run one stage script of a level in the router, with its log beside the results.
 define run_layout
@@ -29,13 +35,24 @@ endef
 .PHONY: $(foreach level,$(LAYOUT_LEVELS),floorplan-$(level) place-$(level)) views-fec_engine
 $(foreach level,$(LAYOUT_LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/floorplan/2_scan.odb))
 $(foreach level,$(LAYOUT_LEVELS),$(eval place-$(level): $(BUILD)/$(level)/place/3_place.png))
-views-fec_engine: $(ENGINE_VIEWS)/fec_engine_SS.lib $(ENGINE_VIEWS)/fec_engine_FF.lib $(ENGINE_VIEWS)/fec_engine_TT.lib
+views-fec_engine: $(foreach corner,$(LAYOUT_CORNERS),$(ENGINE_VIEWS)/fec_engine_$(corner).lib)
+.PHONY: $(foreach level,$(LAYOUT_LEVELS),cts-$(level) route-$(level) final-$(level))
+$(foreach level,$(LAYOUT_LEVELS),$(eval cts-$(level): $(BUILD)/$(level)/cts/4_cts.odb))
+$(foreach level,$(LAYOUT_LEVELS),$(eval route-$(level): $(BUILD)/$(level)/route/5_2_eco.odb))
+$(foreach level,$(LAYOUT_LEVELS),$(eval final-$(level): $(BUILD)/$(level)/final/6_final.gds \
+    $(BUILD)/$(level)/final/6_final.png $(foreach corner,$(LAYOUT_CORNERS),$(BUILD)/$(level)/final/6_final_$(corner).rpt)))
 
 .PRECIOUS: $(BUILD)/%/floorplan/1_floorplan.sha256 $(BUILD)/%/floorplan/1_floorplan.odb \
     $(BUILD)/%/floorplan/2_pdn.sha256 $(BUILD)/%/floorplan/2_pdn.odb \
     $(BUILD)/%/floorplan/2_scan.sha256 $(BUILD)/%/floorplan/2_scan.odb \
     $(BUILD)/%/place/3_1_global.sha256 $(BUILD)/%/place/3_1_global.odb \
     $(BUILD)/%/place/3_place.sha256 $(BUILD)/%/place/3_place.odb $(BUILD)/%/place/3_place.def \
+    $(BUILD)/%/cts/4_1_tree.sha256 $(BUILD)/%/cts/4_1_tree.odb $(BUILD)/%/cts/4_cts.sha256 $(BUILD)/%/cts/4_cts.odb \
+    $(BUILD)/%/route/5_route.sha256 $(BUILD)/%/route/5_route.odb \
+    $(BUILD)/%/route/5_2_eco.sha256 $(BUILD)/%/route/5_2_eco.odb \
+    $(BUILD)/%/final/6_final.sha256 $(BUILD)/%/final/6_final.odb $(BUILD)/%/final/6_final.def \
+    $(BUILD)/%/final/6_final_SS.sha256 $(BUILD)/%/final/6_final_FF.sha256 $(BUILD)/%/final/6_final_TT.sha256 \
+    $(BUILD)/%/final/6_final_SS.spef $(BUILD)/%/final/6_final_FF.spef $(BUILD)/%/final/6_final_TT.spef \
     $(ENGINE_VIEWS)/%.sha256
 
 # floorplan with macros, taps and pins
@@ -81,10 +98,74 @@ $(BUILD)/%/place/3_place.png: $(BUILD)/%/place/3_place.def $(FLOW)/picture.tcl
 	    openroad -exit -no_init flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
 	@test -s $@ && echo "wrote $@"
 
-# engine views, one corner a session
-$(ENGINE_VIEWS)/%.sha256: $(BUILD)/fec_engine/place/3_place.odb FORCE
-	$(call content_stamp,$@,$(call layout_common,fec_engine) $(FLOW)/views.tcl $(call layout_sdc,fec_engine) $<,$(LAYOUT_VERSION))
+# clock tree at the slow corner, hold at the fast one
+$(BUILD)/%/cts/4_1_tree.sha256: $(BUILD)/%/place/3_place.odb FORCE
+	$(call content_stamp,$@,$(call layout_common,$*) $(FLOW)/cts.tcl $(FLOW)/stages.tcl $(call layout_sdc,$*) $< \
+	    $(call layout_views,$*),$(LAYOUT_VERSION))
+$(BUILD)/%/cts/4_1_tree.odb: $(BUILD)/%/cts/4_1_tree.sha256
+	$(call run_layout,$*,cts)
+$(BUILD)/%/cts/4_cts.sha256: $(BUILD)/%/cts/4_1_tree.odb FORCE
+	$(call content_stamp,$@,$(call layout_common,$*) $(FLOW)/cts_hold.tcl $(FLOW)/stages.tcl $(call layout_sdc,$*) $< \
+	    $(call layout_views,$*),$(LAYOUT_VERSION))
+$(BUILD)/%/cts/4_cts.odb: $(BUILD)/%/cts/4_cts.sha256
+	$(call run_layout,$*,cts_hold)
+
+# global and detailed route, then hold repair at the fast corner on the routes
+$(BUILD)/%/route/5_route.sha256: $(BUILD)/%/cts/4_cts.odb FORCE
+	$(call content_stamp,$@,$(call layout_common,$*) $(FLOW)/route.tcl $(FLOW)/stages.tcl $(call layout_sdc,$*) $< \
+	    $(call layout_views,$*),$(LAYOUT_VERSION))
+$(BUILD)/%/route/5_route.odb: $(BUILD)/%/route/5_route.sha256
+	$(call run_layout,$*,route)
+$(BUILD)/%/route/5_2_eco.sha256: $(BUILD)/%/route/5_route.odb FORCE
+	$(call content_stamp,$@,$(call layout_common,$*) $(FLOW)/eco.tcl $(FLOW)/stages.tcl $(call layout_sdc,$*) $< \
+	    $(call layout_views,$*),$(LAYOUT_VERSION))
+$(BUILD)/%/route/5_2_eco.odb: $(BUILD)/%/route/5_2_eco.sha256
+	$(call run_layout,$*,eco)
+
+# fill and the final database, DEF and netlist
+$(BUILD)/%/final/6_final.sha256: $(BUILD)/%/route/5_2_eco.odb FORCE
+	$(call content_stamp,$@,$(call layout_common,$*) $(FLOW)/finish.tcl $< $(call layout_views,$*),$(LAYOUT_VERSION))
+$(BUILD)/%/final/6_final.odb: $(BUILD)/%/final/6_final.sha256
+	$(call run_layout,$*,finish,FLOW_ROUTED=$(BUILD)/$*/route/5_2_eco.odb)
+$(BUILD)/%/final/6_final.def $(BUILD)/%/final/6_final.v: $(BUILD)/%/final/6_final.odb
+	@test -f $@
+
+# timing of the final database and its parasitics, one corner a session
+define final_timing
+$(BUILD)/%/final/6_final_$(1).sha256: $(BUILD)/%/final/6_final.odb FORCE
+	$$(call content_stamp,$$@,$$(call layout_common,$$*) $(FLOW)/timing.tcl $(FLOW)/stages.tcl \
+	    $$(call layout_sdc,$$*) $$< $$(call layout_views,$$*),$(LAYOUT_VERSION))
+$(BUILD)/%/final/6_final_$(1).rpt $(BUILD)/%/final/6_final_$(1).spef: $(BUILD)/%/final/6_final_$(1).sha256
+	$$(call run_layout,$$*,timing,FLOW_CORNER=$(1),_$(1))
+endef
+$(foreach corner,$(LAYOUT_CORNERS),$(eval $(call final_timing,$(corner))))
+
+# GDS merged by KLayout from the DEF, with the platform's layer map and cell layouts
+$(BUILD)/%/final/6_final.gds: $(BUILD)/%/final/6_final.def $(FLOW)/gds.py
+	rm -f $@
+	cd $(ROOT) && set -o pipefail && $(LAYOUT_PYTHON) flow/gds.py --def $< --top $* --tech $(PLATFORM)/KLayout/asap7.lyt \
+	    --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	        $(wildcard $(PLATFORM_LEF)/fake*.lef) $(filter %.lef,$(call layout_blocks,$*)) \
+	    --gds $(foreach flavour,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+	    --blocks $(call layout_block_gds,$*) --empty 'fake.*' --out $@ 2>&1 | tee $(BUILD)/$*/logs/gds.log
+	@test -s $@
+
+$(BUILD)/canberra_fec/final/6_final.gds: $(call layout_block_gds,canberra_fec)
+
+# picture of the routed layout, drawn by openroad from the DEF
+$(BUILD)/%/final/6_final.png: $(BUILD)/%/final/6_final.def $(FLOW)/picture.tcl
+	cd $(ROOT) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
+	    PICTURE_RESOLUTION=$(if $(filter canberra_fec,$*),0.25,0.1) \
+	    PICTURE_LEFS="$(wildcard $(PLATFORM_LEF)/fake*.lef) $(filter %.lef,$(call layout_blocks,$*))" \
+	    openroad -exit -no_init flow/picture.tcl > $(BUILD)/$*/logs/picture_final.log 2>&1
+	@test -s $@ && echo "wrote $@"
+
+# engine views from the final database, one corner a session
+$(ENGINE_VIEWS)/%.sha256: $(BUILD)/fec_engine/final/6_final.odb $(BUILD)/fec_engine/final/6_final_%.spef FORCE
+	$(call content_stamp,$@,$(call layout_common,fec_engine) $(FLOW)/views.tcl $(call layout_sdc,fec_engine) \
+	    $(filter-out FORCE,$^),$(LAYOUT_VERSION))
 $(ENGINE_VIEWS)/fec_engine_%.lib: $(ENGINE_VIEWS)/%.sha256
-	$(call run_layout,fec_engine,views,FLOW_CORNER=$* FLOW_VIEW_SOURCE=$(BUILD)/fec_engine/place/3_place.odb,_$*)
+	$(call run_layout,fec_engine,views,FLOW_CORNER=$* FLOW_VIEW_SOURCE=$(BUILD)/fec_engine/final/6_final.odb \
+	    FLOW_VIEW_PARASITICS=$(BUILD)/fec_engine/final/6_final_$*.spef,_$*)
 $(ENGINE_VIEWS)/fec_engine.lef: $(ENGINE_VIEWS)/fec_engine_SS.lib
 	@test -f $@
