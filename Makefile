@@ -13,6 +13,7 @@ include model/model.mk
 include tb/bench.mk
 include tools/tools.mk
 include flow/flow.mk
+include flow/signoff_scripts.mk
 
 # Render the documents, failing on any markup error
 docs-check:

@@ -1,0 +1,165 @@
+Sign-off scripts
+================
+
+The sign-off command judges most of the specification's limits. A few
+targets of the section Budgets and of the section Floorplan of the design
+specification lie outside what it measures, and the project measures these
+with scripts of its own in ``scripts/signoff/``. Each script prints what it
+checks and its figures, and exits 0 only when every limit is met. It exits 1
+on a miss and 2 when an input is missing or cannot be read. A crash of the
+timer or a time-out also ends the run with a code other than 0.
+
+Measurements
+------------
+
+The timing scripts are Tcl in OpenSTA's commands. They read the cells of one
+corner, the final netlists, the extracted parasitics of the sign-off runs and
+the constraints of one mode, with the clocks propagated. At the top they link
+the top's netlist with the engine's and read the engine's parasitics once for
+each of ``u_engine0`` to ``u_engine3``, so that the whole block is timed flat.
+The other scripts are Python and read the final DEF or netlist.
+
+===================  ==========================================  ======================
+Script               Measure                                     Limit
+===================  ==========================================  ======================
+``clock_slew``       slew at every clock tree pin                60 ps
+``clock_insertion``  flat clock insertion and skew at SS         590 ps and 100 ps
+``flat_timing``      flat setup and hold at SS and FF            no negative slack
+``slvt_share``       SLVT cells over all standard cells          25% at each level
+``clock_layers``     clock wire by layer, trunk layers           none below M5 (engine)
+                                                                 or M6 (top)
+``utilization``      utilization, channels between engines       12 um a channel
+``ir_share``         sum of both levels' static IR drop          2%
+===================  ==========================================  ======================
+
+The clock slew script covers the buffers, inverters and clock gates of the
+tree, any other cell that passes the clock on, and every register and macro
+clock pin. It runs at SS, FF and TT in both modes, for the engine alone and
+for the flat top. The flat timing script runs in both modes and also lists
+the worst setup and hold paths that cross the engine boundary. The SLVT share
+is taken from each level's final netlist, with tap, fill and decap cells and
+macros left out.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion is the late arrival of the rising clock at a sink, with the slow
+corner's derates in. The flat skew is the largest difference, over every pair
+of sinks of one clock, between the late arrival at one and the early arrival
+at the other, less the pessimism of the branch that both share. It therefore
+holds the derate on every branch that two sinks do not share, which is the
+part of the skew budget that the levels do not hold on their own.
+
+The script also prints the shares of the budget. For each engine it gives the
+insertion at its ``clk`` pin (300 ps), the insertion below that pin (260 ps)
+and the spread of the late arrivals at its sinks (30 ps). These shares are
+printed as within or over budget and do not fail the script. The insertion at
+each engine's ``clk`` pin is written to
+``build/scripts/engine_clock_pins.tsv`` for the blocks around the engines.
+
+Clock trunks
+~~~~~~~~~~~~
+
+The script follows each clock from its port through buffers, inverters and
+clock gates. A trunk net is a clock net whose loads are all buffer or
+inverter inputs, so that it lies above the last buffer level. The script
+prints the clock wire of trunk and leaf nets by layer and counts a miss for
+every trunk net with any wire below its lowest assigned layer. Pin access on
+the lower layers counts as such wire.
+
+Utilization and channels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Utilization counts standard cells, taps and macros over the core area, with
+fill and decap cells left out. The script prints it against the planned
+figure of the section Floorplan but does not judge it, since the
+specification gives no limit for the final layout. The channels are the gaps
+between engines that face each other across the horizontal and the vertical
+channel.
+
+Running the scripts
+-------------------
+
+``make signoff`` runs the sign-off command on the engine and then on the top,
+and then the clock slew script. The other make targets are below.
+
+=============================  ==================================================
+Target                         Runs
+=============================  ==================================================
+``signoff-scripts``            every script, reporting each one's result
+``signoff-clock-slew``         ``clock_slew`` for both levels, modes and corners
+``signoff-clock-insertion``    ``clock_insertion`` on the flat top
+``signoff-flat-timing``        ``flat_timing`` in both modes at SS and FF
+``signoff-slvt-share``         ``slvt_share`` for both levels
+``signoff-clock-layers``       ``clock_layers`` for both levels
+``signoff-utilization``        ``utilization`` for both levels
+``signoff-ir-share``           ``ir_share``
+``signoff-scripts-selftest``   every self-test
+=============================  ==================================================
+
+The timing scripts run in the router's timer where the make include of the
+tools provides it, and in sta otherwise. The router's timer keeps clock
+arrivals on hierarchical pins. In sta the insertion at an engine's ``clk`` pin
+is taken at the first cells inside the engine, and the script says so.
+
+The timing scripts need whole sign-off runs of both levels in
+``build/signoff/fec_engine_full`` and ``build/signoff/canberra_fec_full``.
+Before a session they check that each run's report names the final DEF that
+is in the build now, and they stop if the layout has changed since the run.
+The results and logs go to ``build/scripts/``.
+
+=====================================================  =====================================
+File in ``build/scripts/``                             Content
+=====================================================  =====================================
+``SCRIPT/LEVEL/MODE_CORNER.log``                       the timer's log of each session
+``clock_slew/LEVEL/clock_slew_MODE_CORNER.tsv``        the slew at every clock pin
+``clock_insertion/canberra_fec/clock_sinks.tsv``       early and late arrival at every sink
+``engine_clock_pins.tsv``                              insertion at each engine's ``clk`` pin
+``flat_timing/canberra_fec/*.tsv``                     the worst paths across the engine
+                                                       boundary, with full reports beside
+                                                       them
+=====================================================  =====================================
+
+Two other sources of parasitics serve before the sign-off runs exist. Both
+take the netlist of the stage named by ``SIGNOFF_STAGE`` (``place``, ``cts``,
+``route`` or ``final``, by default ``final``).
+
+==========================  ===================================================
+``SIGNOFF_PARASITICS``      Parasitics read
+==========================  ===================================================
+``extracted`` (default)     the sign-off runs' ``parasitics/CORNER.spef``, with
+                            their ``layout/final.v``
+``flow``                    the layout flow's own ``STAGE_CORNER.spef``, such as
+                            ``6_final_SS.spef``, which must be newer than the DEF
+``estimated``               estimates from the stage's DEF by the kit's wire
+                            RC, made again when the DEF is newer
+==========================  ===================================================
+
+The scripts print which parasitics they read. Figures from the flow's
+parasitics or from estimates are not sign-off figures.
+
+Self-tests
+----------
+
+Each script was seen to fail on a bad input. ``make signoff-scripts-selftest``
+runs the cases below, and fails unless every case ends as expected.
+
+======================  ======================================================
+Script                  Bad input
+======================  ======================================================
+timing scripts          a small two-level probe design written by
+                        ``probe_design.py``, with four engines. The good probe
+                        passes all three scripts. The bad one has a weak clock
+                        buffer on a heavy net inside the engine, 45 buffers on
+                        the top's clock trunk, one engine register behind 12
+                        more buffers, and 240 inverters on a path into the
+                        engine, and each timing script fails on it.
+``slvt_share``          a netlist with 26% SLVT cells, and one with a cell
+                        outside the kit
+``clock_layers``        a routed DEF whose trunk net has wire on M3
+``utilization``         a small top DEF with four engines and a vertical
+                        channel 13 um wide
+``ir_share``            reports whose drops add up to 2.1%, and a report of a
+                        layout that has changed since
+``fresh_run``           a layout changed after its sign-off run
+======================  ======================================================
