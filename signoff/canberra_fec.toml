@@ -89,8 +89,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's two chains (scan_in[4]/scan_out[4] core, [5] APB) are stitched after global placement; the engines' chains come with their layouts"
 
-# Crossings (names from rtl/canberra_fec.v and rtl/fec_apb.v as of 22:30; check with a
-# first run, which writes crossings/unlisted.toml)
+# Crossings
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
@@ -98,15 +97,9 @@ modes = ["func"]
 reason = "asynchronous reset inputs, each through fec_reset_sync (u_core_reset, u_apb_reset) in its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers so that the tester drives reset directly"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_reset.u_sync.stage2"]
-reason = "the synchronized core reset enters the APB domain through u_apb.u_core_reset_sync, so that accesses fail while the core is in reset"
+scheme = "reset"
+from = ["u_core_reset.distribution"]
+reason = "the registered core reset enters the APB domain through the two-flop u_apb.u_core_reset_sync, so that accesses fail while the core is in reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -122,3 +115,8 @@ reason = "held by the APB side while request is up; the core captures them throu
 scheme = "qualified"
 from = ["u_apb.core_rdata", "u_apb.core_error"]
 reason = "held by the core side while ack is up; the APB side takes them when the synchronized acknowledge is seen"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB addresses are word aligned, and no register holds more than 12 bits of write data (interface description, register map)"
