@@ -506,18 +506,31 @@ Floorplan
 
 Utilization is standard cells, taps and macros (at the top, the engines too)
 over the core area: 54% in the engine and 52% at the top. The outlines
-follow from the measured cell area, and the figures below are the plan's
-estimates until the first placement replaces them.
+follow from the measured cell area. The plan's estimates stand beside the
+figures measured at RTL freeze.
 
-=====================  ============================  ========================
-Estimate               Engine                        Top
-=====================  ============================  ========================
-Cells                  21,000                        13,000 of its own
-Standard-cell area     about 3,200 um2               about 2,000 um2
-Macro area             9,281 um2 (9 macros)          4,213 um2 (5 macros) and
-                                                     four engines
-Core                   about 192 x 120 um            about 550 x 345 um
-=====================  ============================  ========================
+=====================  ============================  ============================
+Figure                 Engine                        Top
+=====================  ============================  ============================
+Cells, plan            21,000                        13,000 of its own
+Cells, synthesis       23,599                        6,608 of its own
+Standard-cell area,    about 3,200 um2               about 2,000 um2
+plan
+Standard-cell area,    3,721.6 um2                   1,165.9 um2
+synthesis
+Macro area (LEF)       9,280.7 um2 (9 macros)        4,213.4 um2 (5 macros) and
+                                                     4 engines of 25,662 um2
+Core, plan             about 192 x 120 um            about 550 x 345 um
+Core, measured         197.0 x 123.1 um              577.6 x 361.0 um
+                       (24,260 um2)                  (208,500 um2)
+=====================  ============================  ============================
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit c32753b, from which the figures above come.
+After freeze an RTL change needs a reason from a report, a review or a
+failing test, recorded in its commit.
 
 The engine is about 1.6:1. Its nine macros stand as columns across its
 height in mirrored pairs (MY, logic, R0), so that every macro's pin edge

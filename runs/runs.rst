@@ -15,6 +15,8 @@ synth-2     6c5dce2     synthesis    -114.0     --         --      --        -- 
 place-1     c4605c1     placement    +81.0      0          --      --        --     5,182.3 engine  engine floorplan and macro columns hold
 place-1     c4605c1     placement    -116.0     -439.6     --      --        --     2,079.0 top     reset bypass path, see place-1-top
 place-2     6c5dce2     placement    +36.5      0          --      --        --     2,143.7 top     top placed within 5% of the period
+route-1     c08b4ac     final        +29.0      0          +17.3   19 edges  0      5,808.6 engine  engine routed; whole sign-off fails only on record
+route-1     c08b4ac     final        +6.6       0          +14.9   11 edges  0      2,571 top       top routed; tree left -124.9 ps, route repair closed it
 ==========  ==========  ===========  =========  =========  ======  ========  =====  ==============  =========================================
 
 Records
@@ -23,3 +25,4 @@ Records
 * ``sizing.rst``: the first synthesis and the choice of LANES.
 * ``row-order.rst``: the code script's finding on the order of rows.
 * ``place-1-top.rst``: the reset path at the top's first placement.
+* ``signoff-1.rst``: the first whole sign-off runs of both routed levels.
