@@ -81,3 +81,9 @@ fakeram7_256x32 = 1.5
 [[goal]]
 figure = "bench_throughput_mbps"
 min = 8400
+
+# outline at RTL freeze: cells, taps, the five SRAMs and the four engines at 52% utilization,
+# 577.6 x 361.0 um core with its margin (about 212,600 um2), rounded up to 216,000
+[[goal]]
+figure = "die_area_um2"
+max = 216000

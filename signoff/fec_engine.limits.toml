@@ -39,3 +39,9 @@ fakeregfile_64x64 = 1.5
 [[goal]]
 figure = "bench_position_cycles"
 max = 640
+
+# outline at RTL freeze: cells, taps and the nine macros at 54% utilization, 197.0 x 123.1 um
+# core with its margin (25,662 um2 measured), rounded up to 26,000
+[[goal]]
+figure = "die_area_um2"
+max = 26000
