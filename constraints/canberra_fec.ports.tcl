@@ -37,16 +37,22 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # functional mode keeps the same share.
 set core_scan [expr {$core_period / 5.0}]
 set apb_scan [expr {$apb_period / 5.0}]
-set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
-set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+# Chains 0 to 31 run through the engines and 32 to 34 through the top's core
+# flops; chain 35 holds the APB flops.
+set core_chains {}
+set core_chain_outputs {}
+for {set chain 0} {$chain < 35} {incr chain} {
+    lappend core_chains [get_ports "scan_in\[$chain\]"]
+    lappend core_chain_outputs [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay {*}$core_outside -max $core_scan $core_chains
 set_input_delay {*}$core_outside -min 0 $core_chains
 set_output_delay {*}$core_outside -max $core_scan $core_chain_outputs
 set_output_delay {*}$core_outside -min 0 $core_chain_outputs
-set_input_delay {*}$apb_outside -max $apb_scan [get_ports {scan_in[5]}]
-set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[5]}]
-set_output_delay {*}$apb_outside -max $apb_scan [get_ports {scan_out[5]}]
-set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[5]}]
+set_input_delay {*}$apb_outside -max $apb_scan [get_ports {scan_in[35]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$apb_outside -max $apb_scan [get_ports {scan_out[35]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[35]}]
 set_input_delay {*}$core_outside -max $core_scan [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$apb_outside -max $apb_scan -add_delay [get_ports scan_en]

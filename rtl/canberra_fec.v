@@ -21,8 +21,8 @@ module canberra_fec (
     output         apb_pslverr,
     input          scan_en,
     input          test_mode,
-    input  [5:0]   scan_in,
-    output [5:0]   scan_out
+    input  [35:0]  scan_in,
+    output [35:0]  scan_out
 );
 
     // Resets
@@ -232,8 +232,8 @@ module canberra_fec (
         .cfg_start     (cfg_start),
         .cfg_restart   (cfg_restart),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[0]),
-        .scan_out      (scan_out[0])
+        .scan_in       (scan_in[7:0]),
+        .scan_out      (scan_out[7:0])
     );
 
     fec_engine u_engine1 (
@@ -255,8 +255,8 @@ module canberra_fec (
         .cfg_start     (cfg_start),
         .cfg_restart   (cfg_restart),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[1]),
-        .scan_out      (scan_out[1])
+        .scan_in       (scan_in[15:8]),
+        .scan_out      (scan_out[15:8])
     );
 
     fec_engine u_engine2 (
@@ -278,8 +278,8 @@ module canberra_fec (
         .cfg_start     (cfg_start),
         .cfg_restart   (cfg_restart),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[2]),
-        .scan_out      (scan_out[2])
+        .scan_in       (scan_in[23:16]),
+        .scan_out      (scan_out[23:16])
     );
 
     fec_engine u_engine3 (
@@ -301,11 +301,11 @@ module canberra_fec (
         .cfg_start     (cfg_start),
         .cfg_restart   (cfg_restart),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[3]),
-        .scan_out      (scan_out[3])
+        .scan_in       (scan_in[31:24]),
+        .scan_out      (scan_out[31:24])
     );
 
     // Top scan chains are stitched after synthesis
-    assign scan_out[5:4] = 2'b00;
+    assign scan_out[35:32] = 4'd0;
 
 endmodule

@@ -27,8 +27,8 @@ module fec_engine #(
     input          cfg_restart,
 
     input          scan_en,
-    input          scan_in,
-    output         scan_out
+    input    [7:0] scan_in,
+    output   [7:0] scan_out
 );
 
     // LANES must stay 32: a half-pass of a 64-check layer sets it, and the
@@ -453,7 +453,7 @@ module fec_engine #(
     );
 
     // Scan is stitched after synthesis
-    assign scan_out = 1'b0;
+    assign scan_out = 8'd0;
 
     // Start shifts only an even number of cycles apart
     reg start_seen;

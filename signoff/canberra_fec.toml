@@ -43,7 +43,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 # scan ports in functional mode keep the shift share, a fifth of the period
-# (0.2 ns on core_clk, 2 ns for scan_in[5]/scan_out[5] on apb_clk)
+# (0.2 ns on core_clk, 2 ns for scan_in[35]/scan_out[35] on apb_clk)
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
@@ -87,7 +87,7 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's two chains (scan_in[4]/scan_out[4] core, [5] APB) are stitched after global placement; the engines' chains come with their layouts"
+reason = "the top's four chains (scan_in[32] to [34] core, [35] APB) are stitched after global placement; the engines' chains come with their layouts"
 
 # Crossings
 [[crossing]]

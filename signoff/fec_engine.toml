@@ -69,8 +69,8 @@ plusargs = [
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in", "scan_out"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chain is stitched after global placement; the RTL ties scan_out low"
+reason = "scan flops are swapped in after the floorplan and the eight chains are stitched after global placement; the RTL ties scan_out low"
 
 # No [[crossing]] at the engine: one clock, and rst_n arrives synchronized (synchronous input).
