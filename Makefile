@@ -14,6 +14,7 @@ include tb/bench.mk
 include tools/tools.mk
 include flow/flow.mk
 include flow/signoff_scripts.mk
+include scripts/records/records.mk
 
 # Render the documents, failing on any markup error
 docs-check:

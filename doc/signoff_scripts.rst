@@ -135,8 +135,16 @@ take the netlist of the stage named by ``SIGNOFF_STAGE`` (``place``, ``cts``,
                             RC, made again when the DEF is newer
 ==========================  ===================================================
 
-The scripts print which parasitics they read. Figures from the flow's
-parasitics or from estimates are not sign-off figures.
+Before it times anything, a timing script prints each parasitics file that
+it reads and the instance that the file annotates. It stops with exit 2
+unless the file's header names the module of that instance, so that a top's
+file read into an engine, or a file of another level, cannot pass. Every
+line that the script prints after that ends with the kind of parasitics and
+the files in brackets, for example
+``[extracted parasitics canberra_fec_full/SS.spef fec_engine_full/SS.spef]``.
+The tables and reports of the clock slew and flat timing scripts carry the
+same words in their first line. Figures from the flow's parasitics or from
+estimates are not sign-off figures.
 
 Self-tests
 ----------
@@ -153,7 +161,10 @@ timing scripts          a small two-level probe design written by
                         buffer on a heavy net inside the engine, 45 buffers on
                         the top's clock trunk, one engine register behind 12
                         more buffers, and 240 inverters on a path into the
-                        engine, and each timing script fails on it.
+                        engine, and each timing script fails on it. The flat
+                        timing script is also run on the good probe with the
+                        top's parasitics read into the engines, and must stop
+                        with exit 2.
 ``slvt_share``          a netlist with 26% SLVT cells, and one with a cell
                         outside the kit
 ``clock_layers``        a routed DEF whose trunk net has wire on M3

@@ -140,18 +140,19 @@ signoff-ir-share:
 	timeout $(SIGNOFF_TIMEOUT) python3 $(SCRIPTS)/ir_share.py --engine-report $(BUILD)/signoff/fec_engine_full/report.json \
 	    --top-report $(BUILD)/signoff/canberra_fec_full/report.json
 
-# Run a timing script on the probe design and expect the given exit code.
-# $(call run_probe,SCRIPT,VARIANT,EXIT)
+# Run a timing script on the probe design and expect the given exit code. The engines read
+# probe_engine.spef unless another file of the probe is named.
+# $(call run_probe,SCRIPT,VARIANT,EXIT[,ENGINE_SPEF])
 define run_probe
-	@cd $(ROOT) && probe=$(SCRIPTS_OUT)/probe/$(2) && \
+	@cd $(ROOT) && probe=$(SCRIPTS_OUT)/probe/$(2) && out=$$probe/$(1)$(if $(4),_$(4)) && \
 	    SIGNOFF_MODE=func SIGNOFF_CORNER=SS SIGNOFF_ROLE=slow CHECK_TOP=probe_top \
 	    CHECK_NETLISTS="$$probe/probe_engine.v $$probe/probe_top.v" \
-	    CHECK_PARASITICS=". $$probe/probe_top.spef $(foreach engine,$(SCRIPT_ENGINES),$(engine) $$probe/probe_engine.spef)" \
-	    CHECK_PARASITIC_KIND=probe CHECK_SDC=$$probe/probe.sdc CHECK_OUT=$$probe/$(1) CHECK_ENGINES="$(SCRIPT_ENGINES)" \
-	    timeout 300 $(SIGNOFF_TIMER) $(SCRIPTS)/$(1).tcl > $$probe/$(1).log 2>&1; \
-	    status=$$?; grep '^check:' $$probe/$(1).log; \
-	    if [ $$status -eq $(3) ]; then echo "self-test $(1) on the $(2) probe: exit $$status as expected"; \
-	    else echo "self-test $(1) on the $(2) probe: exit $$status, expected $(3)"; exit 1; fi
+	    CHECK_PARASITICS=". $$probe/probe_top.spef $(foreach engine,$(SCRIPT_ENGINES),$(engine) $$probe/$(or $(4),probe_engine).spef)" \
+	    CHECK_PARASITIC_KIND=probe CHECK_SDC=$$probe/probe.sdc CHECK_OUT=$$out CHECK_ENGINES="$(SCRIPT_ENGINES)" \
+	    timeout 300 $(SIGNOFF_TIMER) $(SCRIPTS)/$(1).tcl > $$out.log 2>&1; \
+	    status=$$?; grep '^check:' $$out.log; \
+	    if [ $$status -eq $(3) ]; then echo "self-test $(1) on the $(2) probe$(if $(4), with $(4).spef in the engines): exit $$status as expected"; \
+	    else echo "self-test $(1) on the $(2) probe$(if $(4), with $(4).spef in the engines): exit $$status, expected $(3)"; exit 1; fi
 endef
 
 signoff-scripts-selftest:
@@ -163,6 +164,7 @@ signoff-scripts-selftest:
 	$(call run_probe,clock_insertion,bad,1)
 	$(call run_probe,flat_timing,good,0)
 	$(call run_probe,flat_timing,bad,1)
+	$(call run_probe,flat_timing,good,2,probe_top)
 	cd $(ROOT) && python3 $(SCRIPTS)/slvt_share.py --self-test
 	cd $(ROOT) && python3 $(SCRIPTS)/clock_layers.py --self-test
 	cd $(ROOT) && python3 $(SCRIPTS)/utilization.py --self-test

@@ -28,6 +28,7 @@ proc pin_kind {pin is_sink} {
 
 # measure every pin
 set table [open $results/clock_slew_${mode}_$corner.tsv w]
+puts $table "# $mode $corner, $parasitics_tag"
 puts $table "pin\tkind\tmaster\tslew_ps"
 set worst {}
 set count {}

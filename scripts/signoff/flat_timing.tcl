@@ -42,6 +42,7 @@ foreach engine $engines {
     lappend boundary {*}$pins
 }
 set table [open $results/boundary_paths_${mode}_$corner.tsv w]
+puts $table "# $mode $corner, $parasitics_tag"
 puts $table "check\tslack_ps\tstartpoint\tendpoint"
 foreach {check delay} {setup max hold min} {
     set ends [find_timing_paths -through $boundary -path_delay $delay -group_path_count $path_count -endpoint_path_count 1]
@@ -59,8 +60,13 @@ foreach {check delay} {setup max hold min} {
     }
 }
 close $table
-report_checks -through $boundary -path_delay max -fields {slew capacitance input_pin} -digits 1 > $results/boundary_setup_${mode}_$corner.rpt
-report_checks -through $boundary -path_delay min -fields {slew capacitance input_pin} -digits 1 > $results/boundary_hold_${mode}_$corner.rpt
+foreach {check delay} {setup max hold min} {
+    with_output_to_variable text {report_checks -through $boundary -path_delay $delay -fields {slew capacitance input_pin} -digits 1}
+    set handle [open $results/boundary_${check}_${mode}_$corner.rpt w]
+    puts $handle "$mode $corner, $parasitics_tag"
+    puts $handle $text
+    close $handle
+}
 
 # judge the slack
 set misses {}

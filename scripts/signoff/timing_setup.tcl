@@ -6,8 +6,12 @@ set mode $::env(SIGNOFF_MODE)
 set results $::env(CHECK_OUT)
 file mkdir $results
 
-# Print a line of the check's own output.
+# Print a line of the check's own output, tagged with the parasitics once they are read.
+set parasitics_tag ""
 proc say {text} {
+    if {$::parasitics_tag ne ""} {
+        append text "  \[$::parasitics_tag\]"
+    }
     puts "check: $text"
     flush stdout
 }
@@ -55,22 +59,54 @@ foreach engine $::env(CHECK_ENGINES) {
     }
 }
 
-# read the parasitics
-# Each entry is an instance path and a file, "." for the top.
+# Give the design that a SPEF file names in its header.
+proc spef_design {spef} {
+    set handle [open $spef]
+    set design ""
+    for {set line 0} {$line < 40 && [gets $handle text] >= 0} {incr line} {
+        if {[regexp {^\*DESIGN\s+"?([^"\s]+)"?} $text -> design]} {
+            break
+        }
+    }
+    close $handle
+    return $design
+}
+
+# Read the parasitics. Each entry is an instance path and a file, "." for the top, and each
+# file must name the module that it annotates.
+set sources {}
 foreach {path spef} $::env(CHECK_PARASITICS) {
     if {![file exists $spef]} {
         cannot_run "missing parasitics $spef"
+    }
+    set module $::env(CHECK_TOP)
+    if {$path ne "."} {
+        set instance [get_cells -quiet $path]
+        if {[llength $instance] != 1} {
+            cannot_run "no instance $path for the parasitics $spef"
+        }
+        set module [get_property $instance ref_name]
+    }
+    set design [spef_design $spef]
+    if {$design ne $module} {
+        cannot_run "parasitics $spef name design '$design', but $path is $module"
     }
     if {$path eq "."} {
         read_spef $spef
     } else {
         read_spef -path $path $spef
     }
+    say "read $::env(CHECK_PARASITIC_KIND) parasitics of $module at $path from [file normalize $spef]"
+    set source [file tail [file dirname [file dirname $spef]]]/[file tail $spef]
+    if {$source ni $sources} {
+        lappend sources $source
+    }
 }
 with_output_to_variable annotation {report_parasitic_annotation}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     cannot_run "no parasitic annotation summary"
 }
+set parasitics_tag "$::env(CHECK_PARASITIC_KIND) parasitics [join $sources { }]"
 
 # read the constraints of the mode with the clocks propagated
 if {![file exists $::env(CHECK_SDC)]} {
