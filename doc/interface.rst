@@ -30,8 +30,8 @@ apb_pready      out   1      APB transfer complete
 apb_pslverr     out   1      APB error, valid with apb_pready
 scan_en         in    1      scan shift enable
 test_mode       in    1      test mode, bypasses the reset synchronizers
-scan_in         in    6      scan chain inputs
-scan_out        out   6      scan chain outputs
+scan_in         in    36     scan inputs, engine k 8k to 8k+7, core 32-34, APB 35
+scan_out        out   36     scan outputs, bit for bit with scan_in
 ==============  ====  =====  ======================================================
 
 ``llr_``, ``dec_`` and ``apb_`` are timed against their own clock (``clk``

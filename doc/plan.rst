@@ -335,8 +335,8 @@ norm_valid          in    1      one-cycle pulse: register offset and scale
 cfg_start           in    1      one-cycle pulse: start the next shift
 cfg_restart         in    1      one-cycle pulse: return to the chain start
 scan_en             in    1      scan shift enable, also on the clock gates
-scan_in             in    1      scan chain input
-scan_out            out   1      scan chain output
+scan_in             in    8      scan chain inputs, bit k for chain k
+scan_out            out   8      scan chain outputs, bit k for chain k
 ==================  ====  =====  ============================================
 
 The engine takes the 48 words of a position in order, word 2j holding
@@ -493,13 +493,41 @@ synchronizer. The outcome of each reset alone and of both together is given
 in the interface description.
 
 Every functional flop is a mux-D scan flop (SDFH) on a chain of its own
-clock domain, stitched by placement, and no chain ends on a synchronizer's
-first stage. Clock gates are ICG cells with SE on ``scan_en``. The shift mode
-holds ``scan_en`` and ``test_mode`` at 1 by case analysis, and the functional
-mode holds both at 0. Each engine has one chain. The top has one chain in
-the core domain and one in the APB domain, so ``scan_in`` and ``scan_out``
-are 6 bits wide: bits 0 to 3 for the engines, 4 for the top core domain and
-5 for the APB domain.
+clock domain, and no chain ends on a synchronizer's first stage. Clock gates
+are ICG cells with SE on ``scan_en``. The shift mode holds ``scan_en`` and
+``test_mode`` at 1 by case analysis, and the functional mode holds both at 0.
+
+The chains are stitched after a first global placement. The flops of one
+clock are put in a single order, column by column from west to east, each
+column walked away from the edge that holds the level's scan pins and the
+next back towards it. That order is then cut into as many consecutive parts
+as the clock has chains, so that the chains of one domain differ by one flop
+at most. Each engine has eight chains and the top three in the core domain
+and one in the APB domain. Bits 8k to 8k + 7 of the top's ``scan_in`` and
+``scan_out`` reach chains 0 to 7 of ``u_engine`` k.
+
+=================  ================  ========  =======  ======================
+Chain              Ports             Clock     Flops    Shift a pattern
+                                                        at 100 MHz
+=================  ================  ========  =======  ======================
+engine chain k     bit k, k = 0-7    core_clk  876-877  877 cycles, 8.77 us
+top, engine k      bits 8k to 8k+7   core_clk  876-877  877 cycles, 8.77 us
+top core           bits 32 to 34     core_clk  879      879 cycles, 8.79 us
+top APB            bit 35            apb_clk   67       67 cycles, 0.67 us
+=================  ================  ========  =======  ======================
+
+A pattern takes as many shift cycles as the longest chain, 879 at the top,
+which is 8.79 us at the 10 ns shift period, against 70.13 us for the single
+engine chain of 7,013 flops that the chains replace. The flop counts come
+from the chain reports of ``make place-fec_engine`` and ``make
+place-canberra_fec`` at this revision.
+
+The engine's scan pins sit at the west end of its outer long edge. Each copy
+in the array therefore has them at the array's outer corner, and no scan
+wire needs a channel between the engines. All 72 chain pins, ``scan_en`` and
+``test_mode`` sit on the top's south edge. The pins of the two west engines
+lie west of the ``apb_`` group, those of the two east engines at the east
+end, and the top's own chains between the APB group and the east engines.
 
 Floorplan
 ---------

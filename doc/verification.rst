@@ -374,27 +374,47 @@ names mapped onto the regular-threshold models, and the macros from
 ``tb/macros``. The script then finds the delay and polarity at which each
 ``scan_out`` repeats its ``scan_in``. A chain passes when the delay is the
 length that the report gives and the pattern arrives inverted exactly when
-that length is odd, since the scan flop has only QN. The top's chains 0 to 3
-run through the placed engine netlist and take the engine's length.
+that length is odd, since the scan flop has only QN. The top's chains 0 to
+31 run through the placed engine netlist, bit 8k + j through chain j of
+``u_engine`` k, and take the length of that engine chain.
 
-================================  ======  ======  ==========
-Chain                             Clock   Stages  Polarity
-================================  ======  ======  ==========
-engine ``scan_in``                clk     7,013   inverted
-top ``scan_in[0]`` to ``[3]``     clk     7,013   inverted
-top ``scan_in[4]``                clk     2,637   inverted
-top ``scan_in[5]``                pclk    67      inverted
-================================  ======  ======  ==========
+====================================  ======  ======  ============
+Chain                                 Clock   Stages  Polarity
+====================================  ======  ======  ============
+engine chains 0, 2 and 5              clk     876     not inverted
+engine chains 1, 3, 4, 6 and 7        clk     877     inverted
+top ``scan_in[8k + j]``, k = 0 to 3   clk     as j    as j
+top ``scan_in[32]`` to ``[34]``       clk     879     inverted
+top ``scan_in[35]``                   pclk    67      inverted
+====================================  ======  ======  ============
 
-Every chain delivered the pattern at its reported length in the runs of
-``make scan-sim-fec_engine`` and ``make scan-sim-canberra_fec`` on the
-placed netlists of this revision. Each took under 2 s. The script fails on a
+Engine chain j runs from ``scan_in[j]`` to ``scan_out[j]``. Every one of
+the 8 engine chains and the 36 top chains delivered the pattern
+at its reported length in the runs of ``make scan-sim-fec_engine`` and
+``make scan-sim-canberra_fec`` on the placed netlists of this revision, 1,077
+and 1,079 shift cycles long. Each took under 2 s. The script fails on a
 missing netlist or report, a report line it does not parse, a cell that is
 not in the netlist, a simulator that does not start or exits with an error, a
 time-out (600 s) and a bench that does not reach its end. With
 ``--self-test`` it ties the scan input of the middle flop of the first chain
-to 0 in a copy of the netlist. That chain then failed and the others passed,
-at both levels.
+to 0 in a copy of the netlist, and passes only when that chain alone fails.
+At both levels the cut chain (engine ``scan_in[0]``, top ``scan_in[32]``)
+failed and the others passed.
+
+The floorplan check (``make check-floorplan-LEVEL``) traces each chain of the
+placed DEF from its ``scan_in`` to its ``scan_out`` through buffers. It
+misses a chain that forks, stops, loops, holds a flop of another clock, ends
+on a first synchronizer stage or is longer than 1,000 flops, chains of one
+clock that differ by more than one flop, a scan flop on no chain, and at the
+top an engine chain whose port does not reach its engine pin. It also checks
+that the engine's scan pins lie in the west half of its north edge and that
+the top's pins for the west engines lie in the west half of the south edge
+and those for the east engines in the east half. Its self-test
+(``make check-floorplan-selftest``) edits copies of the engine DEF, and each
+bad copy missed on the line it names: a rotated macro, a pin on the wrong
+side, ``scan_out[7]`` moved to the east end, one removed SI connection (one
+chain alone missed) and a flop taken out of the shortest chain (the balance
+line missed).
 
 Four-state reset check
 ----------------------

@@ -38,15 +38,37 @@ set histogram_srams {{u_hist_unsat fakeram7_256x32 MY} {u_hist_corr fakeram7_256
 set histogram_gap 10.8
 
 # Pin groups by side, each in the order given along the edge (west to east, south to north).
+# Each engine's scan pins sit below the corner of the array where its copy has them, the
+# north-west engine's at the west end, then the south-west's, the top's own chains, the
+# south-east's and the north-east's, so that no scan wire crosses the APB group or a channel.
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
 set pin_sides {
     left   {0.20 0.50} {llr_data* llr_valid llr_ready}
     left   {0.52 0.60} {rst_n clk}
     right  {0.30 0.70} {dec_data* dec_valid dec_ready}
+    bottom {0.01 0.10} {
+        scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+        scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+    }
+    bottom {0.10 0.19} {
+        scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23]
+        scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23]
+    }
     bottom {0.20 0.45} {apb_*}
     bottom {0.45 0.50} {pclk presetn}
-    bottom {0.55 0.80} {scan_* test_mode}
+    bottom {0.55 0.75} {
+        scan_in[35] scan_out[35] scan_in[32] scan_out[32] scan_in[33] scan_out[33]
+        scan_in[34] scan_out[34] scan_en test_mode
+    }
+    bottom {0.80 0.89} {
+        scan_out[31] scan_out[30] scan_out[29] scan_out[28] scan_out[27] scan_out[26] scan_out[25] scan_out[24]
+        scan_in[31] scan_in[30] scan_in[29] scan_in[28] scan_in[27] scan_in[26] scan_in[25] scan_in[24]
+    }
+    bottom {0.90 0.99} {
+        scan_out[15] scan_out[14] scan_out[13] scan_out[12] scan_out[11] scan_out[10] scan_out[9] scan_out[8]
+        scan_in[15] scan_in[14] scan_in[13] scan_in[12] scan_in[11] scan_in[10] scan_in[9] scan_in[8]
+    }
 }
 
 # power grid
@@ -61,10 +83,14 @@ set strap_m9 {1.6 1.0 21.6 2.0}
 
 # scan
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx1 DFFHQNx3 SDFHx1}
+# Three chains share the top's clk flops, cut from one order by location into equal parts.
 set scan_chains {
-    {scan_in[4] scan_out[4] clk}
-    {scan_in[5] scan_out[5] pclk}
+    {scan_in[32] scan_out[32] clk}
+    {scan_in[33] scan_out[33] clk}
+    {scan_in[34] scan_out[34] clk}
+    {scan_in[35] scan_out[35] pclk}
 }
+set scan_start_edge south
 set scan_column_width 20.0
 set scan_out_buffer BUFx2_ASAP7_75t_R
 

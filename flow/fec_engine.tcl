@@ -41,11 +41,13 @@ set columns {
 # Pin groups by side, each in the order given along the edge from west to east. Outer is
 # north and inner is south for the copy at R0. The data pins sit at the east end of the outer
 # edge, so that in every mirrored copy they lie beside the vertical channel, halfway between
-# the stager and the reorder. The inner group sits at the east end as well.
+# the stager and the reorder. The inner group sits at the east end as well. The scan pins sit
+# at the west end of the outer edge, which every copy turns to the array's outer corner, so
+# that no scan wire needs a channel.
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
 set pin_sides {
-    top    {0.40 0.50} {scan_in scan_en scan_out}
+    top    {0.01 0.12} {scan_in* scan_en scan_out*}
     top    {0.55 0.78} {out_ready out_valid out_data*}
     top    {0.78 0.99} {in_data* in_valid in_ready}
     bottom {0.90 0.99} {cfg_* norm_* mon_* rst_n clk}
@@ -60,9 +62,18 @@ set macro_strap_m5 {0.12 0.072 2.16 0.54}
 
 # scan
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx1 DFFHQNx3 SDFHx1}
+# Eight chains share the clk flops, cut from one order by location into equal parts.
 set scan_chains {
-    {scan_in scan_out clk}
+    {scan_in[0] scan_out[0] clk}
+    {scan_in[1] scan_out[1] clk}
+    {scan_in[2] scan_out[2] clk}
+    {scan_in[3] scan_out[3] clk}
+    {scan_in[4] scan_out[4] clk}
+    {scan_in[5] scan_out[5] clk}
+    {scan_in[6] scan_out[6] clk}
+    {scan_in[7] scan_out[7] clk}
 }
+set scan_start_edge north
 set scan_column_width 10.0
 set scan_out_buffer BUFx2_ASAP7_75t_R
 

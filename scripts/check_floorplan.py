@@ -23,14 +23,15 @@ TARGETS = {
         "pin_sides": [
             ("in_", "north", None),
             ("out_", "north", None),
-            ("scan_", "north", None),
+            ("scan_", "north", "west"),
             ("clk", "south", "east"),
             ("rst_n", "south", "east"),
             ("mon_", "south", "east"),
             ("norm_", "south", "east"),
             ("cfg_", "south", "east"),
         ],
-        "chains": [("scan_in", "scan_out", "clk")],
+        "chains": [("scan_in[%d]" % bit, "scan_out[%d]" % bit, "clk") for bit in range(8)],
+        "max_chain": 1000,
     },
     "canberra_fec": {
         "utilization": 52.0,
@@ -52,11 +53,16 @@ TARGETS = {
             ("apb_", "south", None),
             ("pclk", "south", None),
             ("presetn", "south", None),
+        ] + [("scan_%s[%d]" % (kind, 8 * engine + bit), "south", "west" if engine in (0, 2) else "east")
+             for engine in range(4) for bit in range(8) for kind in ("in", "out")] + [
             ("scan_", "south", None),
             ("test_mode", "south", None),
         ],
-        "chains": [("scan_in[4]", "scan_out[4]", "clk"), ("scan_in[5]", "scan_out[5]", "pclk")],
-        "engine_chains": [("scan_in[%d]" % k, "scan_out[%d]" % k, "u_engine%d" % k) for k in range(4)],
+        "chains": [("scan_in[%d]" % bit, "scan_out[%d]" % bit, "clk") for bit in (32, 33, 34)]
+                  + [("scan_in[35]", "scan_out[35]", "pclk")],
+        "max_chain": 1000,
+        "engine_chains": [("scan_in[%d]" % (8 * k + bit), "scan_out[%d]" % (8 * k + bit), "u_engine%d" % k, bit)
+                          for k in range(4) for bit in range(8)],
     },
 }
 
@@ -212,11 +218,16 @@ def read_settings(level):
 class Report:
     def __init__(self):
         self.misses = 0
+        self.missed = []
+        self.missed_chains = set()
 
-    def check(self, passed, text):
+    def check(self, passed, text, chain=None):
         print("%s  %s" % ("pass" if passed else "MISS", text))
         if not passed:
             self.misses += 1
+            self.missed.append(text)
+            if chain:
+                self.missed_chains.add(chain)
         return passed
 
 
@@ -442,6 +453,8 @@ def check_level(level, floorplan_def, placed_def, masters, settings):
         end_ok = True
         if rule[2] == "east":
             end_ok = pin["x"] > (die[0] + die[2]) / 2
+        elif rule[2] == "west":
+            end_ok = pin["x"] < (die[0] + die[2]) / 2
         if side != rule[1] or not end_ok:
             report.check(False, "pin %s on the %s edge at %.2f %.2f, target %s%s"
                          % (plain, side, pin["x"], pin["y"], rule[1], (" " + rule[2] + " end") if rule[2] else ""))
@@ -461,36 +474,46 @@ def check_level(level, floorplan_def, placed_def, masters, settings):
     loads, drivers = index_nets(design, masters)
     scan_flops = {name for name, c in design["components"].items() if c["master"].startswith("SDF")}
     chained = set()
+    lengths = {}
     for scan_in, scan_out, clock in targets["chains"]:
         try:
             order = trace_chain(design, loads, scan_in, scan_out)
         except Failed as miss:
-            report.check(False, "chain %s to %s: %s" % (scan_in, scan_out, miss))
+            report.check(False, "chain %s to %s: %s" % (scan_in, scan_out, miss), scan_in)
             continue
-        report.check(bool(order), "chain %s to %s on %s: %d flops" % (scan_in, scan_out, clock, len(order)))
+        lengths.setdefault(clock, []).append(len(order))
+        report.check(0 < len(order) <= targets["max_chain"], "chain %s to %s on %s: %d flops, at most %d"
+                     % (scan_in, scan_out, clock, len(order), targets["max_chain"]), scan_in)
         strays = [inst for inst in order if clock_port(design, drivers, inst) != clock]
         report.check(not strays, "chain %s holds only flops clocked from %s%s"
-                     % (scan_in, clock, (", first other: " + strays[0]) if strays else ""))
+                     % (scan_in, clock, (", first other: " + strays[0]) if strays else ""), scan_in)
         if order:
             report.check(not first_stage(order[-1], design["components"]),
-                         "chain %s ends on %s, which must be no first synchronizer stage" % (scan_in, order[-1]))
+                         "chain %s ends on %s, which must be no first synchronizer stage" % (scan_in, order[-1]),
+                         scan_in)
         chained.update(order)
+
+    # Chains of one clock differ by one flop at most, as the stitching cuts one order into equal parts.
+    for clock, counts in sorted(lengths.items()):
+        report.check(max(counts) - min(counts) <= 1, "%d chains on %s balanced, %d to %d flops"
+                     % (len(counts), clock, min(counts), max(counts)))
     missing = sorted(scan_flops - chained)
     report.check(not missing, "%d scan flops, %d on a chain%s"
                  % (len(scan_flops), len(chained & scan_flops), (", first off: " + missing[0]) if missing else ""))
     plain_flops = [name for name, c in design["components"].items() if re.match(r"(DFF|DHL|DLL)", c["master"])]
     report.check(not plain_flops, "no flop outside scan%s" % ((", first: " + plain_flops[0]) if plain_flops else ""))
-    for scan_in, scan_out, engine in targets.get("engine_chains", []):
+    for scan_in, scan_out, engine, bit in targets.get("engine_chains", []):
         inst = next((name for name in design["components"] if name.replace("\\", "") == engine), None)
         net_in = design["pins"].get(scan_in, {}).get("net")
-        reached = inst is not None and net_in is not None and (inst, "scan_in") in through_buffers(design, loads, net_in)
-        report.check(reached, "%s reaches %s/scan_in" % (scan_in, engine))
-        net_out = design["outputs"].get((inst, "scan_out"))
+        pin_in, pin_out = "scan_in[%d]" % bit, "scan_out[%d]" % bit
+        reached = inst is not None and net_in is not None and (inst, pin_in) in through_buffers(design, loads, net_in)
+        report.check(reached, "%s reaches %s/%s" % (scan_in, engine, pin_in), scan_in)
+        net_out = design["outputs"].get((inst, pin_out))
         ports = {name for kind, name in through_buffers(design, loads, net_out) if kind == "PIN"} if net_out else set()
-        report.check(scan_out in ports, "%s/scan_out reaches %s" % (engine, scan_out))
+        report.check(scan_out in ports, "%s/%s reaches %s" % (engine, pin_out, scan_out), scan_in)
 
     print("%s: %d misses" % (level, report.misses))
-    return report.misses
+    return report
 
 
 def load_masters(level, build):
@@ -512,7 +535,7 @@ def load_masters(level, build):
 
 
 # Make a bad copy of a DEF by one edit, for the self-test.
-def mutate(source, target, kind):
+def mutate(source, target, kind, masters):
     with open(source) as handle:
         text = handle.read()
     if kind == "rotated macro":
@@ -522,8 +545,30 @@ def mutate(source, target, kind):
         top = re.search(r"DIEAREA \( \S+ \S+ \) \( \S+ (\S+) \)", text).group(1)
         text, count = re.subn(r"(- cfg_start \+ NET cfg_start[^;]*?\+ PLACED \( -?\d+ )-?\d+( \) )\w+",
                               lambda match: match.group(1) + top + match.group(2) + "S", text, count=1)
+    elif kind == "scan pin at the other end":
+        right = re.search(r"DIEAREA \( \S+ \S+ \) \( (\S+) \S+ \)", text).group(1)
+        text, count = re.subn(r"(- scan_out\[7\] \+ NET scan_out\[7\][^;]*?\+ PLACED \( )-?\d+( -?\d+ \) )",
+                              lambda match: match.group(1) + str(int(right) - 2000) + match.group(2), text, count=1)
     elif kind == "broken chain":
         text, count = re.subn(r"\( (\S+) SI \)", "", text, count=1)
+    elif kind == "short chain":
+        # Take the middle flop of the shortest chain out: its successor's SI moves to the net before it.
+        design = read_def(source)
+        loads, _ = index_nets(design, masters)
+        order = min((trace_chain(design, loads, scan_in, scan_out)
+                     for scan_in, scan_out, _ in TARGETS["fec_engine"]["chains"]), key=len)
+        middle = len(order) // 2
+        before = design["inputs"][(order[middle], "SI")]
+        after = design["inputs"][(order[middle + 1], "SI")]
+        count = 0
+        for net, old, new in ((before, "( %s SI ) " % order[middle], ""),
+                              (after, "( %s SI ) " % order[middle + 1], ""),
+                              (before, "", "( %s SI ) " % order[middle + 1])):
+            entry = re.search(r"^\s+- %s (.*?);" % re.escape(net), text, re.M | re.S)
+            body = entry.group(1).replace(old, new, 1) if old else new + entry.group(1)
+            count += body != entry.group(1)
+            text = text[:entry.start(1)] + body + text[entry.end(1):]
+        count = 1 if count == 3 else 0
     else:
         raise ValueError(kind)
     if count != 1:
@@ -539,22 +584,35 @@ def self_test(build):
     masters = load_masters(level, build)
     settings = read_settings(level)
     print("self-test on %s" % placed_def)
-    if check_level(level, floorplan_def, placed_def, masters, settings):
+    if check_level(level, floorplan_def, placed_def, masters, settings).misses:
         print("self-test: the placed design itself misses, so the bad cases prove nothing")
         return 1
+
+    # Each case must miss on the line it names, and a chain case on one chain alone.
+    cases = [
+        ("rotated macro", "macro u_app.u_app0_lo", None),
+        ("pin on another side", "pin cfg_start", None),
+        ("scan pin at the other end", "pin scan_out[7]", None),
+        ("broken chain", "chain ", 1),
+        ("short chain", "8 chains on clk balanced", None),
+    ]
     failures = 0
     with tempfile.TemporaryDirectory() as scratch:
-        for kind in ("rotated macro", "pin on another side", "broken chain"):
+        for kind, expected, chains in cases:
             bad = os.path.join(scratch, kind.replace(" ", "_") + ".def")
-            mutate(placed_def, bad, kind)
+            mutate(placed_def, bad, kind, masters)
             print("\nself-test case: %s" % kind)
-            misses = check_level(level, floorplan_def, bad, masters, settings)
-            if misses:
-                print("self-test case %s: fails as it should (%d misses)" % (kind, misses))
-            else:
-                print("self-test case %s: PASSES, the check misses it" % kind)
+            report = check_level(level, floorplan_def, bad, masters, settings)
+            named = [text for text in report.missed if text.startswith(expected)]
+            if not named:
+                print("self-test case %s: PASSES, the check misses it (%d other misses)" % (kind, report.misses))
                 failures += 1
-    print("self-test: %d of 3 bad cases caught" % (3 - failures))
+            elif chains is not None and len(report.missed_chains) != chains:
+                print("self-test case %s: %d chains miss, %d expected" % (kind, len(report.missed_chains), chains))
+                failures += 1
+            else:
+                print("self-test case %s: fails as it should (%d misses)" % (kind, report.misses))
+    print("self-test: %d of %d bad cases caught" % (len(cases) - failures, len(cases)))
     return 1 if failures else 0
 
 
@@ -576,8 +634,8 @@ def main():
             if not os.path.exists(path):
                 raise Failed("missing %s" % path)
         masters = load_masters(args.level, args.build)
-        misses = check_level(args.level, floorplan_def, placed_def, masters, read_settings(args.level))
-        return 1 if misses else 0
+        report = check_level(args.level, floorplan_def, placed_def, masters, read_settings(args.level))
+        return 1 if report.misses else 0
     except Failed as error:
         print("check failed to run: %s" % error)
         return 2

@@ -23,15 +23,17 @@ SCAN_CELL = re.compile(r"^\s*(SDFH\w*_ASAP7_75t_\w+)\s+(\S+)\s*\(")
 SHIFT_PERIOD_NS = 10
 MARGIN_CYCLES = 200
 
-# Inputs held high during the shift, and the top's scan bits that run through an engine
+# Inputs held high during the shift, and the engines whose chains the top's scan bits reach,
+# engine k on bits 8k to 8k+7
+ENGINE_CHAINS = 8
 LEVELS = {
     "fec_engine": {
         "inputs_high": ["scan_en", "rst_n"],
-        "engine_chains": [],
+        "engines": [],
     },
     "canberra_fec": {
         "inputs_high": ["scan_en", "test_mode", "rst_n", "presetn"],
-        "engine_chains": [0, 1, 2, 3],
+        "engines": [0, 1, 2, 3],
     },
 }
 
@@ -241,20 +243,26 @@ def run_level(level, build, simulator, timeout, work, netlist_override=None, eng
     check_cells(netlist, chains, level)
     files = [netlist]
     expected = [dict(chain) for chain in chains]
-    if settings["engine_chains"]:
+    if settings["engines"]:
         engine_netlist = engine_netlist_override or os.path.join(build, "fec_engine", "place", "3_place.v")
         engine_report = os.path.join(build, "fec_engine", "place", "scan_chains.txt")
         say("reading %s" % engine_report)
-        engine_chains = read_report(engine_report)
-        check_cells(engine_netlist, engine_chains, "fec_engine")
-        if len(engine_chains) != 1:
-            raise CheckError("the engine has %d chains, the top expects one" % len(engine_chains))
+        engine_chains = {chain["in"]: chain for chain in read_report(engine_report)}
+        check_cells(engine_netlist, list(engine_chains.values()), "fec_engine")
+        wanted = ["scan_in[%d]" % bit for bit in range(ENGINE_CHAINS)]
+        if sorted(engine_chains) != sorted(wanted):
+            raise CheckError("the engine's chains start at %s, the top expects %s" %
+                             (" ".join(sorted(engine_chains)), " ".join(wanted)))
         files.insert(0, engine_netlist)
-        for bit in settings["engine_chains"]:
-            expected.append({"in": "scan_in[%d]" % bit, "out": "scan_out[%d]" % bit,
-                             "clock": "clk", "length": engine_chains[0]["length"],
-                             "cells": ["u_engine%d" % bit]})
-    expected.sort(key=lambda chain: chain["in"])
+        for engine in settings["engines"]:
+            for bit in range(ENGINE_CHAINS):
+                chain = engine_chains["scan_in[%d]" % bit]
+                top_bit = ENGINE_CHAINS * engine + bit
+                expected.append({"in": "scan_in[%d]" % top_bit, "out": "scan_out[%d]" % top_bit,
+                                 "clock": chain["clock"], "length": chain["length"],
+                                 "cells": ["u_engine%d" % engine]})
+    expected.sort(key=lambda chain: [int(part) if part.isdigit() else part
+                                     for part in re.split(r"(\d+)", chain["in"])])
 
     # write the bench and the file list
     os.makedirs(work, exist_ok=True)
@@ -301,7 +309,7 @@ def run_level(level, build, simulator, timeout, work, netlist_override=None, eng
         (patterns if found.group(2) == "in" else outputs)[int(found.group(1))] = found.group(3).lower()
     if "scan_tb: done" not in text:
         raise CheckError("the bench did not reach its end, see " + log_path)
-    failures = 0
+    failures = []
     for index, chain in enumerate(expected):
         if index not in patterns or index not in outputs or len(outputs[index]) != cycles:
             raise CheckError("no complete output of chain %s in %s" % (chain["in"], log_path))
@@ -311,7 +319,7 @@ def run_level(level, build, simulator, timeout, work, netlist_override=None, eng
             say("chain %s to %s on %s: %d stages, %s, as the report says" %
                 (chain["in"], chain["out"], chain["clock"], length, "inverted" if inverted else "not inverted"))
             continue
-        failures += 1
+        failures.append(chain["in"])
         if length is None:
             unknown = outputs[index][chain["length"]:].count("x") + outputs[index][chain["length"]:].count("z")
             say("FAIL chain %s to %s: the output never repeats the pattern (%d unknown bits after %d cycles)" %
@@ -359,7 +367,7 @@ def main():
         if not options.self_test:
             failures, total, seconds = run_level(options.level, build, options.simulator, options.timeout, work)
             say("%s: %d of %d chains deliver the pattern at their reported length (%.0f s in all)" %
-                (options.level, total - failures, total, time.time() - start))
+                (options.level, total - len(failures), total, time.time() - start))
             return 1 if failures else 0
 
         # run on a netlist copy with one link cut
@@ -371,10 +379,11 @@ def main():
         say("self-test: scan input of %s on chain %s tied to 0 in %s" % (victim, chains[0]["in"], copy))
         failures, total, seconds = run_level(options.level, build, options.simulator, options.timeout, work,
                                              netlist_override=copy)
-        if failures == 1:
-            say("self-test: the cut chain failed and the others passed, as intended")
+        if failures == [chains[0]["in"]]:
+            say("self-test: the cut chain %s failed and the other %d passed, as intended" % (failures[0], total - 1))
             return 0
-        say("self-test FAILED: %d chains failed on the cut netlist, expected exactly one" % failures)
+        say("self-test FAILED: chains %s failed on the cut netlist, expected %s alone" %
+            (" ".join(failures) or "none", chains[0]["in"]))
         return 1
     except CheckError as error:
         say("FAIL " + str(error))

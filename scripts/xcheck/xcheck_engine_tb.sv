@@ -24,8 +24,8 @@ module xcheck_engine_tb;
     logic cfg_start = 1'b0;
     logic cfg_restart = 1'b0;
     logic scan_en = 1'b0;
-    logic scan_in = 1'b0;
-    wire scan_out;
+    logic [7:0] scan_in = 8'd0;
+    wire [7:0] scan_out;
 
     fec_engine dut (
         .clk           (clk),

@@ -30,8 +30,8 @@ module xcheck_top_tb;
     wire apb_pslverr;
     logic scan_en = 1'b0;
     logic test_mode = 1'b0;
-    logic [5:0] scan_in = 6'd0;
-    wire [5:0] scan_out;
+    logic [35:0] scan_in = 36'd0;
+    wire [35:0] scan_out;
 
     canberra_fec dut (
         .clk         (clk),
