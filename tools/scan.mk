@@ -5,7 +5,7 @@ SCAN_TIMEOUT_S := 600
 
 .PHONY: scan-sim-fec_engine scan-sim-canberra_fec scan-sim-selftest-fec_engine scan-sim-selftest-canberra_fec
 
-# The top's chains 0 to 3 run through the placed engine netlist.
+# The top's chains 0 to 31 run through the placed engine netlist, eight in each engine.
 scan-sim-fec_engine scan-sim-canberra_fec: scan-sim-%:
 	cd $(ROOT) && python3 scripts/scan/scan_sim.py --level $* --build $(BUILD) \
 		--simulator "$(SCAN_SIMULATOR)" --timeout $(SCAN_TIMEOUT_S)

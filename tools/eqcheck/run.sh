@@ -71,7 +71,8 @@ if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; th
 fi
 
 # Copy the netlist
-# With scan stitched, scan_out carries the chain and is taken off both sides.
+# With scan stitched, every bit of the scan_out bus carries a chain, so the
+# whole bus is taken off both sides.
 constants=""
 if [ "$scan" = scan ]; then
     python3 "$templates/drop_outputs.py" "$netlist" "$work/in/net.v" "$level" scan_out
