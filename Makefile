@@ -5,7 +5,7 @@ ROOT  := $(abspath .)
 BUILD := $(ROOT)/build
 LEVELS := fec_engine canberra_fec
 
-.PHONY: all ci docs-check signoff-ci clean
+.PHONY: all ci docs-check signoff-ci handoff clean
 
 all: bench
 
@@ -15,6 +15,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/signoff_scripts.mk
 include scripts/records/records.mk
+include tools/handoff.mk
 
 # Render the documents, failing on any markup error
 docs-check:
@@ -34,6 +35,13 @@ signoff-ci:
 # Everything that CI runs
 ci: docs-check model-check vectors-check bench engine-bench signoff-ci ci-flow
 	@echo "ci: all checks ran"
+
+# Build the views, reports and read-backs that chip integration takes, and fail at the end if
+# one of them failed
+handoff:
+	@$(call run_all,handoff-views handoff-readback handoff-insertion handoff-clock-wires \
+	    handoff-scan-chains handoff-pin-order)
+	@echo "handoff: views and reports in $(HANDOFF)"
 
 clean:
 	rm -rf $(BUILD)/*

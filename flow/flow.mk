@@ -1,4 +1,4 @@
-# Floorplan and scan checks of the placed levels
+# Flow checks of both levels
 
 .PHONY: check-floorplan-fec_engine check-floorplan-canberra_fec check-floorplan-selftest
 check-floorplan-fec_engine check-floorplan-canberra_fec: check-floorplan-%: $(BUILD)/%/place/3_place.def
@@ -7,4 +7,22 @@ check-floorplan-fec_engine check-floorplan-canberra_fec: check-floorplan-%: $(BU
 check-floorplan-selftest: $(BUILD)/fec_engine/place/3_place.def
 	cd $(ROOT) && python3 scripts/check_floorplan.py --self-test --build $(BUILD)
 
-ci-flow: floorplan-fec_engine place-fec_engine check-floorplan-fec_engine check-floorplan-selftest
+# Early sign-off of the constraints
+
+ENGINE_PLACED_DEF ?= $(BUILD)/fec_engine/place/3_place.def
+early_path = $(patsubst $(ROOT)/%,%,$(abspath $(1)))
+
+.PHONY: early-fec_engine early-synth-fec_engine early-canberra_fec
+early-fec_engine: $(ENGINE_PLACED_DEF)
+	cd $(ROOT) && signoff run signoff/fec_engine.toml --early $(call early_path,$<)
+
+early-synth-fec_engine: $(BUILD)/fec_engine/synth/synth.v
+	cd $(ROOT) && signoff run signoff/fec_engine.toml --early $(call early_path,$<)
+
+early-canberra_fec: $(BUILD)/canberra_fec/synth/synth.v views-fec_engine
+	cd $(ROOT) && signoff run signoff/canberra_fec.toml --early $(call early_path,$<)
+
+# Add the flow's checks of both levels to CI
+.PHONY: ci-flow
+ci-flow: synth-fec_engine equivalence-fec_engine early-fec_engine synth-canberra_fec equivalence-canberra_fec \
+    early-canberra_fec floorplan-fec_engine place-fec_engine check-floorplan-fec_engine check-floorplan-selftest

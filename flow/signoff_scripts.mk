@@ -77,10 +77,12 @@ endef
     signoff-flat-timing signoff-slvt-share signoff-clock-layers signoff-utilization signoff-ir-share
 
 # Rebuild both levels to GDS, sign them off, then run the project's own checks
+# SIGNOFF_FLAGS=--record writes each level's figures into runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: final-fec_engine final-canberra_fec
 	@cd $(ROOT) && status=0; \
-	    signoff run signoff/fec_engine.toml --out build/signoff/fec_engine_full || status=1; \
-	    signoff run signoff/canberra_fec.toml --out build/signoff/canberra_fec_full || status=1; \
+	    signoff run signoff/fec_engine.toml --out build/signoff/fec_engine_full $(SIGNOFF_FLAGS) || status=1; \
+	    signoff run signoff/canberra_fec.toml --out build/signoff/canberra_fec_full $(SIGNOFF_FLAGS) || status=1; \
 	    for target in signoff-scripts scan-sim-fec_engine scan-sim-canberra_fec xcheck-fec_engine xcheck-canberra_fec; do \
 	        $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || status=1; \
 	    done; \

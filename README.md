@@ -84,7 +84,7 @@ the floorplan check. `.ci/run` installs what it needs and calls it.
 
 Other targets: `make bench` (the twelve bench runs in Verilator),
 `make bench-4state`, `make synth-LEVEL`, `make place-LEVEL`,
-`make views-fec_engine`, `make eqcheck-LEVEL`, `make early-LEVEL`,
+`make views-fec_engine`, `make equivalence-LEVEL`, `make early-LEVEL`,
 `make check-floorplan-LEVEL`, `make final-LEVEL` (through GDS),
 `make signoff-scripts`, `make scan-sim-LEVEL`, `make xcheck-LEVEL`, and
 `make signoff`, which rebuilds both levels to GDS and runs the sign-off
