@@ -7,11 +7,11 @@ export EQ_THREADS EQ_BUDGET_S
 # The engine's last netlist in CI is the placed one with scan stitched.
 ENGINE_PLACED_NETLIST ?= $(BUILD)/fec_engine/place/3_place.v
 
-.PHONY: eqcheck-fec_engine eqcheck-synth-fec_engine eqcheck-canberra_fec eqcheck-synth-canberra_fec
-eqcheck-fec_engine: $(BUILD)/fec_engine/eqcheck/place/result.txt
-eqcheck-synth-fec_engine: $(BUILD)/fec_engine/eqcheck/synth/result.txt
-eqcheck-canberra_fec: eqcheck-synth-canberra_fec
-eqcheck-synth-canberra_fec: $(BUILD)/canberra_fec/eqcheck/synth/result.txt
+.PHONY: equivalence-fec_engine equivalence-synth-fec_engine equivalence-canberra_fec equivalence-synth-canberra_fec
+equivalence-fec_engine: $(BUILD)/fec_engine/eqcheck/place/result.txt
+equivalence-synth-fec_engine: $(BUILD)/fec_engine/eqcheck/synth/result.txt
+equivalence-canberra_fec: equivalence-synth-canberra_fec
+equivalence-synth-canberra_fec: $(BUILD)/canberra_fec/eqcheck/synth/result.txt
 
 eq_inputs = $(ROOT)/tools/eqcheck/run.sh $(ROOT)/tools/eqcheck/drop_outputs.py $(ROOT)/tools/eqcheck/$(1).yaml $(SYNTH_RTL_$(1)) $(2)
 

@@ -12,8 +12,8 @@ LAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 
 layout_common = $(FLOW)/common.tcl $(FLOW)/$(1).tcl $(ROOT)/tools/layout.hooks.tcl
 layout_other = $(filter-out $(1),$(LAYOUT_LEVELS))
-layout_sdc = $(filter-out $(foreach other,$(call layout_other,$(1)),$(ROOT)/constraints/$(other).%), \
-    $(sort $(wildcard $(ROOT)/constraints/*.sdc $(ROOT)/constraints/*.tcl)))
+layout_sdc = $(filter-out $(foreach other,$(call layout_other,$(1)),$(ROOT)/constraints/$(other).%) \
+    $(ROOT)/constraints/%.view.sdc,$(sort $(wildcard $(ROOT)/constraints/*.sdc $(ROOT)/constraints/*.tcl)))
 layout_blocks = $(if $(filter canberra_fec,$(1)),$(ENGINE_VIEWS)/fec_engine.lef $(ENGINE_VIEWS)/fec_engine_SS.lib)
 layout_views = $(if $(filter canberra_fec,$(1)),$(ENGINE_VIEWS)/fec_engine.lef \
     $(foreach corner,$(LAYOUT_CORNERS),$(ENGINE_VIEWS)/fec_engine_$(corner).lib))
@@ -163,6 +163,7 @@ $(BUILD)/%/final/6_final.png: $(BUILD)/%/final/6_final.def $(FLOW)/picture.tcl
 # engine views from the final database, one corner a session
 $(ENGINE_VIEWS)/%.sha256: $(BUILD)/fec_engine/final/6_final.odb $(BUILD)/fec_engine/final/6_final_%.spef FORCE
 	$(call content_stamp,$@,$(call layout_common,fec_engine) $(FLOW)/views.tcl $(call layout_sdc,fec_engine) \
+	    $(ROOT)/constraints/fec_engine.view.sdc \
 	    $(filter-out FORCE,$^),$(LAYOUT_VERSION))
 $(ENGINE_VIEWS)/fec_engine_%.lib: $(ENGINE_VIEWS)/%.sha256
 	$(call run_layout,fec_engine,views,FLOW_CORNER=$* FLOW_VIEW_SOURCE=$(BUILD)/fec_engine/final/6_final.odb \

@@ -14,4 +14,3 @@ FORCE:
 include $(ROOT)/tools/synth.mk
 include $(ROOT)/tools/eqcheck.mk
 -include $(ROOT)/tools/layout.mk
--include $(ROOT)/constraints/constraints.mk
