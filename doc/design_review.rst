@@ -125,9 +125,15 @@ each covering test is given in the README and in runs/.
        220 usable tracks.
      - serious
      - The shared buses run in the north and south bands to the engines'
-       outer edges, and the channels carry only the clock trunk, the monitor
-       loop and power.
-     - global route of the top with no overflow in the first full pass
+       outer edges, and the channels are kept for the clock tree, the
+       monitor loop and power. Open: the routed top still has 1,670 other
+       nets in its channels at global route (run chan-0). Closing the
+       channels with routing obstructions cost 162 ps or more at placement,
+       as the reorder's engine select and the input bus cross the array
+       there, and left the clock tree 547 ps of skew or more (chan-2,
+       chan-3).
+     - global route of the top with no overflow in the first full pass;
+       the routing stage's count of cells and nets in each channel by kind
    * - R13
      - The 100 ps skew budget left out the aging derate on clock paths that
        the two levels do not share (40 to 84 ps), and boundary hops needed

@@ -572,8 +572,8 @@ counters and the port logic. The data and scan pins (``in_``, ``out_``,
 centre of the array.
 
 The top is a 2 x 2 array of engines with a horizontal and a vertical channel,
-each at most 12 um wide, carrying the clock trunk, the monitor loop and
-power only. The engines are placed R0 (``u_engine0``, north-west), MY
+each at most 12 um wide, kept for the clock tree, the monitor loop and
+power. The engines are placed R0 (``u_engine0``, north-west), MY
 (``u_engine1``, north-east), MX (``u_engine2``, south-west) and R180
 (``u_engine3``, south-east). The west band holds the stager, the input
 ping-pong SRAMs, the ``llr_`` pins and the ``clk`` pin. The north and south
@@ -581,6 +581,16 @@ bands carry the shared input bus and the decision bus to the engines' outer
 edges. The east band holds the reorder, its SRAM and the ``dec_`` pins. The
 south band holds the APB registers, the BER monitor and the two histogram
 SRAMs under the vertical channel, beside the ``apb_`` and ``scan_`` pins.
+
+The routed top does not yet keep other signals out of the channels. The
+engines' data pins face each other across the vertical channel, so the
+reorder's engine select and the input bus from the stager take the channels
+as their shortest paths, and the repairs put their buffers there. The
+routing stage counts the cells and nets in each channel by kind. Closing
+the channels to all other nets with routing obstructions cost 162 ps or more
+at placement, and the clock tree built round them reached 547 ps of skew or
+more, as the run record on signals in the channels gives (runs chan-2 and
+chan-3). The clock tree needs the channels beyond its trunk.
 
 Budgets
 -------

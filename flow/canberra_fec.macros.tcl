@@ -31,8 +31,9 @@ foreach {name orientation} $engines {
     incr index
 }
 
-# Keep placement out of the channels, which carry only the clock trunk, the monitor loop and
-# power. The blockages are soft, so that clock and repair buffers may still go there.
+# Keep the global placement out of the channels, which are kept for the clock tree, the
+# monitor loop and power. The blockages are soft, and the tree, the repairs and the legalizer
+# still put cells there.
 set vertical [odb::dbBlockage_create $block \
     [expr {round(($array_x + $engine_width) * $dbu)}] [expr {round($array_y * $dbu)}] \
     [expr {round(($array_x + $engine_width + $channel) * $dbu)}] [expr {round(($array_y + $array_height) * $dbu)}]]

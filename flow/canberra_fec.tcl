@@ -23,7 +23,7 @@ set edge_halo [expr {4 * 0.27}]
 set stack_spacing 0.072
 
 # Engine array: copies by instance and orientation, north-west, north-east, south-west and
-# south-east. The channels carry only the clock trunk, the monitor loop and power.
+# south-east. The channels are kept for the clock tree, the monitor loop and power.
 set engines {u_engine0 R0 u_engine1 MY u_engine2 MX u_engine3 R180}
 set channel 10.8
 
@@ -123,6 +123,7 @@ set hold_margin {SS 10 FF 20}
 set routing_adjustment 0.25
 set eco_hold_margin 5
 set clock_slew_aim 55
+set channel_pins {clk rst_n cfg_* norm_* mon_*}
 
 # finish
 set filler_cells {

@@ -28,6 +28,13 @@ detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $results/route/5_1_global.congestion.rpt
 estimate_parasitics -global_routing
+
+# count the cells and nets in the channels of the engine array
+if {[info exists channel_pins]} {
+    source [file dirname [info script]]/channels.tcl
+    set others [report_channels $results/route/5_1_global.channels.rpt]
+    puts "channels: $others nets besides the clock and loop nets run through them"
+}
 report_clock_tree $results/route/5_1_global.clock.rpt
 report_stage "global route, repaired at $corner" $results/route/5_1_global.rpt
 check_placement -verbose

@@ -26,3 +26,5 @@ Records
 * ``row-order.rst``: the code script's finding on the order of rows.
 * ``place-1-top.rst``: the reset path at the top's first placement.
 * ``signoff-1.rst``: the first whole sign-off runs of both routed levels.
+* ``cells.rst``: the cell counts of both levels by kind and stage.
+* ``channels.rst``: the signals in the channels between the engines.
