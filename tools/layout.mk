@@ -112,7 +112,8 @@ $(BUILD)/%/cts/4_cts.odb: $(BUILD)/%/cts/4_cts.sha256
 
 # global and detailed route, then hold repair at the fast corner on the routes
 $(BUILD)/%/route/5_route.sha256: $(BUILD)/%/cts/4_cts.odb FORCE
-	$(call content_stamp,$@,$(call layout_common,$*) $(FLOW)/route.tcl $(FLOW)/stages.tcl $(call layout_sdc,$*) $< \
+	$(call content_stamp,$@,$(call layout_common,$*) $(FLOW)/route.tcl $(FLOW)/channels.tcl $(FLOW)/stages.tcl \
+	    $(call layout_sdc,$*) $< \
 	    $(call layout_views,$*),$(LAYOUT_VERSION))
 $(BUILD)/%/route/5_route.odb: $(BUILD)/%/route/5_route.sha256
 	$(call run_layout,$*,route)
