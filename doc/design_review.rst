@@ -4,20 +4,27 @@ canberra-fec design review
 The plan was read against the requirements alone, and each finding below was
 shown with a concrete failing case before the plan was changed. The table
 keeps the failing case, its severity, the fix that the specification now
-carries, and the test or run that covers it. Rows R1 to R13 come from the
-first reading of the plan, rows R14 to R18 from a second one, and row R19
-from the code script's first run on the plan's schedule. The status of
-each covering test is given in the README and in runs/.
+carries, the test or run that covers it, and the state of that test or run.
+Rows R1 to R13 come from the first reading of the plan, rows R14 to R18 from
+a second one, row R19 from the code script's first run on the plan's
+schedule, and row R20 from the mutant runs of the sign-off.
+
+A state of "met" was seen in ``make model-check``, ``make bench`` and ``make
+engine-bench`` on this revision, where the code script, the model tests, the
+twelve top runs with their assertions and the eleven engine runs all passed.
+The layout figures were read from the first whole sign-off runs in the Runs
+record and were not made again.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 27 25
+   :widths: 5 30 8 22 19 16
 
    * - Row
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - R1
      - APP bank alternation held only inside a half-pass. With a write-back
        lag of 31 cycles, 34 of the 48 write-backs of a fully active layer hit
@@ -29,6 +36,7 @@ each covering test is given in the README and in runs/.
        is odd.
      - bank schedule of a whole shift for every odd lag in the code script;
        engine assertion that no bank gets two accesses in one cycle
+     - met
    * - R2
      - The shared input bus had no ready. A frame completing at shift cycle
        330 sends 48 words while neither APP bank has a free port until cycle
@@ -38,6 +46,7 @@ each covering test is given in the README and in runs/.
        it, the stager serves the engines in turn, and a two-word register
        joins the even and odd words.
      - bench run ``bursts``; the bank assertion; bench run ``workload``
+     - met
    * - R3
      - Channel sign bits were lost on every APP write-back, because the lanes
        keep only the 6-bit Q and the SRAM has no write mask, so the
@@ -47,6 +56,7 @@ each covering test is given in the README and in runs/.
        and read at retirement. Processing words hold 7-bit APP values only.
      - histograms of corrected bits compared with the model in every bench
        run
+     - met
    * - R4
      - Retirement at the end of a shift put 84 decision words from four
        lockstep engines into the single-port reorder SRAM within 64 cycles,
@@ -58,6 +68,7 @@ each covering test is given in the README and in runs/.
      - bench run ``workload`` (``position_cycles`` at most 640,
        ``throughput_mbps`` at least 8,400); reorder assertion of one SRAM
        access per cycle
+     - met, 624.38 cycles per position and 8,610.1 Mb/s in ``workload``
    * - R5
      - New offset and scale reached the last half-pass of the shift before.
        Its write-backs ran until about cycle 606 while the new parameters
@@ -67,6 +78,7 @@ each covering test is given in the README and in runs/.
        parameters, and new parameters apply from the next shift boundary.
      - bench run ``table`` (selection changes every shift, bit-exact against
        the model); monitor assertion that the loop takes at most nine cycles
+     - met
    * - R6
      - A port accepted a transfer in the cycle its reset asserted. The
        demapper counted word W as taken while the stager's capture register
@@ -76,6 +88,7 @@ each covering test is given in the README and in runs/.
        port's ready and valid are gated by the synchronizer's output.
      - bench runs ``reset_core``, ``reset_apb`` and ``reset_both``, with
        port assertions that no transfer completes in reset
+     - met
    * - R7
      - After a reset of one domain alone, the APB copy and the core copy of
        the configuration differed without any sign.
@@ -85,6 +98,7 @@ each covering test is given in the README and in runs/.
        reset.
      - bench runs ``reset_core`` and ``reset_apb``, with configuration reads
        and decoding checked against the model
+     - met
    * - R8
      - A synchronous reset did not reach flops behind a closed clock gate, so
        ``dec_valid`` could power up at 1 and stay unknown through reset in a
@@ -93,6 +107,9 @@ each covering test is given in the README and in runs/.
      - Every clock-gate wrapper ORs the synchronized reset into its enable.
      - four-state simulation from an unknown state (no control output
        unknown after reset); bench run ``reset_both`` from a random start
+     - four-state check passed at both levels in the runs that the
+       verification document records, not run again here; gate-level runs
+       passed in the first whole sign-off runs
    * - R9
      - A configuration write in traffic took effect at a shift that depended
        on the clock phase, so decoding could not be predicted.
@@ -100,6 +117,7 @@ each covering test is given in the README and in runs/.
      - Configuration is committed as a whole at the next shift boundary, and
        APPLIED_SHIFT records the shift.
      - bench run ``commit`` (model applies the change at the recorded shift)
+     - met
    * - R10
      - The top outline of 380 x 237 um left 28 um for the west and east
        bands and 13 um for the south band, and 52% utilization of the top's
@@ -110,6 +128,8 @@ each covering test is given in the README and in runs/.
        outline follows from it with bands around the array.
      - floorplan check on the placed top (utilization, aspect, channel
        widths)
+     - placement and macro checks passed in the top's first whole
+       sign-off run
    * - R11
      - Nine macros in a 170 x 106 um engine left about 21 um per logic
        column, and the outer APP and FIFO macros faced the back of another
@@ -120,6 +140,8 @@ each covering test is given in the README and in runs/.
        utilization.
      - floorplan check on the placed engine (orientation, pin sides); global
        route of the engine with no overflow
+     - floorplan checks passed in the engine's first whole sign-off run;
+       open for global route, which left 19 overflowing edges
    * - R12
      - The 12 um horizontal channel carried about 324 wires against about
        220 usable tracks.
@@ -134,6 +156,9 @@ each covering test is given in the README and in runs/.
        chan-3).
      - global route of the top with no overflow in the first full pass;
        the routing stage's count of cells and nets in each channel by kind
+     - open, signal nets still run in both channels (run chan-0), and the
+       top's global route left 11 overflowing edges, with no DRC after
+       detailed routing
    * - R13
      - The 100 ps skew budget left out the aging derate on clock paths that
        the two levels do not share (40 to 84 ps), and boundary hops needed
@@ -144,6 +169,7 @@ each covering test is given in the README and in runs/.
        ports carry minimum-delay budgets.
      - flat timing script (setup and hold at SS and FF over both levels'
        netlists and parasitics); insertion delay and skew script
+     - open, flat skew 128.4 ps against 100 ps on the final layouts
    * - R14
      - Frozen positions subtracted a check message that was never added to
        their APP. A bit with +4 from other sources and R = +2 from check
@@ -155,6 +181,7 @@ each covering test is given in the README and in runs/.
        APP and subtracts nothing. The model follows the same rule.
      - model unit test of the frozen rule; every bench run bit-exact
        against the model
+     - met
    * - R15
      - A shift that starts an odd number of cycles after the previous start
        collides with the previous shift's write-back. With a lag of 33 and a
@@ -165,6 +192,7 @@ each covering test is given in the README and in runs/.
        start (one phase bit for all four engines, at most one cycle lost).
      - code script (odd start offsets collide, even ones do not); engine
        assertions on start spacing and bank use; bench run ``bursts``
+     - met
    * - R16
      - The first positions of a chain were decided after fewer iterations.
        Position 0 was decided after one shift, so a bit with LLR -4 whose
@@ -175,6 +203,7 @@ each covering test is given in the README and in runs/.
        shift, checks below position 0 are skipped, and the first three
        shifts output nothing, so every position takes part in four shifts.
      - model and every bench run (bit-exact from the first output frame)
+     - met
    * - R17
      - An APB restart did not define which LLR word begins the new chain.
        With one buffer full and the other holding 57 of 192 words, keeping
@@ -186,6 +215,7 @@ each covering test is given in the README and in runs/.
        reorder return to the chain start, and the next accepted word is word
        0 of position 0.
      - bench run ``restart``
+     - met
    * - R18
      - The histogram SRAMs were never cleared. A bin that powers up as
        0x9C3F0012 reads that value plus the true count, and a later core
@@ -195,6 +225,8 @@ each covering test is given in the README and in runs/.
        histogram SRAMs before any update, and APB reads wait until that is
        done.
      - bench run ``histogram``; gate-level runs from random memory contents
+     - bench run met; gate-level runs passed in the first whole sign-off
+       runs
    * - R19
      - The plan took the rows of a check position in the order 0, 1, 2 and
        claimed that consecutive layers share no block column. Row 2 of
@@ -207,3 +239,16 @@ each covering test is given in the README and in runs/.
        shift 0 to 2 starts only once its write-back has ended.
      - code script (adjacent layers share no column, no word read before its
        write-back for any start offset); every bench run bit-exact
+     - met
+   * - R20
+     - The engine ports set no rate for taking input words. A loader that
+       drops ``in_ready`` for a cycle after every take, and so takes at most
+       every second word, passed every bench run, because the stager offers
+       each engine a word only every fourth cycle.
+     - minor
+     - Before the first start of a chain the engine takes position 0 with
+       ``in_ready`` low in at most 24 of the cycles that offer its words
+       (interface description, section Engine input rate).
+     - engine bench load rate check, its injected fault, and the engine's
+       sign-off mutants
+     - met, the mutant is caught in the engine's draw

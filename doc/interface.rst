@@ -215,3 +215,14 @@ Access right after presetn    The first access after presetn rises completes
 
 Minimum reset lengths are given in the specification (section Clocks,
 resets and test).
+
+Engine input rate
+-----------------
+
+The ports of ``fec_engine`` are given in the design specification (section
+Engine ports). This rule adds to them. From a reset or a restart until the
+first ``cfg_start`` of the chain no shift runs, and the engine takes the 48
+words of position 0 at two thirds of the bus rate or faster. Of the cycles in
+which one of these words is offered on ``in_data``, ``in_ready`` is low in
+at most 24. Words offered in every cycle are therefore all taken within 72
+cycles.

@@ -30,9 +30,15 @@ Target                            What it does
                                   must fail its run with the expected message
 ``make bench-4state``             the twelve runs in four states
 ``make bench-4state-inject``      the two faults that only four states can show
-``make engine-bench``             the ten engine bench runs in Verilator
+``make engine-bench``             the eleven engine bench runs in Verilator
 ``make engine-bench-inject``      each injected fault of the engine bench, which
                                   must fail its run with the expected message
+``make engine-mutants``           the engine bench runs on each hand-made mutant
+                                  of section Survivors, each of which some run
+                                  must catch
+``make mutant-proofs``            the proofs of section Survivors
+``make mutant-proofs-selftest``   a change that reaches the ports for each proof
+                                  harness, which the proof must refute
 ``make scan-sim-fec_engine``      scan shift simulation of the placed engine
 ``make scan-sim-canberra_fec``    scan shift simulation of the placed top, with
                                   the placed engine netlist in each engine
@@ -157,6 +163,9 @@ Held word                       ``out_valid`` and ``out_data`` hold from a cycle
                                 across ``cfg_restart`` too
 ``in_ready``                    low from the last word of the next position until
                                 the start of that position's shift
+Load rate                       before the first start of a chain, ``in_ready``
+                                low in at most 24 of the cycles that offer a
+                                word of position 0
 ``mon_ready``                   high only after a ``norm_valid`` pulse since the
                                 last start, with the next position complete and
                                 the counts of the current shift given, from the
@@ -193,6 +202,9 @@ engine_restart, seeds 6 and 9     ``cfg_restart`` 10 to 560 cycles into shift 6 
                                   chain 0, then chain 1 from its start
 engine_reset, seed 7              ``rst_n`` low for 4 to 12 cycles in shift 6 of
                                   chain 0, then chain 1 from its start
+engine_clamp, seed 11             a chain of 160 positions at scale fields 12 to
+                                  15, in which a saturated R2 decides an output in
+                                  every lane, ``out_ready`` random
 ================================  ==================================================
 
 The gaps, backpressure, restart and reset runs pick one of three times for each
@@ -208,11 +220,13 @@ old-chain word follows, as for ``dec_`` at the top. A reset of 4 to 12 cycles
 returns the engine to the chain start. ``norm_valid`` may come at any time
 after a start.
 
-In ``make engine-bench`` on this revision all ten runs passed in 0.1 s each.
-engine_workload took 546.3 cycles per position over its 16 shifts, of which
-shifts 0 to 2 are short. The same ten runs also
+In ``make engine-bench`` on this revision all eleven runs passed, in 0.1 s
+each and 0.5 s for engine_clamp. engine_workload took 546.3 cycles per
+position over its 16 shifts, of which shifts 0 to 2 are short. Position 0
+was taken with 6 to 15 refused offers in the runs. The first ten runs also
 passed in the four-state simulator, at 0.2 to 0.6 s each, started by hand
-with the engine's file list. No make target runs them in four states yet.
+with the engine's file list on the revision before the load rate rule and
+engine_clamp. No make target runs them in four states yet.
 
 Each fault below is a plusarg ``+inject=NAME`` that feeds one check a bad
 value. ``make engine-bench-inject`` runs them all, and every one failed its
@@ -226,6 +240,8 @@ unsat             engine_workload      ``mon_unsat`` of shift 2
 corrected         engine_workload      ``mon_corrected`` of shift 5
 hold              engine_workload      held word, taken word 30 seen as not taken
 in_ready_full     engine_workload      ``in_ready`` with position 2 complete
+refusal           engine_workload      load rate, every second take of position 0
+                                       seen as refused
 ready_norm        engine_norm          ``mon_ready`` without ``norm_valid``
 ready_loaded      engine_gaps          ``mon_ready`` before the position is complete
 ready_counts      engine_workload      ``mon_ready`` before the counts of the shift
@@ -247,21 +263,22 @@ none              engine_unknown       an unknown test name
 Coverage and mutants
 --------------------
 
-These figures come from ``signoff run signoff/fec_engine.toml --only
-coverage,mutants`` and ``signoff run signoff/canberra_fec.toml --only
-coverage,mutants`` on this revision of the benches. The engine column
-counts the top bench and the engine bench together. The engine's
-coverage is the same as with the top bench alone.
+The coverage figures come from ``signoff run signoff/LEVEL.toml --only
+coverage,mutants`` on the revision before engine_clamp and the load rate
+rule, and were not made again. The mutant figures come from ``signoff run
+signoff/LEVEL.toml --only bench,mutants`` on this revision. The engine
+column counts the top bench and the engine bench together, and the figure of
+the top bench alone, which is what a release counts, follows in brackets.
 
 ============================  ==========================  ==========================
 Figure                        fec_engine                  canberra_fec
 ============================  ==========================  ==========================
 Lines                         99.8% (566 of 567)          99.5% (1,072 of 1,077)
 Branches                      99.6% (279 of 280)          99.1% (528 of 533)
-Mutants, all                  26 of 30 (1 proved          27 of 30 (1 set aside)
-                              equivalent)
-Mutants, control logic        19 of 20 (2 proved          18 of 20 (3 proved
-                              equivalent)                 equivalent)
+Mutants, all                  28 of 30 (26), 1 proved     27 of 30, 1 set aside
+                              equivalent
+Mutants, control logic        19 of 20 (17), 2 proved     18 of 20, 3 proved
+                              equivalent                  equivalent
 ============================  ==========================  ==========================
 
 The uncovered lines of the top are a core reset met in the HOLD state of
@@ -273,70 +290,65 @@ the test-mode arm of the reset synchronizer.
 Survivors
 ~~~~~~~~~
 
-The engine bench catches two mutants that survived the top bench in the
-engine's draw. With ``fec_engine_monitor.v:42``, start inverted for
-``offset``, the offset of a shift follows a ``norm_valid`` that comes during
-it, and the counts differ from the model. With ``fec_engine_monitor.v:47``,
-``norm_pending`` never cleared, ``mon_ready`` rises without a
-``norm_valid`` since the last start. The sign-off run records
-engine_scale, seed 3, as the catching run of both. Its notes also give the
-figures of the top bench alone, which are what a release counts, since an
-extra bench does not count there. For the engine these are 26 of 30 and 17
-of 20.
+In the engine's draw the engine bench catches four mutants that the top
+bench misses. The sign-off run names the first run that failed.
 
-None of the survivors below changes a port or register of ``canberra_fec``
-in a way that the specification rules out. With each of them, the workload,
-bursts, backpressure and restart runs of the sign-off build also ended in the
-same cycle as without a mutant, except with the reorder grant mutant. The
-engine's survivors also pass every run of the engine bench.
+==================================  ==================  ==========================
+Mutant                              Run                 Check that fails
+==================================  ==================  ==========================
+``fec_engine_loader.v:246``,        engine_scale,       load rate, since
+``!loaded`` inverted in             seed 3              ``in_ready`` falls for a
+``taken_accept``                                        cycle after each take
+``fec_engine_lane.v:151``, lane     engine_clamp,       decision words
+24, 15 read as 13 in the R2 clamp   seed 11
+``fec_engine_monitor.v:42``, start  engine_scale,       counts of a shift
+inverted for ``offset``             seed 3
+``fec_engine_monitor.v:47``,        engine_scale,       ``mon_ready`` without
+``norm_pending`` never cleared      seed 3              ``norm_valid``
+==================================  ==================  ==========================
+
+The survivors below remain. Three of them are proved by ``make
+mutant-proofs``, which runs sby with the PDR or the induction engine on the
+module that holds the change. A miter puts the original module beside a
+renamed copy with the change, gives both the same inputs, starts both from
+zeros, as the sign-off's proof does, and asserts that their outputs agree.
+Memory macros are taken out, both copies read the same free macro output,
+and the macro inputs must agree too. Clock gates use a latch model of the
+cell, and the gated clocks of the lane are free inputs, which covers every
+clock pattern the engine can give. Each proof took under 3 s on this
+revision, and ``make mutant-proofs-selftest`` refuted a visible change with
+each harness (the R2 clamp mutant itself in the lane, a read flag set on
+writes in the sign memory, and a pointer that starts at 200 in the stager).
 
 ==================================  ==============================================
-Mutant                              Why the top cannot show it
+Mutant                              Reason, and the proof or run that shows it
 ==================================  ==============================================
-``fec_engine_loader.v:246``,        ``in_ready`` falls for one cycle after each
-``!loaded`` inverted in             take. The stager refills an engine's staging
-``taken_accept``                    register through the input buffer only after
-                                    a take, and offers that engine its next word
-                                    several cycles later, when ``in_ready`` is
-                                    high again. In the engine bench only the
-                                    rate of taking words changes, for which the
-                                    specification gives no rule.
 ``fec_engine_signs.v:83``, lost     ``read_done`` differs only in the first cycle
-reset of ``read_done``              of a reset. The word register is clocked
-                                    during reset anyway, and the top holds the
-                                    engine reset for at least 32 cycles.
-``fec_engine_lane.v:151``, lane     R2 saturates at 13 instead of 15 in one lane.
-24 of engine 0, 15 read as 13       The stored R2 carries the same change, so the
-in the R2 clamp                     next Q of the check is unchanged. A decision
-                                    changes only when the weakest edge holds
-                                    Q = 14 against the message while every other
-                                    edge is at 16 or more, at the check's last
-                                    update. The engine_scale run saturates R2
-                                    far more often with scale fields up to 15,
-                                    but no output changed either. A case needs a
-                                    stream searched for it with the model, and
-                                    the lane that a draw picks varies.
+reset of ``read_done``              of a reset, and the word register is clocked
+                                    in every cycle of reset anyway. Proof
+                                    ``signs_read_done``, with every reset held
+                                    for at least two cycles. The top holds the
+                                    engine reset for at least 32.
+``fec_engine_lane.v:102``, lane     The index is kept at the start of a half-pass
+28, ``start_index`` not             only while every ``|Q|`` so far is 31, and
+restarted                           then R1 equals R2. Proof ``lane_start_index``:
+                                    every lane output agrees, and ``new_index``
+                                    agrees wherever ``new_r1`` and ``new_r2``
+                                    differ. The stored index only chooses between
+                                    R1 and R2, so the engine ports cannot show
+                                    it.
 ``fec_engine_schedule.v:244``,      The edge pipeline is clocked in every cycle.
 ``s1_valid`` stuck at 1 in          Every stage that is read is qualified by its
 ``line_enable``                     valid or active bit, so only power changes.
-``fec_engine_lane.v:102``, lane     The index is not cleared at the start of a
-28, ``start_index`` not             half-pass. It is kept only when every
-restarted                           ``|Q|`` is 31, and then R1 equals R2, so no
-                                    message changes.
-``fec_engine_loader.v:251``,        ``in_ready`` is high during reset and
-engine 1, ``in_ready`` set          restart. The stager offers no word in those
-in reset                            cycles, and ``in_ready`` is high right after
-                                    them while position 0 loads. The engine
-                                    bench checks ``in_ready`` in reset.
-``fec_sram_64x256.v:12``,           The minima macro of engine 3 reads in idle
-engine 3, ``ce_in`` stuck at 1      cycles. The read registers take its output
-                                    only after a read that the minima memory
-                                    issued. The rule for idle RAM pins was not
-                                    applied to it in this run.
-``fec_stager.v:139``, bit 6 of      Engine 3's pointer runs from 144 to 191, where
-engine 3's pointer stuck at 0       bit 6 is always 0. The changed compare also
-in the last-word compare            matches 255, which the pointer never reaches
-                                    after reset.
+                                    This is reasoning only. No proof was run, and
+                                    the schedule's data outputs do differ at its
+                                    own ports while their valid bits are low.
+``fec_stager.v:139``, bit 6 of      Engine 3's pointer runs from 144 to 192,
+engine 3's pointer stuck at 0       where the changed compare, which also matches
+in the last-word compare            255, agrees with the original. Proof
+                                    ``stager_last_word`` shows this in every
+                                    state reached from reset, so the two stagers
+                                    step alike.
 ``fec_reorder.v:94``, grant         The grant pointer moves only when no engine is
 pointer update inverted             eligible, so the grant order becomes a fixed
                                     priority. The output order comes from the
@@ -344,21 +356,38 @@ pointer update inverted             eligible, so the grant order becomes a fixed
                                     cycle of each write does, which the
                                     specification leaves open: the workload ran
                                     622.92 cycles per position against 624.38.
-``fec_engine_monitor.v:37``,        The next offset and scale follow the inputs
-engine 2, ``norm_valid``            in every cycle but the pulse. The top holds
+                                    No test can catch it without a rule on the
+                                    grant order.
+``fec_sram_64x256.v:12``,           The minima macro of engine 3 reads in idle
+engine 3, ``ce_in`` stuck at 1      cycles, and the read registers take its
+                                    output only after a read that the minima
+                                    memory issued. The sign-off did not apply its
+                                    rule for idle RAM pins to it, and no proof
+                                    was run.
+``fec_engine_loader.v:251``,        ``in_ready`` is high during reset and restart.
+engine 1, ``in_ready`` set in       The stager offers no word in those cycles, and
+reset                               ``in_ready`` is high right after them while
+                                    position 0 loads. ``make engine-mutants``
+                                    made the change by hand, and all eleven
+                                    engine runs failed on ``in_ready`` in reset.
+``fec_engine_monitor.v:37``,        The next offset and scale follow the inputs in
+engine 2, ``norm_valid``            every cycle but the pulse. The top holds
 inverted for ``next_offset``        ``norm_offset`` and ``norm_scale`` from one
-                                    pulse to the next and starts a shift at least
-                                    three cycles after it. The engine bench
-                                    changes both inputs between pulses.
+                                    pulse to the next. ``make engine-mutants``
+                                    made the change by hand, and all eleven
+                                    engine runs failed on the counts of shift 1,
+                                    2 or 4.
 ==================================  ==============================================
 
-The rows of ``fec_engine_loader.v:251`` and ``fec_engine_monitor.v:37`` come
-from the top's draw, in which the engine bench does not run. With each change made by hand in a copy of the engine's RTL, all ten
-engine bench runs failed, on ``in_ready`` in reset and on the counts of shift
-1, 2 or 3. With the ``taken_accept`` change made the same way, all ten
-passed. The other engine survivors, in the sign memory, the schedule and the
-lanes, leave the engine ports unchanged by the reasoning above, and the
-sign-off's proof did not show them equivalent.
+The last two rows come from the top's draw, in which only the top bench
+runs, since an extra bench must have the top's own top module. The R2 clamp
+mutant cannot be caught at the top either. The monitor sends scale fields of
+4 to 8 only, and the model found no stream at those scales in which the clamp
+decides an output (section Engine cases of the vector description). ``make
+engine-mutants`` also made the ``taken_accept`` change, which all eleven
+runs caught on the load rate. Started by hand on an equivalent change, the
+lane's ``start_index``, the same script reported the mutant as not caught
+and exited with 1.
 
 Scan shift simulation
 ---------------------
@@ -440,8 +469,11 @@ unknown right after the release, and the check failed as intended.
 What is not checked
 -------------------
 
-* The engine bench checks no rate at which the engine takes input words,
-  because the specification sets none.
+* The engine bench checks the rate at which the engine takes input words
+  only for position 0 before the first start. The specification sets no rate
+  while shifts run.
+* The schedule's ``line_enable`` survivor and the idle reads of the minima
+  macro are left equivalent by reasoning, without a proof.
 * The engine bench runs in the four-state simulator only by hand. No make
   target or sign-off entry runs it there.
 * The order in which the reorder grants the engines is not checked, as the

@@ -169,7 +169,7 @@ def output_magnitude(minimum, offset, scale):
     return np.clip((scale * minimum) // 8 - offset, 0, R_LIMIT)
 
 
-def layer_update(app, store, c, r, t, offset, scale, stats=None):
+def layer_update(app, store, c, r, t, offset, scale, stats=None, r2_saturated=None):
     # Gather the APP values of the 24 edges of every check
     positions = c - EDGE_D[r]
     states = np.array([code.variable_state(p, t) for p in positions])
@@ -205,6 +205,9 @@ def layer_update(app, store, c, r, t, offset, scale, stats=None):
     # Form the messages and update the active edges
     r1 = output_magnitude(min1, offset, scale)
     r2 = output_magnitude(min2, offset, scale)
+    if r2_saturated is not None:
+        # Give each check its own saturated R2, which models a fault in the clamp
+        r2 = np.where((scale * min2) // 8 - offset > R_LIMIT, r2_saturated, r2)
     new_magnitude = np.where(EDGE_NUMBER == idx[..., None], r2[..., None], r1[..., None])
     new_sign = sp[..., None] ^ sign
     message = np.where(new_sign == 1, -new_magnitude, new_magnitude)

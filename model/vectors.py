@@ -20,6 +20,11 @@ COMMIT_BEFORE = 3
 COMMIT_AFTER = 3
 NORM_CANDIDATES = (0x71, 0x70, 0x81, 0x61, 0x62, 0x52, 0x53, 0x43)
 ENGINE_CUT_SHIFT = 6
+CLAMP_POSITIONS = 160
+CLAMP_SEED = 4508
+CLAMP_SCALES = (12, 15)
+CLAMP_FAULT = 13
+LANES = 32
 
 
 class Stream:
@@ -282,7 +287,7 @@ def engine_norms(count, rng, low, high):
     return norms
 
 
-def engine_decode(llr, norms):
+def engine_decode(llr, norms, r2_saturated=None):
     # Decode one chain with the offset and scale of each shift given as they
     # reach the engine, with no clamp of the scale field
     app = llr.astype(np.int16)
@@ -296,7 +301,8 @@ def engine_decode(llr, norms):
         t = n - 3
         unsatisfied = 0
         for c, r in model.code.shift_layers(n):
-            unsatisfied += int(model.layer_update(app, store, c, r, t, offset, scale)[0])
+            unsatisfied += int(model.layer_update(app, store, c, r, t, offset, scale,
+                                                  r2_saturated=r2_saturated)[0])
         corrected = 0
         if t >= 1:
             decisions = (app[:, t - 1] < 0).astype(np.uint8)
@@ -362,6 +368,40 @@ def engine_case(root, name, chains, ebn0, seed, scale_range=(4, 8), cut_shift=0)
     return streams
 
 
+def first_difference(result, fault):
+    for i, (a, b) in enumerate(zip(result.words, fault.words)):
+        if a != b:
+            return f"decision word {i}"
+    for n, (a, b) in enumerate(zip(result.unsatisfied, fault.unsatisfied)):
+        if a != b:
+            return f"mon_unsat of shift {n}"
+    for n, (a, b) in enumerate(zip(result.corrected, fault.corrected)):
+        if a != b:
+            return f"mon_corrected of shift {n}"
+    return None
+
+
+def clamp_case(root):
+    # Search gave this seed: a saturated R2 decides an output in every lane,
+    # so an R2 clamp that stops at 13 in any one lane changes the results.
+    streams = engine_case(root, "engine_clamp", (CLAMP_POSITIONS,), MODERATE_EBN0, CLAMP_SEED,
+                          scale_range=CLAMP_SCALES)
+    llr = streams[0].llr[:1]
+    norms = engine_norms(CLAMP_POSITIONS, np.random.default_rng(CLAMP_SEED + 50), *CLAMP_SCALES)
+    result = engine_decode(llr, norms)
+    missed = []
+    for lane in range(LANES):
+        ceiling = np.full(model.Z, model.R_LIMIT, dtype=np.int16)
+        ceiling[2 * lane:2 * lane + 2] = CLAMP_FAULT
+        place = first_difference(result, engine_decode(llr, norms, r2_saturated=ceiling))
+        if place is None:
+            missed.append(lane)
+        else:
+            print(f"  engine_clamp: R2 saturated at {CLAMP_FAULT} in lane {lane} changes {place}")
+    if missed:
+        raise AssertionError(f"engine_clamp: a fault in the R2 clamp of lanes {missed} changes no output")
+
+
 def engine_cases(root):
     streams = engine_case(root, "engine_workload", (16,), MODERATE_EBN0, 2001)
     engine_agrees_with_decode(streams[0])
@@ -371,6 +411,7 @@ def engine_cases(root):
     engine_case(root, "engine_backpressure", (12,), MODERATE_EBN0, 2401)
     engine_case(root, "engine_restart", (12, 10), TABLE_EBN0, 2501, cut_shift=ENGINE_CUT_SHIFT)
     engine_case(root, "engine_reset", (12, 10), TABLE_EBN0, 2601, cut_shift=ENGINE_CUT_SHIFT)
+    clamp_case(root)
 
 
 def build(root):

@@ -65,6 +65,7 @@ plusargs = [
     "+test=engine_gaps +seed=8",
     "+test=engine_restart +seed=9",
     "+test=engine_norm +seed=10",
+    "+test=engine_clamp +seed=11",
 ]
 
 [[inserted]]

@@ -106,4 +106,15 @@ bench-inject: $(BENCH_BINARY)
 	[ $$missed -eq 0 ]
 
 include tb/engine_bench.mk
+
+# Proofs that surviving mutants leave their module's ports unchanged, and
+# changes that each proof must refute
+.PHONY: mutant-proofs mutant-proofs-selftest
+
+mutant-proofs:
+	python3 $(ROOT)/tb/formal/mutant_proofs.py --build $(BUILD)/formal
+
+mutant-proofs-selftest:
+	python3 $(ROOT)/tb/formal/mutant_proofs.py --self-test --build $(BUILD)/formal
+
 -include tools/sim.mk

@@ -18,7 +18,8 @@ ENGINE_BENCH_RUNS := \
 	test=engine_reset,seed=7 \
 	test=engine_gaps,seed=8 \
 	test=engine_restart,seed=9 \
-	test=engine_norm,seed=10
+	test=engine_norm,seed=10 \
+	test=engine_clamp,seed=11
 
 # runs that must fail: injection, case and a pattern of the expected message
 ENGINE_BENCH_INJECTIONS := \
@@ -27,6 +28,7 @@ ENGINE_BENCH_INJECTIONS := \
 	corrected:engine_workload:mon_corrected.of.shift.5 \
 	hold:engine_workload:out_valid.fell.or.out_data.changed \
 	in_ready_full:engine_workload:in_ready.high.with.position.2.complete \
+	refusal:engine_workload:in_ready.low.in.25.cycles.with.a.word.of.position.0 \
 	ready_norm:engine_norm:mon_ready.high.with.no.norm_valid \
 	ready_loaded:engine_gaps:mon_ready.high.before.position \
 	ready_counts:engine_workload:mon_ready.high.before.the.counts \
@@ -100,3 +102,9 @@ engine-bench-inject: $(ENGINE_BENCH_BINARY)
 	done; \
 	echo "$$missed injections not detected"; \
 	[ $$missed -eq 0 ]
+
+# The engine bench must catch each mutant that only the engine ports show.
+.PHONY: engine-mutants
+
+engine-mutants:
+	python3 $(ROOT)/tb/engine_mutants.py --build $(BUILD)/engine_mutants --cells $(BENCH_CELLS) $(ENGINE_BENCH_RUNS)

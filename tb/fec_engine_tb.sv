@@ -5,13 +5,14 @@ module fec_engine_tb;
 
     localparam int POSITION_WORDS = 48;
     localparam int RETIRED_WORDS = 21;
-    localparam int MAX_POSITIONS = 32;
+    localparam int MAX_POSITIONS = 160;
     localparam int MAX_INPUT = MAX_POSITIONS * POSITION_WORDS;
     localparam int MAX_OUTPUT = MAX_POSITIONS * RETIRED_WORDS;
     localparam int WATCHDOG_CYCLES = 20000;
     localparam int CYCLE_CAP = 200000;
     localparam int ERROR_LIMIT = 20;
     localparam int RESET_CYCLES = 32;
+    localparam int REFUSAL_LIMIT = 24;
 
     // Outputs answer a registered input two edges after it is driven, so
     // the rules on mon_ready apply from the fourth edge after a start or a
@@ -193,6 +194,7 @@ module fec_engine_tb;
     int norm_real_cycle = -1;
     bit forced_ready_done = 1'b0;
     int first_taken_cycle = -1;
+    int refused = 0;
     int last_report_cycle = 0;
 
     // Injections replace what one check sees with a bad value, once, so
@@ -243,6 +245,7 @@ module fec_engine_tb;
         starts = 0;
         reported = 0;
         taken = 0;
+        refused = 0;
         norm_since_start = 1'b0;
         last_start_cycle = cycle;
         ready_seen_cycle = -1;
@@ -299,6 +302,8 @@ module fec_engine_tb;
             checked_out_valid = 1'b1;
             forced_ready_done = 1'b1;
         end
+        if (inject == "refusal" && chain_active && starts == 0 && taken % 2 == 1)
+            checked_in_ready = 1'b0;
         if (inject == "counts_words" && reported == 5)
             checked_decided = decided - 1;
 
@@ -329,6 +334,15 @@ module fec_engine_tb;
         if (chain_active && starts < shift_count[chain] && taken >= next_limit && reset_age == 0
             && restart_cycle < 0 && checked_in_ready === 1'b1)
             fail($sformatf("in_ready high with position %0d complete and shift %0d not started", starts, starts));
+
+        // count the words of position 0 refused before the first start
+        if (chain_active && starts == 0 && reset_age == 0 && restart_cycle < 0 && in_valid === 1'b1
+            && checked_in_ready !== 1'b1) begin
+            refused = refused + 1;
+            if (refused == REFUSAL_LIMIT + 1)
+                fail($sformatf("in_ready low in %0d cycles with a word of position 0 offered before the first start",
+                               refused));
+        end
 
         // take input words
         take_in = in_valid === 1'b1 && in_ready === 1'b1;
@@ -521,6 +535,8 @@ module fec_engine_tb;
             norm_since_start = 1'b0;
             last_progress_cycle = cycle;
             plan_norm(starts);
+            if (starts == 1)
+                $display("bench: chain %0d, position 0 taken with %0d offered words refused", chain, refused);
             if (starts % 4 == 0 || starts == shift_count[chain])
                 $display("bench: chain %0d, shift %0d started at cycle %0d, %0d words taken, %0d decided", chain,
                          starts - 1, cycle, taken, decided);
@@ -706,6 +722,10 @@ module fec_engine_tb;
             start_delay_limit = 40;
         end
         else if (test_name == "engine_scale") begin
+            ready_mode = READY_RANDOM;
+            norm_mode = NORM_ANYTIME;
+        end
+        else if (test_name == "engine_clamp") begin
             ready_mode = READY_RANDOM;
             norm_mode = NORM_ANYTIME;
         end
