@@ -607,8 +607,8 @@ typical-only model and are estimates.
 Budget                                      Value
 ==========================================  ==================================
 Insertion delay, every flop and macro       590 ps: top ``clk`` to engine
-clock pin, SS derated                       ``clk`` pin 300 ps, engine internal
-                                            260 ps, 30 ps spare
+clock pin, SS derated                       ``clk`` pin 280 ps, engine internal
+                                            270 ps, 40 ps spare
 Skew, all sinks of the block, flat at SS    100 ps: 30 ps inside an engine,
                                             30 ps at the top, 40 ps of derate
                                             on paths the levels don't share
@@ -636,6 +636,14 @@ Engine ports                                registered on both sides; half a
 Throughput                                  640 cycles per position and
                                             engine; 8,400 Mb/s for the block
 ==========================================  ==================================
+
+The insertion split follows the clock trees as built, whose figures the run
+record Clock trees of the top and the engine gives. The engine's tree needs a
+little more than 260 ps below its ``clk`` pin, and the top reaches the engine
+pins well inside its share, so the top gives 10 ps of its share to the engine
+and 10 ps to the spare. The derate share of the skew is what the late and
+early derates leave on the branches that two sinks do not share, and it
+grows with the insertion.
 
 Verification
 ------------

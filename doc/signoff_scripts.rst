@@ -23,7 +23,7 @@ The other scripts are Python and read the final DEF or netlist.
 Script               Measure                                     Limit
 ===================  ==========================================  ======================
 ``clock_slew``       slew at every clock tree pin                60 ps
-``clock_insertion``  flat clock insertion and skew at SS         590 ps and 100 ps
+``clock_insertion``  flat clock insertion and skew at SS and FF  590 ps and 100 ps
 ``flat_timing``      flat setup and hold at SS and FF            no negative slack
 ``slvt_share``       SLVT cells over all standard cells          25% at each level
 ``clock_layers``     clock wire by layer, trunk layers           none below M5 (engine)
@@ -43,19 +43,22 @@ macros left out.
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Insertion is the late arrival of the rising clock at a sink, with the slow
-corner's derates in. The flat skew is the largest difference, over every pair
-of sinks of one clock, between the late arrival at one and the early arrival
-at the other, less the pessimism of the branch that both share. It therefore
-holds the derate on every branch that two sinks do not share, which is the
-part of the skew budget that the levels do not hold on their own.
+Insertion is the late arrival of the rising clock at a sink, with the
+corner's derates in. The script runs at SS, where the limits bind, and at FF,
+where the same limits are judged on the fast corner's trees. The flat skew is
+the largest difference, over every pair of sinks of one clock, between the
+late arrival at one and the early arrival at the other, less the pessimism of
+the branch that both share. It therefore holds the derate on every branch
+that two sinks do not share, which is the part of the skew budget that the
+levels do not hold on their own.
 
 The script also prints the shares of the budget. For each engine it gives the
-insertion at its ``clk`` pin (300 ps), the insertion below that pin (260 ps)
+insertion at its ``clk`` pin (280 ps), the insertion below that pin (270 ps)
 and the spread of the late arrivals at its sinks (30 ps). These shares are
 printed as within or over budget and do not fail the script. The insertion at
-each engine's ``clk`` pin is written to
+each engine's ``clk`` pin at SS is written to
 ``build/scripts/engine_clock_pins.tsv`` for the blocks around the engines.
+The tables of the FF run carry ``_FF`` in their names.
 
 Clock trunks
 ~~~~~~~~~~~~
@@ -88,7 +91,7 @@ Target                         Runs
 =============================  ==================================================
 ``signoff-scripts``            every script, reporting each one's result
 ``signoff-clock-slew``         ``clock_slew`` for both levels, modes and corners
-``signoff-clock-insertion``    ``clock_insertion`` on the flat top
+``signoff-clock-insertion``    ``clock_insertion`` on the flat top, SS and FF
 ``signoff-flat-timing``        ``flat_timing`` in both modes at SS and FF
 ``signoff-slvt-share``         ``slvt_share`` for both levels
 ``signoff-clock-layers``       ``clock_layers`` for both levels

@@ -96,7 +96,12 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # placement
 set place_density 0.60
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Keep the timing-driven placement's buffers: the input bus crosses the die, and routed setup
+# was 60 ps worse without them.
+set keep_resize_below_overflow 1.0
+# Repairs buffer with RVT and LVT cells alone. SLVT buffers took the SLVT share over 25%, and the
+# slow corner meets setup without them. The tree takes its SLVT buffers by name.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* BUF*_ASAP7_75t_SL}
 
 # clock tree
 set clock_wire_layer M6
@@ -105,6 +110,7 @@ set clock_buffers {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 set clock_max_skew 30
 set clock_cluster_diameter 60
 set clock_buffer_distance 100
+set clock_gate_cell ICGx4_ASAP7_75t_R
 set engine_names {u_engine0 u_engine1 u_engine2 u_engine3}
 set engine_clock_buffer BUFx16f_ASAP7_75t_SL
 

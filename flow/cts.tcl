@@ -105,17 +105,48 @@ if {[info exists engine_clock_buffer]} {
     detailed_placement
 }
 
-# build the tree, with its trunk on the trunk layers
+# Size the clock gates up before the tree is built. The gates come from synthesis as ICGx1, whose
+# slow edge into the long net behind it made the gated branches the latest of both levels.
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
+    }
+}
+detailed_placement
+
+# Build the tree, with its trunk on the trunk layers. The wires are estimated from the extraction
+# rules, since the layer values alone made long branches up to 35 ps slower than routed.
 set_wire_rc -clock -layer $clock_wire_layer
+run_hook clock_wires
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_trunk_layers
+unset_dont_use $clock_buffers
 clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew \
     -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance
 file mkdir $results/cts
 report_cts -out_file $results/cts/4_1_tree.cts.rpt
 
 # legalize the tree
+set_dont_use [concat $dont_use $tree_dont_use]
 global_connect
 detailed_placement
+
+# Keep the trunk, the clock nets that drive buffers alone, on the trunk layers through routing.
+set trunks {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [[[$iterm getInst] getMaster] getName]
+        }
+    }
+    if {[llength $loads] && [llength [lsearch -all -inline -not -regexp $loads {^(BUF|INV)}]] == 0} {
+        lappend trunks [$net getName]
+    }
+}
+run_hook trunk_layers
 
 # Source the constraints again with the tree built, so that the port budgets count from the
 # registers' mean clock arrival.
@@ -123,6 +154,7 @@ set ::clock_tree_built 1
 read_mode_sdc func $::env(FLOW_SDC_FUNC)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
+run_hook clock_wires
 estimate_parasitics -placement
 report_clock_tree $results/cts/4_1_tree.clock.rpt
 report_stage "clock tree, before repair" $results/cts/4_1_tree.before.rpt

@@ -10,6 +10,7 @@ set_dont_use [concat $dont_use $tree_dont_use]
 run_hook repair
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
+run_hook clock_wires
 estimate_parasitics -placement
 report_stage "clock tree, before repair at $corner" $results/cts/4_cts.before.rpt
 

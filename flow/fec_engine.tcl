@@ -79,6 +79,9 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # placement
 set place_density 0.60
+# Drop the buffers of the timing-driven placement's own repair. Kept, they were 13,559 cells
+# (22% of the area) on nets of one to three loads, and routed setup was 18 ps worse with them.
+set keep_resize_below_overflow 0.0
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # clock tree
@@ -86,8 +89,9 @@ set clock_wire_layer M5
 set clock_trunk_layers M5-M6
 set clock_buffers {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 30
-set clock_cluster_diameter 60
+set clock_cluster_diameter 40
 set clock_buffer_distance 200
+set clock_gate_cell ICGx4_ASAP7_75t_R
 
 # Repairs after the tree leave out BUFx2: routed, it drives two SRAM inputs at 105 ps at SS,
 # over the 100 ps limit.

@@ -23,7 +23,8 @@ foreach chain $chain_report {
 close $chain_file
 
 # place again for timing with the chains in
-global_placement -density $place_density -timing_driven -routability_driven -incremental
+global_placement -density $place_density -timing_driven -routability_driven -incremental \
+    -keep_resize_below_overflow $keep_resize_below_overflow
 
 # repair slew, load and fanout
 estimate_parasitics -placement

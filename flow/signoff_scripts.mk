@@ -102,18 +102,22 @@ signoff-clock-slew:
 	@$(call run_all,$(slew_runs))
 $(foreach run,$(slew_runs),$(eval $(run): ; $$(call run_timing,clock_slew,$(word 3,$(subst -, ,$(run))),$(word 4,$(subst -, ,$(run))),$(word 5,$(subst -, ,$(run))))))
 
-# run the flat insertion and skew at SS
-# The table of the engine clock pins is handed on even when the flat limits are missed.
-.PHONY: clock-insertion-canberra_fec
+# run the flat insertion and skew at SS and FF
+# The table of the engine clock pins at SS is handed on even when the flat limits are missed.
+.PHONY: clock-insertion-canberra_fec clock-insertion-canberra_fec-FF
 signoff-clock-insertion:
 	@rm -f $(SCRIPTS_OUT)/clock_insertion/canberra_fec/engine_clock_pins.tsv
 	@status=0; $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clock-insertion-canberra_fec || status=1; \
 	    if [ -s $(SCRIPTS_OUT)/clock_insertion/canberra_fec/engine_clock_pins.tsv ]; then \
 	        cp $(SCRIPTS_OUT)/clock_insertion/canberra_fec/engine_clock_pins.tsv $(SCRIPTS_OUT)/engine_clock_pins.tsv && \
 	        echo "engine clock pin insertion for the neighbours: $(SCRIPTS_OUT)/engine_clock_pins.tsv"; \
-	    else echo "no engine clock pin table written"; status=1; fi; exit $$status
+	    else echo "no engine clock pin table written"; status=1; fi; \
+	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clock-insertion-canberra_fec-FF || status=1; \
+	    exit $$status
 clock-insertion-canberra_fec:
 	$(call run_timing,clock_insertion,canberra_fec,func,SS)
+clock-insertion-canberra_fec-FF:
+	$(call run_timing,clock_insertion,canberra_fec,func,FF)
 
 # run the flat setup and hold at SS and FF
 flat_runs := $(foreach mode,$(SCRIPT_MODES),$(foreach corner,SS FF,flat-timing-$(mode)-$(corner)))

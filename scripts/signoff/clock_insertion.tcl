@@ -4,8 +4,8 @@ source [file join [file dirname [info script]] timing_setup.tcl]
 
 set insertion_limit 590.0
 set skew_limit 100.0
-set engine_pin_budget 300.0
-set engine_insertion_budget 260.0
+set engine_pin_budget 280.0
+set engine_insertion_budget 270.0
 set engine_skew_budget 30.0
 set engines $::env(CHECK_ENGINES)
 
@@ -118,9 +118,11 @@ proc judge {binding value limit text} {
     say [format "%-58s %8.1f ps  limit %5.0f  %s" $text $value $limit $verdict]
 }
 
-set sink_table [open $results/clock_sinks.tsv w]
+# Name the tables of a corner other than SS by that corner.
+set suffix [expr {$corner eq "SS" ? "" : "_$corner"}]
+set sink_table [open $results/clock_sinks$suffix.tsv w]
 puts $sink_table "clock_port\tsink\tearly_ps\tlate_ps"
-set pin_table [open $results/engine_clock_pins.tsv w]
+set pin_table [open $results/engine_clock_pins$suffix.tsv w]
 puts $pin_table "# Written by the clock insertion script of scripts/signoff from $::env(CHECK_PARASITIC_KIND) parasitics"
 puts $pin_table "# at $corner in mode $mode, late and early derated."
 puts $pin_table "instance\tpin\tlate_ps\tearly_ps"
@@ -216,7 +218,7 @@ foreach engine $engines {
         cannot_run "no clock reaches a register or macro inside $engine"
     }
 }
-say "engine clock pins in $results/engine_clock_pins.tsv, sinks in $results/clock_sinks.tsv"
+say "engine clock pins in $results/engine_clock_pins$suffix.tsv, sinks in $results/clock_sinks$suffix.tsv"
 
 if {$misses} {
     say "FAIL clock insertion and skew: $misses misses, in [seconds_since_start] s"
