@@ -88,7 +88,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set clock_wire_layer M5
 set clock_trunk_layers M5-M6
 set clock_buffers {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set clock_max_skew 30
+# Bound the tree's skew below the engine's 30 ps share: at 30 the builder spent the whole share
+# and the routed spread reached 32.6 ps.
+set clock_max_skew 20
 set clock_cluster_diameter 40
 set clock_buffer_distance 200
 set clock_gate_cell ICGx4_ASAP7_75t_R
