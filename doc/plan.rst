@@ -645,6 +645,70 @@ and 10 ps to the spare. The derate share of the skew is what the late and
 early derates leave on the branches that two sinks do not share, and it
 grows with the insertion.
 
+Power grid
+----------
+
+The engine's supply pins are its M6 straps, 0.288 um wide, with one VDD and
+one VSS strap every 5.4 um (23 of each). Below them it has M5 straps and M1
+and M2 rails. The top has M5 and M6 straps over its own rows, M7 straps of
+0.544 um every 10.8 um, and M8 and M9 straps of 1.6 um every 5.4 and 10.8 um
+for each net. Its M9 straps are the block's supply pins, and sign-off feeds
+the block over them. Over an engine the M7 straps are set out from the
+engine's own outline, with one VDD and VSS pair astride its centre line.
+Each strap drops onto every M6 pin of its net with a via of 4 x 7 cuts.
+
+Sign-off takes a hardened engine as one node, tied to the centre of each of
+its pin shapes, and draws the engine's whole current there. The top's check
+thus reads the drop from the M9 pins to the middle of the engine's M6 pins.
+The pair on the centre line feeds that point directly. The engine's own
+check covers the drop from its M6 pins to its cells, within the shares of
+the budget table above.
+
+The current of each load follows from its power at 0.7 V, as the top's last
+whole sign-off run gave it.
+
+=====================  ======================  ==========  ====================
+Load                   Power                   Current     Drawn at
+=====================  ======================  ==========  ====================
+Engine, each of four   62.07 mW, its own run   88.7 mA     23 pin centres a
+                                                           net, 3.9 mA each
+SRAMs, all five        10.5 mW by budget,      35 mA       their M4 pins
+                       24.6 mW with the
+                       Liberty power
+Top's own cells        5.8 mW                  8 mA        M1 rails
+Block                  278.7 mW                398 mA      M9 pins
+=====================  ======================  ==========  ====================
+
+The engines need the most care, because each draws 88.7 mA at its centre
+line. About 3.5 mA of a pin's 3.9 mA comes down the centre pair, and the
+rest arrives along the pin from the straps 10.8 um away. Each pin lies at
+most 0.8 um beyond the edge of an M8 strap of its net and at most 5.4 um
+from an M9 strap. With the kit's resistances (0.38 ohm a square on M6, 0.401
+on M7 to M9, 8.2 ohm a cut on V6 and V7, 6.3 on V8) one pin's path drops as
+follows.
+
+=====  ==============================  ==========  ========  ==========
+Layer  Element                         Resistance  Current   Drop
+=====  ==============================  ==========  ========  ==========
+M6     pin, 0.31 um to the via         0.41 ohm    joined    0
+V6     4 x 7 cuts                      0.29 ohm    3.5 mA    1.0 mV
+M7     up to 0.8 um of strap           0.59 ohm    3.5 mA    2.1 mV
+V7     21 x 7 cuts                     0.06 ohm    3.5 mA    0.2 mV
+M8     up to 5.4 um of strap           1.35 ohm    1.8 mA    up to 2.4 mV
+V8     14 x 14 cuts                    0.03 ohm    3.5 mA    0.1 mV
+Total                                                        up to 5.8 mV
+=====  ==============================  ==========  ========  ==========
+
+Sign-off joins the pin's centre to the via 0.31 um away, so the pin itself
+adds nothing. The expected drop is thus at most 0.83% of 0.7 V against the
+top's share of 1.2%. On the routed top (run ir-1 in the table of runs) the
+static solver read 4.4 mV at u_engine0, 0.63% of the supply. Traced on the
+same grid, 1.0 mV of it falls in V6, 1.9 mV in M7, 0.3 mV in V7, 1.1 mV in
+M8 and 0.1 mV in V8. The worst point there, 4.9 mV or 0.70%, is a row of the
+top's own cells in the vertical channel. With the earlier grid the same
+trace gave 19.0 mV in the engine's M6 pins alone, because the nearest M7
+straps stood 5.3 um from the pins' centres.
+
 Verification
 ------------
 

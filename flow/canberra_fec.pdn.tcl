@@ -31,6 +31,13 @@ add_pdn_stripe -grid sram -layer M5 -width $width -spacing $spacing -pitch $pitc
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
-# engine grid: the mesh's M7 straps drop onto the engines' M6 supply pins
+# engine grid: its own M7 straps, from the mesh's M8 down onto the engines' M6 supply pins
 define_pdn_grid -name engine -voltage_domains CORE -macro -cells {fec_engine}
+lassign $engine_strap_m7 width spacing pitch
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set engine_width [expr {[[[ord::get_db] findMaster fec_engine] getWidth] / double($dbu)}]
+set offset [expr {fmod($engine_width / 2 - ($width + $spacing) / 2, $pitch)}]
+add_pdn_stripe -grid engine -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset \
+    -starts_with POWER
 add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid engine -layers {M7 M8}

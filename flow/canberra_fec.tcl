@@ -78,8 +78,14 @@ set strap_m5 {0.12 0.072 5.4 0.3}
 set strap_m6 {0.288 0.096 5.4 0.513}
 set macro_strap_m5 {0.12 0.072 2.16 0.54}
 set strap_m7 {0.544 0.256 10.8 1.0}
-set strap_m8 {1.6 1.0 21.6 2.0}
-set strap_m9 {1.6 1.0 21.6 2.0}
+# M8 and M9 carry only supply at the top, so they are dense. The M8 offset puts the M6 pins of
+# both engine rows in the gap between a VDD strap and the VSS strap above it, within 0.79 um of
+# a strap of their net. Derive it again if the engines move in y.
+set strap_m8 {1.6 1.0 5.4 0.526}
+set strap_m9 {1.6 1.0 10.8 2.0}
+# Sign-off draws each engine's current at the centres of its M6 pins, so the M7 straps over an
+# engine are set out from its own outline, with one VDD and VSS pair astride its centre line.
+set engine_strap_m7 {0.544 0.072 10.8}
 
 # scan
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx1 DFFHQNx3 SDFHx1}

@@ -17,6 +17,7 @@ place-1     c4605c1     placement    -116.0     -439.6     --      --        -- 
 place-2     6c5dce2     placement    +36.5      0          --      --        --     2,143.7 top     top placed within 5% of the period
 route-1     c08b4ac     final        +29.0      0          +17.3   19 edges  0      5,808.6 engine  engine routed; whole sign-off fails only on record
 route-1     c08b4ac     final        +6.6       0          +14.9   11 edges  0      2,571 top       top routed; tree left -124.9 ps, route repair closed it
+ir-1        15a9206     final        +31.8      0          +12.6   22 edges  0      2,573 top       M7 pair on engine centres; IR 0.70% top
 ==========  ==========  ===========  =========  =========  ======  ========  =====  ==============  =========================================
 
 Records
@@ -28,3 +29,4 @@ Records
 * ``signoff-1.rst``: the first whole sign-off runs of both routed levels.
 * ``cells.rst``: the cell counts of both levels by kind and stage.
 * ``channels.rst``: the signals in the channels between the engines.
+* ``ir-top.rst``: the top's static IR drop and its grid over the engines.
