@@ -136,6 +136,7 @@ set routing_adjustment 0.25
 set eco_hold_margin 5
 set clock_slew_aim 55
 set channel_pins {clk rst_n cfg_* norm_* mon_*}
+set vt_swap_cells {BUF*_ASAP7_75t_SL SDFH*_ASAP7_75t_SL}
 
 # finish
 set filler_cells {

@@ -60,6 +60,8 @@ def main():
     # write the top cell's tree alone
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    # Leave the time stamps out, so that the same layout gives the same file
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     layout.write(args.out, save)
     print(f"gds: wrote {args.out} with {len(top.called_cells())} cells under {args.top}")

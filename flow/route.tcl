@@ -57,6 +57,7 @@ puts "antenna violations after detailed routing: $antennas"
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/route/5_route_$corner.spef
 read_spef $results/route/5_route_$corner.spef
+
 report_clock_tree $results/route/5_route.clock.rpt
 report_stage "detailed route, extracted" $results/route/5_route.rpt
 report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} \

@@ -1,0 +1,29 @@
+# Setup repair at the slow corner on the routed database
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/stages.tcl
+open_stage $results/route/5_2_eco.odb
+set ::clock_tree_built 1
+read_mode_sdc func $::env(FLOW_SDC_FUNC)
+set_dont_use [concat $dont_use $tree_dont_use]
+run_hook repair
+set_propagated_clock [all_clocks]
+
+# time on the extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/route/5_3_setup_before_$corner.spef
+read_spef $results/route/5_3_setup_before_$corner.spef
+report_stage "hold repaired, extracted" $results/route/5_3_setup.before.rpt
+
+# Swap the cells of paths that still miss the setup margin to SLVT within their footprints, so
+# that no wire changes. The repairs before this take no SLVT buffers, to keep the share low.
+if {[info exists vt_swap_cells]} {
+    unset_dont_use $vt_swap_cells
+    repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -match_cell_footprint
+    set_dont_use $vt_swap_cells
+}
+report_stage "setup repaired by threshold swaps" $results/route/5_3_setup.rpt
+report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} \
+    -format full_clock > $results/route/5_3_setup.paths.rpt
+
+write_stage $results/route/5_3_setup
