@@ -38,7 +38,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval place-$(level): $(BUILD)/$(level)/place/
 views-fec_engine: $(foreach corner,$(LAYOUT_CORNERS),$(ENGINE_VIEWS)/fec_engine_$(corner).lib)
 .PHONY: $(foreach level,$(LAYOUT_LEVELS),cts-$(level) route-$(level) final-$(level))
 $(foreach level,$(LAYOUT_LEVELS),$(eval cts-$(level): $(BUILD)/$(level)/cts/4_cts.odb))
-$(foreach level,$(LAYOUT_LEVELS),$(eval route-$(level): $(BUILD)/$(level)/route/5_2_eco.odb))
+$(foreach level,$(LAYOUT_LEVELS),$(eval route-$(level): $(BUILD)/$(level)/route/5_3_setup.odb))
 $(foreach level,$(LAYOUT_LEVELS),$(eval final-$(level): $(BUILD)/$(level)/final/6_final.gds \
     $(BUILD)/$(level)/final/6_final.png $(foreach corner,$(LAYOUT_CORNERS),$(BUILD)/$(level)/final/6_final_$(corner).rpt)))
 
@@ -50,6 +50,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval final-$(level): $(BUILD)/$(level)/final/
     $(BUILD)/%/cts/4_1_tree.sha256 $(BUILD)/%/cts/4_1_tree.odb $(BUILD)/%/cts/4_cts.sha256 $(BUILD)/%/cts/4_cts.odb \
     $(BUILD)/%/route/5_route.sha256 $(BUILD)/%/route/5_route.odb \
     $(BUILD)/%/route/5_2_eco.sha256 $(BUILD)/%/route/5_2_eco.odb \
+    $(BUILD)/%/route/5_3_setup.sha256 $(BUILD)/%/route/5_3_setup.odb \
     $(BUILD)/%/final/6_final.sha256 $(BUILD)/%/final/6_final.odb $(BUILD)/%/final/6_final.def \
     $(BUILD)/%/final/6_final_SS.sha256 $(BUILD)/%/final/6_final_FF.sha256 $(BUILD)/%/final/6_final_TT.sha256 \
     $(BUILD)/%/final/6_final_SS.spef $(BUILD)/%/final/6_final_FF.spef $(BUILD)/%/final/6_final_TT.spef \
@@ -123,11 +124,18 @@ $(BUILD)/%/route/5_2_eco.sha256: $(BUILD)/%/route/5_route.odb FORCE
 $(BUILD)/%/route/5_2_eco.odb: $(BUILD)/%/route/5_2_eco.sha256
 	$(call run_layout,$*,eco)
 
+# setup repair by threshold swaps at the slow corner on the routes
+$(BUILD)/%/route/5_3_setup.sha256: $(BUILD)/%/route/5_2_eco.odb FORCE
+	$(call content_stamp,$@,$(call layout_common,$*) $(FLOW)/eco_setup.tcl $(FLOW)/stages.tcl $(call layout_sdc,$*) $< \
+	    $(call layout_views,$*),$(LAYOUT_VERSION))
+$(BUILD)/%/route/5_3_setup.odb: $(BUILD)/%/route/5_3_setup.sha256
+	$(call run_layout,$*,eco_setup)
+
 # fill and the final database, DEF and netlist
-$(BUILD)/%/final/6_final.sha256: $(BUILD)/%/route/5_2_eco.odb FORCE
+$(BUILD)/%/final/6_final.sha256: $(BUILD)/%/route/5_3_setup.odb FORCE
 	$(call content_stamp,$@,$(call layout_common,$*) $(FLOW)/finish.tcl $< $(call layout_views,$*),$(LAYOUT_VERSION))
 $(BUILD)/%/final/6_final.odb: $(BUILD)/%/final/6_final.sha256
-	$(call run_layout,$*,finish,FLOW_ROUTED=$(BUILD)/$*/route/5_2_eco.odb)
+	$(call run_layout,$*,finish,FLOW_ROUTED=$(BUILD)/$*/route/5_3_setup.odb)
 $(BUILD)/%/final/6_final.def $(BUILD)/%/final/6_final.v: $(BUILD)/%/final/6_final.odb
 	@test -f $@
 
