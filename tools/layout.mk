@@ -161,6 +161,11 @@ $(BUILD)/%/final/6_final.gds: $(BUILD)/%/final/6_final.def $(FLOW)/gds.py
 
 $(BUILD)/canberra_fec/final/6_final.gds: $(call layout_block_gds,canberra_fec)
 
+# The top's stages read the engine's abstract and views, so they wait for them.
+top_stages := floorplan/1_floorplan place/3_1_global place/3_place cts/4_1_tree cts/4_cts route/5_route \
+    route/5_2_eco route/5_3_setup final/6_final final/6_final_SS final/6_final_FF final/6_final_TT
+$(foreach stage,$(top_stages),$(eval $(BUILD)/canberra_fec/$(stage).sha256: $(call layout_views,canberra_fec)))
+
 # picture of the routed layout, drawn by openroad from the DEF
 $(BUILD)/%/final/6_final.png: $(BUILD)/%/final/6_final.def $(FLOW)/picture.tcl
 	cd $(ROOT) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \

@@ -9,9 +9,9 @@ SYNTH_RTL_fec_engine := $(sort $(wildcard $(ROOT)/rtl/fec_engine*.v) \
 SYNTH_RTL_canberra_fec := $(sort $(wildcard $(ROOT)/rtl/*.v))
 synth_constraints = $(sort $(wildcard $(ROOT)/constraints/$(1).*.sdc $(ROOT)/constraints/$(1).*.tcl) $(ROOT)/constraints/long_life.tcl)
 
-# The top reads the engine's slow timing view once the layout has written it.
+# The top reads the engine's slow timing view, so it waits for the engine's layout.
 ENGINE_SLOW_VIEW ?= $(BUILD)/fec_engine/views/fec_engine_SS.lib
-synth_engine_view = $(if $(filter canberra_fec,$(1)),$(wildcard $(ENGINE_SLOW_VIEW)))
+synth_engine_view = $(if $(filter canberra_fec,$(1)),$(ENGINE_SLOW_VIEW))
 
 .PHONY: synth synth-fec_engine synth-canberra_fec
 synth: synth-fec_engine synth-canberra_fec
@@ -21,6 +21,8 @@ synth-canberra_fec: $(BUILD)/canberra_fec/synth/synth.v
 .PRECIOUS: $(BUILD)/%/synth/inputs.sha256
 $(BUILD)/%/synth/inputs.sha256: FORCE
 	$(call content_stamp,$@,$(ROOT)/tools/synth.tcl $(SYNTH_RTL_$*) $(call synth_constraints,$*) $(call synth_engine_view,$*),gatesyn --version)
+
+$(BUILD)/canberra_fec/synth/inputs.sha256: $(ENGINE_SLOW_VIEW)
 
 $(BUILD)/%/synth/synth.v: $(BUILD)/%/synth/inputs.sha256
 	@echo "synthesizing $* with $(SYNTH_THREADS) threads"
