@@ -137,6 +137,9 @@ set eco_hold_margin 5
 set clock_slew_aim 55
 set channel_pins {clk rst_n cfg_* norm_* mon_*}
 set vt_swap_cells {BUF*_ASAP7_75t_SL SDFH*_ASAP7_75t_SL}
+# Swap for 40 ps in hand: sign-off's extraction read the reorder's select path 25 ps slower
+# than the flow's (-14.8 ps against +10.1 ps on the same layout).
+set vt_swap_margin 40
 
 # finish
 set filler_cells {

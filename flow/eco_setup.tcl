@@ -19,7 +19,7 @@ report_stage "hold repaired, extracted" $results/route/5_3_setup.before.rpt
 # that no wire changes. The repairs before this take no SLVT buffers, to keep the share low.
 if {[info exists vt_swap_cells]} {
     unset_dont_use $vt_swap_cells
-    repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -match_cell_footprint
+    repair_timing -setup -setup_margin $vt_swap_margin -sequence vt_swap -match_cell_footprint
     set_dont_use $vt_swap_cells
 }
 report_stage "setup repaired by threshold swaps" $results/route/5_3_setup.rpt

@@ -17,7 +17,16 @@ place-1     c4605c1     placement    -116.0     -439.6     --      --        -- 
 place-2     6c5dce2     placement    +36.5      0          --      --        --     2,143.7 top     top placed within 5% of the period
 route-1     c08b4ac     final        +29.0      0          +17.3   19 edges  0      5,808.6 engine  engine routed; whole sign-off fails only on record
 route-1     c08b4ac     final        +6.6       0          +14.9   11 edges  0      2,571 top       top routed; tree left -124.9 ps, route repair closed it
-ir-1        15a9206     final        +31.8      0          +12.6   22 edges  0      2,573 top       M7 pair on engine centres; IR 0.70% top
+scan-1      03d483d     final        +48.1      0          +12.8   --        0      -- engine       eight chains of 876 to 877 flops
+scan-1      03d483d     final        +113.1     0          +16.8   --        0      -- top          four top chains; scan pins on the south edge
+clock-1     3de459b     final        +63.7      0          +17.1   --        0      -- engine       tree on extracted estimates, ICGx4 gates
+clock-1     3de459b     final        +55.3      0          +18.4   --        0      -- top          trunks on M6-M7, SLVT 5.69%; flat skew 106.2 ps
+ir-1        0772c83     final        +31.8      0          +12.6   22 edges  0      2,573 top       grid of 0772c83 on the 15a9206 netlist; IR 0.70%
+route-2     28eda69     final        +53.9      0          +16.8   --        0      5,560.0 engine  placement keeps no repair buffers; skew bound 20 ps
+route-2     28eda69     final        +34.8      0          +17.3   --        0      -- top          flat skew 103.6 ps (flow parasitics)
+route-3     0772c83     final        -47.9      -1,405.3   +17.6   --        0      2,599.1 top     denser grid moved the reorder select path
+route-4     3ab16f4     final        +10.1      0          +10.1   4 edges   0      2,599.1 top     34 SLVT swaps on the routes close setup
+route-4     3ab16f4     final        +53.9      0          +16.8   32 edges  0      5,560.0 engine  unchanged; engine whole sign-off PASS
 ==========  ==========  ===========  =========  =========  ======  ========  =====  ==============  =========================================
 
 Records
@@ -30,3 +39,4 @@ Records
 * ``cells.rst``: the cell counts of both levels by kind and stage.
 * ``channels.rst``: the signals in the channels between the engines.
 * ``ir-top.rst``: the top's static IR drop and its grid over the engines.
+* ``clock-top.rst``: the clock trees of the top and the engine.
