@@ -26,3 +26,11 @@ early-canberra_fec: $(BUILD)/canberra_fec/synth/synth.v views-fec_engine
 .PHONY: ci-flow
 ci-flow: synth-fec_engine equivalence-fec_engine early-fec_engine synth-canberra_fec equivalence-canberra_fec \
     early-canberra_fec floorplan-fec_engine place-fec_engine check-floorplan-fec_engine check-floorplan-selftest
+
+# Scale the final layout pictures of both levels into doc/images for the documents
+.PHONY: doc-pictures
+doc-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/6_final.png)
+	@for level in $(LEVELS); do \
+	    convert $(BUILD)/$$level/final/6_final.png -resize 880x -strip -colors 64 PNG8:$(ROOT)/doc/images/$${level}_final.png && \
+	    echo "wrote doc/images/$${level}_final.png"; \
+	done

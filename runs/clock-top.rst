@@ -127,6 +127,26 @@ An LVT tree at the top gave 535.5 ps of insertion, 125.0 ps of flat skew and
 -9.5 ps of setup at SS, so the tree stays SLVT. An LVT tree in the engine
 was not tried.
 
+Later runs
+----------
+
+With the split scan chains and the placement that keeps no repair buffers
+in the engine (run route-2), the engine's tree again spent its whole 30 ps
+bound and read a 32.6 ps spread. A bound of 20 ps took it to 20.6 ps, with
+261.5 ps of insertion below the pin, and the flat skew to 103.6 ps, which the
+top's own sinks now set (57.1 ps of late spread, 102.6 ps with derate). The
+same 20 ps bound at the top gave 105.2 ps of flat skew and 473.6 ps of
+insertion to the top's sinks, so the top keeps 30 ps.
+
+==========================================  ============  ============
+Figure                                      route-2       top bound 20
+==========================================  ============  ============
+Engine spread of late arrivals              20.6 ps       20.6 ps
+Flat skew, SS                               103.6 ps      105.2 ps
+Top's own sinks, spread of late arrivals    57.1 ps       53.3 ps
+Top's own sinks, insertion                  426.0 ps      473.6 ps
+==========================================  ============  ============
+
 Not checked
 -----------
 
