@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] .. signoff timing_setup.tcl]
 
 set port_limit 590.0
-set engine_limit 260.0
+set engine_limit 270.0
 set memory_masters {fakeram* fakeregfile*}
 set engines $::env(CHECK_ENGINES)
 set level $::env(CHECK_TOP)

@@ -7,14 +7,19 @@ import sys
 import tempfile
 
 PASSING = re.compile(r"^(BUF|HB|INV)")
-PORT_BIT = re.compile(r"^(scan_in|scan_out)(?:\[(\d+)\])?$")
+PORT_BIT = re.compile(r"^(scan_in|scan_out)\[(\d+)\]$")
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\{[^{}]*\}|[^(){},]*?)\s*\)")
 
 
 class Failed(Exception):
     pass
 
 
-# read the chains of a stitching report
+def bare(net):
+    return net.lstrip("\\").strip()
+
+
+# chains of a stitching report
 def read_chains(path):
     chains = []
     with open(path) as handle:
@@ -29,80 +34,121 @@ def read_chains(path):
     return chains
 
 
-# Read the cells of a netlist with their pin connections, single nets only.
+# Split a bus connection into one net a bit. A concatenation lists its most
+# significant bit first.
+def expand(pin, value):
+    if not value.startswith("{"):
+        return {pin: bare(value)}
+    nets = [bare(net) for net in value[1:-1].split(",")]
+    return {"%s[%d]" % (pin, len(nets) - 1 - index): net for index, net in enumerate(nets)}
+
+
 def read_netlist(path):
     with open(path) as handle:
         text = handle.read()
+    widths = {}
+    for match in re.finditer(r"^\s*(?:input|output)\s+\[(\d+):(\d+)\]\s+(scan_in|scan_out)\s*;", text, re.M):
+        widths[match.group(3)] = (int(match.group(1)), int(match.group(2)))
+    for port in ("scan_in", "scan_out"):
+        if port not in widths or widths[port][1] != 0:
+            raise Failed("%s declares no bus %s[N:0]" % (path, port))
     cells = []
     for match in re.finditer(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\((.*?)\);", text, re.S | re.M):
         master, name, body = match.groups()
         if master in ("module", "input", "output", "wire", "assign", "inout"):
             continue
         pins = {}
-        for pin in re.finditer(r"\.(\w+)\s*\(\s*([^(){},]*?)\s*\)", body):
-            pins[pin.group(1)] = pin.group(2)
+        for pin in PIN.finditer(body):
+            pins.update(expand(pin.group(1), pin.group(2)))
         cells.append((master, name, pins))
-    return cells
+    return widths, cells
 
 
-# Follow a net through buffers and inverters to a top port, in the given direction.
-def trace(net, cells, backward):
-    drivers = {}
-    loads = {}
-    for master, _, pins in cells:
-        if PASSING.match(master) and "A" in pins and "Y" in pins:
-            drivers[pins["Y"]] = pins["A"]
-            loads.setdefault(pins["A"], []).append(pins["Y"])
-    seen = set()
-    while net not in seen:
-        seen.add(net)
-        if PORT_BIT.match(net.lstrip("\\").strip()):
-            return net.lstrip("\\").strip()
-        if backward:
-            if net not in drivers:
-                return None
-            net = drivers[net]
-        else:
-            onward = loads.get(net, [])
-            if len(onward) != 1:
-                return None
-            net = onward[0]
-    return None
+class Buffers:
+    def __init__(self, cells):
+        self.drivers = {}
+        self.loads = {}
+        for master, _, pins in cells:
+            if PASSING.match(master) and "A" in pins and "Y" in pins:
+                self.drivers[pins["Y"]] = pins["A"]
+                self.loads.setdefault(pins["A"], []).append(pins["Y"])
+
+    # Follow a net through buffers and inverters to a top port.
+    def trace(self, net, backward):
+        seen = set()
+        while net and net not in seen:
+            seen.add(net)
+            if PORT_BIT.match(net):
+                return net
+            if backward:
+                net = self.drivers.get(net)
+            else:
+                onward = self.loads.get(net, [])
+                net = onward[0] if len(onward) == 1 else None
+        return None
+
+
+def port_bit(port):
+    match = PORT_BIT.match(port or "")
+    return int(match.group(2)) if match else None
 
 
 def build(top_report, engine_report, netlist, engines):
     top_chains = read_chains(top_report)
-    engine_chains = {chain["in"]: chain for chain in read_chains(engine_report)}
-    cells = read_netlist(netlist)
+    engine_chains = read_chains(engine_report)
+    widths, cells = read_netlist(netlist)
+    buffers = Buffers(cells)
     rows = []
     faults = []
     for chain in top_chains:
         rows.append((chain["in"], chain["out"], chain["clock"], "top, %s domain" % chain["clock"], chain["flops"]))
     for engine in engines:
-        instance = [pins for master, name, pins in cells if name == engine]
+        print("  tracing the chains of %s" % engine)
+        instance = [pins for _, name, pins in cells if name == engine]
         if len(instance) != 1:
             raise Failed("the netlist has no single instance %s" % engine)
-        for pin, net in sorted(instance[0].items()):
-            if not pin.startswith("scan_in"):
+        pins = instance[0]
+        reported = set()
+        for chain in engine_chains:
+            reported.update((chain["in"], chain["out"]))
+            label = "%s/%s" % (engine, chain["in"])
+            if chain["in"] not in pins or chain["out"] not in pins:
+                faults.append("%s: the instance has no pin %s or %s" % (label, chain["in"], chain["out"]))
                 continue
-            port = trace(net, cells, backward=True)
-            out_pin = "scan_out" + pin[len("scan_in"):]
-            out_port = trace(instance[0].get(out_pin, ""), cells, backward=False)
-            chain = engine_chains.get(pin)
-            if port is None or out_port is None or chain is None:
-                faults.append("%s/%s reaches no top scan port or has no chain in the engine's report" % (engine, pin))
+            port_in = buffers.trace(pins[chain["in"]], backward=True)
+            port_out = buffers.trace(pins[chain["out"]], backward=False)
+            if port_in is None or not port_in.startswith("scan_in["):
+                faults.append("%s is driven by no scan_in port" % label)
                 continue
-            rows.append((port, out_port, chain["clock"], "%s, chain %s" % (engine, pin), chain["flops"]))
+            if port_out is None or not port_out.startswith("scan_out["):
+                faults.append("%s/%s drives no single scan_out port" % (engine, chain["out"]))
+                continue
+            rows.append((port_in, port_out, chain["clock"],
+                         "%s, chain %s" % (engine, port_bit(chain["in"])), chain["flops"]))
+        for pin in sorted(pins):
+            if pin.startswith("scan_") and pin != "scan_en" and pin not in reported:
+                faults.append("%s/%s is on no chain of the engine's report" % (engine, pin))
 
-    def bit(row):
-        match = PORT_BIT.match(row[0])
-        return int(match.group(2)) if match and match.group(2) else -1
-    rows.sort(key=bit)
-    seen = {}
+    used = {}
     for row in rows:
-        if row[0] in seen:
-            faults.append("%s feeds two chains" % row[0])
-        seen[row[0]] = row
+        if port_bit(row[0]) is None or port_bit(row[1]) is None:
+            faults.append("%s / %s is no scan port pair" % (row[0], row[1]))
+            continue
+        if port_bit(row[0]) != port_bit(row[1]):
+            faults.append("%s comes back on %s" % (row[0], row[1]))
+        for port in row[:2]:
+            if port in used:
+                faults.append("%s is on two chains, %s and %s" % (port, used[port], row[3]))
+            used[port] = row[3]
+    for port, (high, _) in sorted(widths.items()):
+        for index in range(high + 1):
+            if "%s[%d]" % (port, index) not in used:
+                faults.append("%s[%d] is on no chain" % (port, index))
+    for port in used:
+        name, index = port.split("[")[0], port_bit(port)
+        if index is None or index > widths[name][0]:
+            faults.append("%s is not a port of the netlist" % port)
+    rows.sort(key=lambda row: (port_bit(row[0]) is None, port_bit(row[0]) or 0))
     return rows, faults
 
 
@@ -133,34 +179,55 @@ def run(top_report, engine_report, netlist, engines, out):
     return 0
 
 
-# Write a small top with one engine, whose chain input is left unconnected if asked.
-def probe(scratch, broken):
+# A top with two engines of two chains each and one chain of its own. Each
+# flaw breaks one connection or one report.
+def probe(scratch, flaw):
+    top_chain = "chain scan_in[4] scan_out[4] clk 10\n"
+    engine_chains = "chain scan_in[0] scan_out[0] clk 20\nchain scan_in[1] scan_out[1] clk 21\n"
+    if flaw == "short engine report":
+        engine_chains = engine_chains.splitlines(True)[0]
     with open(os.path.join(scratch, "top.txt"), "w") as handle:
-        handle.write("chain scan_in[1] scan_out[1] clk 10\n")
+        handle.write(top_chain)
     with open(os.path.join(scratch, "engine.txt"), "w") as handle:
-        handle.write("chain scan_in scan_out clk 20\n")
-    source = "net_floating" if broken else "net_in"
+        handle.write(engine_chains)
+    inputs = ["in%d" % bit for bit in range(4)]
+    outputs = ["out%d" % bit for bit in range(4)]
+    if flaw == "floating input":
+        inputs[2] = "floating"
+    if flaw == "crossed output":
+        outputs[0], outputs[1] = outputs[1], outputs[0]
+    lines = ["module probe (scan_in, scan_out);", "  input [4:0] scan_in;", "  output [4:0] scan_out;"]
+    for bit in range(4):
+        lines.append("  BUFx2_ASAP7_75t_R in_buffer%d (.A(scan_in[%d]), .Y(in%d));" % (bit, bit, bit))
+        lines.append("  HB1xp67_ASAP7_75t_R out_buffer%d (.A(%s), .Y(scan_out[%d]));" % (bit, outputs[bit], bit))
+    for engine in range(2):
+        low, high = 2 * engine, 2 * engine + 1
+        lines.append("  fec_engine u_engine%d (.clk(clk),\n    .scan_in({%s,\n    %s}),\n    .scan_out({%s,\n    %s}));"
+                     % (engine, inputs[high], inputs[low], "out%d" % high, "out%d" % low))
+    lines.append("endmodule")
     with open(os.path.join(scratch, "top.v"), "w") as handle:
-        handle.write("""module probe (scan_in, scan_out);
-  input [1:0] scan_in;
-  output [1:0] scan_out;
-  BUFx2_ASAP7_75t_R input_buffer (.A(scan_in[0]), .Y(net_in));
-  fec_engine u_engine0 (.clk(clk),
-    .scan_in(%s),
-    .scan_out(net_out));
-  BUFx2_ASAP7_75t_R output_buffer (.A(net_out), .Y(scan_out[0]));
-endmodule
-""" % source)
+        handle.write("\n".join(lines) + "\n")
 
 
 def self_test():
     failures = 0
-    for name, broken, expected in (("engine chain on a port", False, 0), ("engine chain unconnected", True, 1)):
+    cases = (("every chain on its ports", None, 0), ("engine chain input floating", "floating input", 1),
+             ("engine chain outputs crossed", "crossed output", 1),
+             ("engine report short of a chain", "short engine report", 1),
+             ("netlist missing", "no netlist", 2))
+    for name, flaw, expected in cases:
         with tempfile.TemporaryDirectory() as scratch:
-            probe(scratch, broken)
+            probe(scratch, flaw)
+            if flaw == "no netlist":
+                os.remove(os.path.join(scratch, "top.v"))
             print("\nself-test case: %s" % name)
-            result = run(os.path.join(scratch, "top.txt"), os.path.join(scratch, "engine.txt"),
-                         os.path.join(scratch, "top.v"), ["u_engine0"], os.path.join(scratch, "table.rst"))
+            try:
+                result = run(os.path.join(scratch, "top.txt"), os.path.join(scratch, "engine.txt"),
+                             os.path.join(scratch, "top.v"), ["u_engine0", "u_engine1"],
+                             os.path.join(scratch, "table.rst"))
+            except (Failed, OSError) as error:
+                print("CANNOT RUN scan chain table: %s" % error)
+                result = 2
             if result != expected:
                 print("self-test case %s: exit %d, expected %d" % (name, result, expected))
                 failures += 1
@@ -172,7 +239,7 @@ def main():
     parser = argparse.ArgumentParser(description="Table of the top's scan port pairs and their chains")
     parser.add_argument("--top-report", help="stitching report of the top")
     parser.add_argument("--engine-report", help="stitching report of the engine")
-    parser.add_argument("--netlist", help="placed netlist of the top")
+    parser.add_argument("--netlist", help="final netlist of the top")
     parser.add_argument("--engines", nargs="*", default=["u_engine0", "u_engine1", "u_engine2", "u_engine3"])
     parser.add_argument("--out")
     parser.add_argument("--self-test", action="store_true")

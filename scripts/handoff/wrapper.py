@@ -6,7 +6,7 @@ import sys
 
 FLOP = "DFFHQNx1_ASAP7_75t_R"
 CLOCK_PINS = ("clk", "pclk")
-APB_PINS = re.compile(r"^(apb_|presetn$|scan_(in|out)\[5\]$)")
+APB_PINS = re.compile(r"^(apb_|presetn$|scan_(in|out)\[35\]$)")
 
 
 def read_pins(path, top):
