@@ -27,6 +27,9 @@ route-2     28eda69     final        +34.8      0          +17.3   --        0  
 route-3     0772c83     final        -47.9      -1,405.3   +17.6   --        0      2,599.1 top     denser grid moved the reorder select path
 route-4     3ab16f4     final        +10.1      0          +10.1   4 edges   0      2,599.1 top     34 SLVT swaps on the routes close setup
 route-4     3ab16f4     final        +53.9      0          +16.8   32 edges  0      5,560.0 engine  unchanged; engine whole sign-off PASS
+route-5     284272f     final        +36.6      0          +8.7    4 edges   0      2,599.1 top     swap stage aims at 40 ps; 110 SLVT swaps
+signoff-2   3991ff6     sign-off     +53.3      0          +12.4   32 edges  0      5,560.0 engine  SIGNOFF PASS from a clean checkout
+signoff-2   3991ff6     sign-off     +19.8      0          +8.3    4 edges   0      2,599.1 top     SIGNOFF PASS; flat skew 112.7 ps (miss)
 ==========  ==========  ===========  =========  =========  ======  ========  =====  ==============  =========================================
 
 Records
@@ -40,3 +43,4 @@ Records
 * ``channels.rst``: the signals in the channels between the engines.
 * ``ir-top.rst``: the top's static IR drop and its grid over the engines.
 * ``clock-top.rst``: the clock trees of the top and the engine.
+* ``signoff-2.rst``: the sign-off of both levels from a clean checkout.
