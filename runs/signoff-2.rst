@@ -50,28 +50,23 @@ All but one passed::
     check:   between u_monitor.corrected_in[11]$_DFF_P_/CLK (late)
              and u_monitor.u_unsat_update.sram_write$_DFF_P_/CLK (early)
 
-==========================================  ===================  ======
-Script                                      Result               State
-==========================================  ===================  ======
-Clock slew, both levels, func and shift,    at most 60 ps        pass
-SS, FF and TT
-Flat insertion, SS                          435.7 ps, limit 590  pass
-Flat skew, SS                               112.7 ps, limit 100  miss
-Flat skew, FF                               74.3 ps, limit 100   pass
-Engine insertion below its pin, SS          260.9 to 261.4 ps    pass
-Engine spread of late arrivals, SS          21.0 ps, share 30    pass
-Flat timing, func and shift, SS and FF      no negative slack    pass
-SLVT share                                  1.68% engine,        pass
-                                            5.50% top
-Clock trunk layers                          0 of 108 and 0 of    pass
-                                            191 trunk nets below
-Utilization                                 61.60% and 52.68%    pass
-IR drop share of both levels                1.353%, limit 2.0%   pass
-Scan shift simulation                       8 of 8 and 36 of 36  pass
-                                            chains
-Four-state check after reset                no control output    pass
-                                            unknown, both levels
-==========================================  ===================  ======
+========================================================  ==========================  ======
+Script                                                    Result                      State
+========================================================  ==========================  ======
+Clock slew, both levels, func and shift, SS, FF and TT    at most 60 ps               pass
+Flat insertion, SS                                        435.7 ps, limit 590         pass
+Flat skew, SS                                             112.7 ps, limit 100         miss
+Flat skew, FF                                             74.3 ps, limit 100          pass
+Engine insertion below its pin, SS                        260.9 to 261.4 ps           pass
+Engine spread of late arrivals, SS                        21.0 ps, share 30           pass
+Flat timing, func and shift, SS and FF                    no negative slack           pass
+SLVT share                                                1.68% engine, 5.50% top     pass
+Clock trunk layers                                        no trunk net below          pass
+Utilization                                               61.60% and 52.68%           pass
+IR drop share of both levels                              1.353%, limit 2.0%          pass
+Scan shift simulation                                     8 of 8, 36 of 36 chains     pass
+Four-state check after reset                              no control output unknown   pass
+========================================================  ==========================  ======
 
 The worst pair of the flat skew lies inside the top. The monitor's flops that
 capture an engine's counts hang on that engine's clock buffer and come late
