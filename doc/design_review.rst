@@ -12,8 +12,9 @@ schedule, and row R20 from the mutant runs of the sign-off.
 A state of "met" was seen in ``make model-check``, ``make bench`` and ``make
 engine-bench`` on this revision, where the code script, the model tests, the
 twelve top runs with their assertions and the eleven engine runs all passed.
-The layout figures were read from the first whole sign-off runs in the Runs
-record and were not made again.
+The layout figures of rows R11 to R13 were read from the sign-off from a
+clean checkout (run signoff-2) and the runs it names; the other rows' layout
+figures come from the first whole sign-off runs in the Runs record.
 
 .. list-table::
    :header-rows: 1
@@ -140,8 +141,9 @@ record and were not made again.
        utilization.
      - floorplan check on the placed engine (orientation, pin sides); global
        route of the engine with no overflow
-     - floorplan checks passed in the engine's first whole sign-off run;
-       open for global route, which left 19 overflowing edges
+     - floorplan checks passed in every whole sign-off run of the engine;
+       open for global route, which left 32 congested edges (run
+       signoff-2), with no DRC after detailed routing
    * - R12
      - The 12 um horizontal channel carried about 324 wires against about
        220 usable tracks.
@@ -157,8 +159,8 @@ record and were not made again.
      - global route of the top with no overflow in the first full pass;
        the routing stage's count of cells and nets in each channel by kind
      - open, signal nets still run in both channels (run chan-0), and the
-       top's global route left 11 overflowing edges, with no DRC after
-       detailed routing
+       top's global route left 4 congested edges (run signoff-2), with no
+       DRC after detailed routing
    * - R13
      - The 100 ps skew budget left out the aging derate on clock paths that
        the two levels do not share (40 to 84 ps), and boundary hops needed
@@ -169,7 +171,9 @@ record and were not made again.
        ports carry minimum-delay budgets.
      - flat timing script (setup and hold at SS and FF over both levels'
        netlists and parasitics); insertion delay and skew script
-     - open, flat skew 128.4 ps against 100 ps on the final layouts
+     - open, flat skew 112.7 ps against 100 ps at SS (74.3 ps at FF) in the
+       sign-off from a clean checkout (run signoff-2); flat setup and hold
+       pass at SS and FF
    * - R14
      - Frozen positions subtracted a check message that was never added to
        their APP. A bit with +4 from other sources and R = +2 from check

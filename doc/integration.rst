@@ -77,9 +77,9 @@ chip's grid
 ==============  ======  ======  ===============================================
 
 Each level is within its share, and the IR checks of both levels passed.
-The top's part of the run had not finished when these notes were written,
-but its IR check had passed. The top's percentages are rounded from the
-solver's worst drops, 4.40 mV on VDD and 4.90 mV on VSS of 700 mV.
+The top's percentages are rounded from the solver's worst drops, 4.40 mV on
+VDD and 4.90 mV on VSS of 700 mV. The project's IR share script, which adds
+each level's worse rail, read 1.353% for both levels in the same run.
 
 The drops are estimates. Each level's currents come from its power check, in
 which the SRAMs draw the power of their typical-only models, 56.0 of the
@@ -383,19 +383,16 @@ Open items
 =====================  ======================================================
 Item                   State
 =====================  ======================================================
-Flat skew              103.6 ps at SS against 100 ps, on the layouts of
-                       commit 28eda69 with the flow's parasitics. The top's
-                       own sinks set it, with 57.1 ps of late spread and
-                       102.6 ps with derate, and each engine is within its
-                       share. The attempts so far are in the run record
-                       Clock trees of the top and the engine.
+Flat skew              112.7 ps at SS against 100 ps, in ``make signoff``
+                       from a clean checkout at commit 3991ff6 on sign-off's
+                       parasitics (74.3 ps at FF). The worst pair is two of
+                       the top's monitor flops, one on an engine's clock
+                       buffer and one on the main tree; the top's own sinks
+                       spread 62.3 ps late and each engine 21.0 ps. The
+                       attempts are in the run record Clock trees of the top
+                       and the engine.
 Whole sign-off         ``make signoff`` from a clean checkout at commit
-                       3991ff6. The engine passed, with 27 checks passed and
-                       lock, frozen, antenna, rebuilt, levels, faults and
-                       record not applicable. The top had not finished when
-                       these notes were written. It had passed 25 checks,
-                       with lock, frozen, rebuilt and antenna not
-                       applicable, and routing, levels, goals, faults and
-                       record were still to report.
+                       3991ff6 gave SIGNOFF PASS for both levels, and the
+                       engine passed its ``--release`` run.
 Memories               placeholders in the GDS and typical-only timing
 =====================  ======================================================

@@ -18,58 +18,74 @@ under the vertical channel](doc/images/canberra_fec_final.png)
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is
 [doc/design_review.rst](doc/design_review.rst), the verification is
-described in [doc/verification.rst](doc/verification.rst) and the project's
-own sign-off scripts in [doc/signoff_scripts.rst](doc/signoff_scripts.rst).
-Runs are recorded in [runs/runs.rst](runs/runs.rst).
+described in [doc/verification.rst](doc/verification.rst), the project's
+own sign-off scripts in [doc/signoff_scripts.rst](doc/signoff_scripts.rst),
+and what chip integration needs in [doc/integration.rst](doc/integration.rst)
+with the [pin order](doc/pin_order.rst). Runs are recorded in
+[runs/runs.rst](runs/runs.rst). The engine's layout is in
+[doc/images/fec_engine_final.png](doc/images/fec_engine_final.png).
 
 ## Status
 
-The design is not signed off. Both levels are routed with a GDS at 1.0 GHz,
-and the RTL is frozen at commit c32753b. The engine's whole sign-off run
-passed every check but record, whose figures are now in runs/signoff.csv.
-The top's last whole run failed on six checks, of which structure, crossings
-and electrical have since passed; IR drop, levels and record stay open in
-signoff/pending with the project's own misses.
+Both levels are signed off by the sign-off command: `make signoff` from a
+clean checkout of commit 3991ff6, with an empty build folder, gave
+SIGNOFF PASS for `fec_engine` and for `canberra_fec` (run signoff-2,
+54 minutes). The project's own scripts passed in that run but for one: the
+flat clock skew across both levels reads 112.7 ps against 100 ps, so the
+block as a whole is not signed off. That miss stands in signoff/pending with
+its cause and the attempts made on it. The commits after 3991ff6 change
+documents, records and the hand-off scripts only; the layouts are those of
+3991ff6.
+
+Release 1.0 is made at this commit with that one open item: see Release
+below.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Throughput of the block, at least 8,400 Mb/s | 8,610 Mb/s | bench `workload`, commit c32753b |
-| Cycles per position and engine, at most 640 | 624.4 | bench `workload`, commit c32753b |
-| About 21,000 cells per engine | 23,599 after synthesis, 42,681 routed | synthesis and final layout, commit c08b4ac |
-| About 13,000 cells of the top's own | 6,608 after synthesis, 17,912 routed | synthesis and final layout, commit c08b4ac |
-| Starting utilization 54% (engine), 52% (top) | 54.0% and 52.0% at the floorplan, 62.6% and 52.7% routed | floorplan and final layout, commit c08b4ac |
-| Outline near 1.6:1 | engine 197.0 x 123.1 um, top 577.6 x 361.0 um | floorplan, commit c08b4ac |
-| Channels between engines at most 12 um | 10.8 um both ways | `make signoff-utilization`, commit c08b4ac |
-| Setup and hold at SS and FF, derated, extracted | engine +21.8 ps and +16.7 ps (sign-off); top +14 ps and +16 ps (sign-off slack run) | engine whole run on the layout of c08b4ac; top `--only slack,electrical` at c08b4ac |
-| Flat setup and hold across the hierarchy | no negative slack at SS and FF, both modes | `make signoff-flat-timing`, flow parasitics, commit c08b4ac |
-| Insertion delay at most 590 ps flat | 432.7 to 504.2 ps | `make signoff-clock-insertion`, flow parasitics, commit c08b4ac |
-| Skew at most 100 ps flat | 128.4 ps (miss) | as above |
-| Maximum transition 60 ps on clock pins, every corner and mode | pass (at most 60 ps at every tree pin) | `make signoff-clock-slew`, flow parasitics, commit c08b4ac |
-| Maximum transition 100 ps on data | engine pass; top pass after the ECO | sign-off electrical |
-| SLVT at most 25% of cells | engine 2.90%, top 27.67% (miss) | `make signoff-slvt-share`, commit c08b4ac |
-| Clock trunks on M5-M6 (engine), M6-M7 (top) | engine pass; top 36 of 273 trunk nets below M6 (miss) | `make signoff-clock-layers`, commit c08b4ac |
-| Static IR drop 0.8% engine, 1.2% top, 2% together | engine 0.654%; top 3.50% (miss) | engine whole run; top whole run on the layout before c08b4ac's last ECO |
-| Power (TT, workload) | engine 62.1 mW | engine whole run on the layout of c08b4ac |
-
-Flow parasitics are the router's own extraction at the final stage; they
-are development figures until whole sign-off runs of both final layouts
-exist.
+| Throughput of the block, at least 8,400 Mb/s | 8,610.1 Mb/s | sign-off bench `workload`, signoff-2 |
+| Cycles per position and engine, at most 640 | 624.38 | sign-off bench `workload`, signoff-2 |
+| About 21,000 cells per engine | 23,605 after synthesis, 37,373 routed | signoff-2 |
+| About 13,000 cells of the top's own | 6,638 after synthesis, 17,523 routed | signoff-2 |
+| Starting utilization 54% (engine), 52% (top) | 54.0% and 52.0% at the floorplan, 61.60% and 52.68% routed | floorplan; `make signoff-utilization`, signoff-2 |
+| Outline near 1.6:1, within the frozen outline | engine 201.3 x 127.4 um (25,655 um2, goal 26,000), top 581.9 x 365.3 um (212,556 um2, goal 216,000) | sign-off goals, signoff-2 |
+| Channels between engines at most 12 um | 10.8 um both ways | floorplan |
+| Setup at SS, derated, extracted | engine +53.3 ps, top +19.8 ps | sign-off slack, signoff-2 |
+| Hold at FF and SS | engine +12.4 ps, top +8.3 ps (both at FF) | sign-off slack, signoff-2 |
+| Flat setup and hold across the hierarchy | no negative slack at SS and FF, func and shift | `make signoff-flat-timing`, sign-off parasitics, signoff-2 |
+| Insertion delay at most 590 ps to every flop and macro clock pin | 435.7 ps at SS, 288.4 ps at FF | `make signoff-clock-insertion`, signoff-2 |
+| Skew at most 100 ps | 112.7 ps at SS (miss), 74.3 ps at FF | as above |
+| Maximum transition 60 ps on clock pins | at most 60 ps at every tree pin, every corner and mode | `make signoff-clock-slew`, signoff-2 |
+| Maximum transition 100 ps on data | pass at both levels | sign-off electrical, signoff-2 |
+| SLVT at most 25% of cells | engine 1.68%, top 5.50% | `make signoff-slvt-share`, signoff-2 |
+| Clock trunks on M5-M6 (engine), M6-M7 (top) | no trunk net below its layers beyond pin access (108 and 191 trunk nets) | `make signoff-clock-layers`, signoff-2 |
+| Static IR drop 0.8% engine, 1.2% top, 2% together | engine 0.653%, top 0.700%, both 1.353% (estimates: typical-only SRAM power) | sign-off ir and `make signoff-ir-share`, signoff-2 |
+| Power at the workload (TT) | engine 62.1 mW, top with its engines 277.9 mW (estimates) | sign-off power, signoff-2 |
+| Scan chains of about 1,000 flops at most | 36 chains: 32 of 876 or 877 engine flops, 3 of 879, 1 of 67 (APB) | `make scan-sim-LEVEL`, signoff-2 |
 
 What is closed and what is open:
 
 | Item | State |
 |---|---|
-| Specification, interface, review table (R1 to R19) | written |
+| Specification, interface, review table (R1 to R20) | written; R11, R12 and R13 open (see the table) |
 | Reference model, code script, vectors | `make model-check` and `make vectors-check` pass |
-| RTL of both levels at full size, LANES = 32 | frozen at c32753b; top bench passes all twelve runs in Verilator and in four states; engine bench passes its ten runs |
-| Sign-off lock, design, bench, coverage, mutants | pass at both levels (CI); survivors listed in doc/verification.rst |
-| Equivalence, early sign-off, floorplan and scan check | pass (CI) |
-| Scan shift simulation and four-state reset check | pass at both levels, fail on damaged netlists |
-| Clock trees, routing, GDS, engine views | done at both levels, no route DRC marker |
-| Engine whole sign-off | every check but record passed; record row now written |
-| Top whole sign-off | open: IR drop 3.5%, levels, record (signoff/pending) |
-| Project's own scripts | open: flat skew, top SLVT share, top trunk layers, IR share (signoff/pending) |
-| Top channels carry only clock, monitor loop and power (R12) | open: the routed top also runs signal wires through both channels |
+| RTL of both levels at full size, LANES = 32 | frozen at c32753b; scan ports widened to one pair per chain after the freeze (b47b191) |
+| Benches, coverage, mutants | top bench 12 runs, engine bench 11 runs; mutants 86.7% (engine) by the design's own bench; survivors and their proofs in doc/verification.rst |
+| Sign-off of fec_engine | SIGNOFF PASS (signoff-2), and PASS with `--release` at 3991ff6 |
+| Sign-off of canberra_fec | SIGNOFF PASS (signoff-2) |
+| Project's own scripts | all pass but the flat skew, 112.7 ps against 100 ps (open, signoff/pending) |
+| Channels carry only the clock, monitor loop and power (R12) | open: signal nets of the reorder and the input bus still cross them; seven attempts in runs/channels.rst |
+| Hand-off views | `make handoff` builds and reads back GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC of both levels |
+
+## Release
+
+Version 1.0 is the layout of commit 3991ff6. `make signoff` and
+`make handoff` ran from a clean checkout of that commit, and
+`signoff run --release` ran at both levels on that checkout. The engine's
+release run passed. The top's release run is recorded in runs/release-1.0.rst
+with its verdict; the flat skew of 112.7 ps against 100 ps stays open, so the
+block as a whole is not signed off. The SRAMs have typical-only timing and
+no layout in the kit, so every figure through an SRAM is an estimate and the
+GDS holds a placeholder for each memory.
 
 ## Building and testing
 
@@ -77,39 +93,42 @@ The test command is
 
     make ci
 
-which renders the documents, runs the model checks, the bench, the function
-checks of the sign-off command at both levels, and the flow through
-placement of the engine with equivalence, early sign-off of both levels and
-the floorplan check. `.ci/run` installs what it needs and calls it.
+which renders the documents, runs the model checks, both benches, the
+function checks of the sign-off command at both levels, and the flow of the
+engine with equivalence, early sign-off of both levels and the floorplan
+and scan check. `.ci/run` installs what it needs and calls it.
 
-Other targets: `make bench` (the twelve bench runs in Verilator),
-`make bench-4state`, `make synth-LEVEL`, `make place-LEVEL`,
-`make views-fec_engine`, `make equivalence-LEVEL`, `make early-LEVEL`,
-`make check-floorplan-LEVEL`, `make final-LEVEL` (through GDS),
-`make signoff-scripts`, `make scan-sim-LEVEL`, `make xcheck-LEVEL`, and
+Other targets: `make bench` (the twelve bench runs in the simulator),
+`make bench-4state`, `make engine-bench`, `make synth-LEVEL`,
+`make place-LEVEL`, `make views-fec_engine`, `make equivalence-LEVEL`,
+`make early-LEVEL`, `make check-floorplan-LEVEL`, `make final-LEVEL`
+(through GDS, ECO stages included), `make signoff-scripts`,
+`make scan-sim-LEVEL`, `make xcheck-LEVEL`, `make cell-kinds`,
+`make mutant-proofs`, `make handoff`, `make doc-pictures`, and
 `make signoff`, which rebuilds both levels to GDS and runs the sign-off
-command and the project's own scripts. Results go to `build/`, which should
-be a link to a folder outside the checkout.
+command and the project's own scripts (`SIGNOFF_FLAGS=--record` writes the
+figures into runs/signoff.csv). Results go to `build/`, which should be a
+link to a folder outside the checkout.
 
 The project needs the installed sign-off command `signoff` (its
 configurations are `signoff/fec_engine.toml` and `signoff/canberra_fec.toml`,
 with the locked limits beside them), the team's synthesis, layout,
 simulation and equivalence tools (see [tools/README.rst](tools/README.rst)
 for versions and which tool runs each step), and the open tools OpenROAD,
-Verilator, Yosys, KLayout and Python 3 with NumPy and docutils.
+Verilator, Yosys, KLayout, ImageMagick and Python 3 with NumPy and docutils.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
 | `rtl/` | Verilog of both levels, one module per file, SRAM, clock-gate and synchronizer wrappers |
-| `tb/` | self-checking top-level testbench, port assertions, behavioural SRAM models |
+| `tb/` | self-checking testbenches, port assertions, behavioural SRAM models, mutant proofs |
 | `model/` | bit-exact reference model, code script, vector generator |
 | `tests/cases/` | generated bench vectors (see its README) |
 | `constraints/` | SDC by level and mode, long-life set-up |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and GDS scripts |
-| `scripts/` | the project's own checks: floorplan and scan, scan shift, reset, sign-off scripts |
-| `signoff/` | sign-off configurations and locked limits |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, GDS and hand-off scripts |
+| `scripts/` | the project's own checks: floorplan and scan, scan shift, reset, sign-off scripts, records, hand-off reports |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
 | `tools/` | make includes and scripts that name the team's tools |
 | `runs/` | table of runs and records of the runs that decided something |
-| `doc/` | specification, interface, review |
+| `doc/` | specification, interface, review, verification, integration notes, pin order |
