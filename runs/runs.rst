@@ -44,3 +44,4 @@ Records
 * ``ir-top.rst``: the top's static IR drop and its grid over the engines.
 * ``clock-top.rst``: the clock trees of the top and the engine.
 * ``signoff-2.rst``: the sign-off of both levels from a clean checkout.
+* ``release-1.0.rst``: the release runs of version 1.0.
