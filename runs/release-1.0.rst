@@ -6,20 +6,14 @@ commit, with an empty build folder, ``make signoff SIGNOFF_FLAGS=--record``
 (run signoff-2) and ``make handoff`` were run, and then
 ``signoff run --release`` at both levels.
 
-=======================  ==========================  ===================
-Run                      Verdict                     Time
-=======================  ==========================  ===================
-``make signoff``         SIGNOFF PASS at both        54 min 42 s
-                         levels; the project's
-                         scripts pass but the flat
-                         skew (112.7 ps)
-``make handoff``         every view built and read   see below
-                         back
-fec_engine ``--release`` SIGNOFF PASS, 28 checks     about 10 min
-                         passed
-canberra_fec             not finished when this      --
-``--release``            record was written
-=======================  ==========================  ===================
+========================  ==============================================================  ==============
+Run                       Verdict                                                         Time
+========================  ==============================================================  ==============
+make signoff              SIGNOFF PASS at both levels; scripts pass but the flat skew     54 min 42 s
+make handoff              every view built and read back                                  see below
+fec_engine --release      SIGNOFF PASS, 28 checks passed                                  about 10 min
+canberra_fec --release    not finished when this record was written                       --
+========================  ==============================================================  ==============
 
 The engine's release run compared its figures with runs/signoff.csv (record
 passed) and found nothing open. The top's release run was still running
