@@ -7,7 +7,8 @@ keeps the failing case, its severity, the fix that the specification now
 carries, the test or run that covers it, and the state of that test or run.
 Rows R1 to R13 come from the first reading of the plan, rows R14 to R18 from
 a second one, row R19 from the code script's first run on the plan's
-schedule, and row R20 from the mutant runs of the sign-off.
+schedule, row R20 from the mutant runs of the sign-off, and row R21 from the
+review of the first full pass.
 
 A state of "met" was seen in ``make model-check``, ``make bench`` and ``make
 engine-bench`` on this revision, where the code script, the model tests, the
@@ -256,3 +257,15 @@ figures come from the first whole sign-off runs in the Runs record.
      - engine bench load rate check, its injected fault, and the engine's
        sign-off mutants
      - met, the mutant is caught in the engine's draw
+   * - R21
+     - One scan chain per engine held 7,013 flops and the top's core chain
+       2,637, so a pattern took 7,013 shift cycles, 70 us at the 100 MHz
+       shift clock.
+     - serious
+     - Eight chains per engine and three for the top's core flops, each cut
+       from the placement order, and one for the APB flops, each on its own
+       port pair at the top's south edge (36 pairs, at most 879 flops, 8.79 us
+       a pattern). The port widths changed after the RTL freeze for this.
+     - floorplan and scan check (length, balance and port of every chain);
+       scan shift simulation of all 8 and 36 chains
+     - met in the sign-off from a clean checkout (run signoff-2)

@@ -66,7 +66,7 @@ What is closed and what is open:
 
 | Item | State |
 |---|---|
-| Specification, interface, review table (R1 to R20) | written; R11, R12 and R13 open (see the table) |
+| Specification, interface, review table (R1 to R21) | written; R11, R12 and R13 open (see the table) |
 | Reference model, code script, vectors | `make model-check` and `make vectors-check` pass |
 | RTL of both levels at full size, LANES = 32 | frozen at c32753b; scan ports widened to one pair per chain after the freeze (b47b191) |
 | Benches, coverage, mutants | top bench 12 runs, engine bench 11 runs; mutants 86.7% (engine) by the design's own bench; survivors and their proofs in doc/verification.rst |
