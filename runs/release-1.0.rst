@@ -4,13 +4,20 @@ Release 1.0
 Release 1.0 is the layout of commit 3991ff6. From one clean checkout of that
 commit, with an empty build folder, ``make signoff SIGNOFF_FLAGS=--record``
 (run signoff-2) and ``make handoff`` were run, and then
-``signoff run --release`` at both levels.
+``signoff run --release`` at both levels. The hand-off scripts were mended
+after that commit (commit 1def3b8: the scan table followed only the top's own
+four pairs, and the read-back took scan bit 5 for the APB chain), so
+``make handoff`` was also run from a clean checkout of commit 9fde12b, which
+rebuilt both levels from synthesis. Its GDS and DEF of both levels are
+byte-identical to those of the release checkout (SHA-256 16c99be590d7bd1b of
+the top's GDS, 34476a53b802e339 of the engine's).
 
 ========================  ==============================================================  ==============
 Run                       Verdict                                                         Time
 ========================  ==============================================================  ==============
 make signoff              SIGNOFF PASS at both levels; scripts pass but the flat skew     54 min 42 s
-make handoff              every view built and read back                                  see below
+make handoff at 3991ff6   every view built and read back; scan table of 4 pairs only      2 min 37 s
+make handoff at 9fde12b   every view built and read back; 36 pairs, 30,756 flops          5 min 15 s
 fec_engine --release      SIGNOFF PASS, 28 checks passed                                  about 10 min
 canberra_fec --release    not finished when this record was written                       --
 ========================  ==============================================================  ==============
@@ -19,4 +26,4 @@ The engine's release run compared its figures with runs/signoff.csv (record
 passed) and found nothing open. The top's release run was still running
 when this record was written, so its verdict is not recorded here. The one
 open item of the block, the flat skew of 112.7 ps against 100 ps, stands in
-signoff/pending, and a release run counts every pending row as open.
+signoff/pending.
