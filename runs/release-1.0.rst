@@ -19,11 +19,16 @@ make signoff              SIGNOFF PASS at both levels; scripts pass but the flat
 make handoff at 3991ff6   every view built and read back; scan table of 4 pairs only      2 min 37 s
 make handoff at 9fde12b   every view built and read back; 36 pairs, 30,756 flops          5 min 15 s
 fec_engine --release      SIGNOFF PASS, 28 checks passed                                  about 10 min
-canberra_fec --release    not finished when this record was written                       --
+canberra_fec --release    SIGNOFF PASS, 29 checks passed (record and levels included)     about 65 min
 ========================  ==============================================================  ==============
 
-The engine's release run compared its figures with runs/signoff.csv (record
-passed) and found nothing open. The top's release run was still running
-when this record was written, so its verdict is not recorded here. The one
-open item of the block, the flat skew of 112.7 ps against 100 ps, stands in
-signoff/pending.
+Both release runs compared their figures with runs/signoff.csv (record
+passed) and found nothing open among the sign-off command's checks; the top's
+levels check read the engine's PASS on the same GDS and RTL. Lock was not
+applicable in the checkout, which holds no copy of the locked limits beside
+it, and passes in CI.
+
+The release does not cover the project's own flat skew script: 112.7 ps at
+SS against 100 ps (74.3 ps at FF), which stands in signoff/pending with its
+cause and attempts. The sign-off command does not judge that figure, so the
+block as a whole is not signed off while it stays open.

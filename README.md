@@ -71,7 +71,7 @@ What is closed and what is open:
 | RTL of both levels at full size, LANES = 32 | frozen at c32753b; scan ports widened to one pair per chain after the freeze (b47b191) |
 | Benches, coverage, mutants | top bench 12 runs, engine bench 11 runs; mutants 86.7% (engine) by the design's own bench; survivors and their proofs in doc/verification.rst |
 | Sign-off of fec_engine | SIGNOFF PASS (signoff-2), and PASS with `--release` at 3991ff6 |
-| Sign-off of canberra_fec | SIGNOFF PASS (signoff-2) |
+| Sign-off of canberra_fec | SIGNOFF PASS (signoff-2), and PASS with `--release` at 3991ff6 |
 | Project's own scripts | all pass but the flat skew, 112.7 ps against 100 ps (open, signoff/pending) |
 | Channels carry only the clock, monitor loop and power (R12) | open: signal nets of the reorder and the input bus still cross them; seven attempts in runs/channels.rst |
 | Hand-off views | `make handoff` builds and reads back GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC of both levels |
@@ -80,10 +80,12 @@ What is closed and what is open:
 
 Version 1.0 is the layout of commit 3991ff6. `make signoff` and
 `make handoff` ran from a clean checkout of that commit, and
-`signoff run --release` ran at both levels on that checkout. The engine's
-release run passed. The top's release run is recorded in runs/release-1.0.rst
-with its verdict; the flat skew of 112.7 ps against 100 ps stays open, so the
-block as a whole is not signed off. The SRAMs have typical-only timing and
+`signoff run --release` ran at both levels on that checkout: SIGNOFF PASS for
+`fec_engine` and for `canberra_fec` (runs/release-1.0.rst). `make handoff` also
+ran from a clean checkout of 9fde12b, after the hand-off scripts were mended,
+with byte-identical layouts. The flat skew of 112.7 ps against 100 ps, which
+the project's own script measures, stays open, so the block as a whole is not
+signed off. The SRAMs have typical-only timing and
 no layout in the kit, so every figure through an SRAM is an estimate and the
 GDS holds a placeholder for each memory.
 
