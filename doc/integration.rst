@@ -392,7 +392,7 @@ Flat skew              112.7 ps at SS against 100 ps, in ``make signoff``
                        attempts are in the run record Clock trees of the top
                        and the engine.
 Whole sign-off         ``make signoff`` from a clean checkout at commit
-                       3991ff6 gave SIGNOFF PASS for both levels, and the
-                       engine passed its ``--release`` run.
+                       3991ff6 gave SIGNOFF PASS for both levels, and both
+                       levels passed their ``--release`` runs.
 Memories               placeholders in the GDS and typical-only timing
 =====================  ======================================================
