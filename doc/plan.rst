@@ -645,6 +645,62 @@ and 10 ps to the spare. The derate share of the skew is what the late and
 early derates leave on the branches that two sinks do not share, and it
 grows with the insertion.
 
+Clock skew budget
+~~~~~~~~~~~~~~~~~
+
+The skew of a pair of sinks splits into a derate term and a raw spread. The
+raw spread is the nominal delay of the late sink's unshared branch less that
+of the early sink's, and the derate term is the rest. The figures below are
+measured on the trees of release 1.0 with sign-off's parasitics, as the run
+record Clock skew split of release 1.0 gives them.
+
+Two sinks in different engines share no branch below the top, so each
+carries at least its engine's whole insertion below the ``clk`` pin on its
+own. At SS that insertion is at least 213.6 ps nominal in the timer's late
+delay calculation and 201.4 ps in its early one, which sets a derate floor of
+36.4 ps for any such pair. The tap from the pin where the engines part to
+their ``clk`` pins adds its own derate, 4.9 ps with the shortest tap of
+release 1.0. The raw spread also holds the gap between the timer's late and
+early delay calculations, which differ even without derate. An engine's
+branch carries 8.3 to 14.5 ps of that gap at SS, and the engine's latest late
+against its earliest early sink takes 31.3 ps of raw spread. What is left
+for the taps and the top's own sinks follows.
+
+================================================  =========  =========
+Figure                                            SS         FF
+================================================  =========  =========
+Derate floor, engine insertion alone              36.4 ps    13.4 ps
+Derate floor with the shortest tap of 1.0         41.3 ps    15.5 ps
+Raw spread left under 100 ps with that tap        58.7 ps    84.5 ps
+Raw spread of one engine's own tree               31.3 ps    28.9 ps
+Raw spread left for the taps and the top's sinks  27.4 ps    55.6 ps
+================================================  =========  =========
+
+The floor with the tap already exceeds the 40 ps of derate that the table
+above allows, so the raw spread of the top has to give the difference.
+
+Every group of sinks must land in one arrival window, taken below the pin
+where all the core clock's sinks part. You meet the limit for every pair
+when each sink's late arrival below that pin is no later than the engines'
+latest, and its early arrival no earlier than that less 100 ps. A group may
+land later than the engines only as far as the engines' earliest early
+arrival plus 100 ps, and then every other group must move with it.
+
+============================================  =========  =========
+Arrival below the parting pin, release 1.0    SS         FF
+============================================  =========  =========
+Window close, the engines' latest late        301.5 ps   197.5 ps
+Window open, 100 ps before the close          201.5 ps   97.5 ps
+Earliest early arrival of the engines         216.7 ps   143.5 ps
+Latest close with every group moved later     316.7 ps   243.5 ps
+============================================  =========  =========
+
+In release 1.0 the top's flops on ``u_engine1``'s clock buffer end 9.4 ps
+after the window at SS, and the main tree's south, east and west bands open
+up to 3.3 ps before it. Together these make the flat skew of 112.7 ps. The
+window holds the engines' taps as built, so a new trunk that lengthens or
+shortens the taps moves it by the same amount.
+
 Power grid
 ----------
 

@@ -119,6 +119,15 @@ clock-insertion-canberra_fec:
 clock-insertion-canberra_fec-FF:
 	$(call run_timing,clock_insertion,canberra_fec,func,FF)
 
+# Tabulate every pin of the core clock's tree at SS and FF
+.PHONY: clock-tree-table-canberra_fec clock-tree-table-canberra_fec-FF
+# Hand the stage to the timer, which names it in the table
+clock-tree-table-canberra_fec clock-tree-table-canberra_fec-FF: export SIGNOFF_STAGE := $(SIGNOFF_STAGE)
+clock-tree-table-canberra_fec:
+	$(call run_timing,clock_tree_table,canberra_fec,func,SS)
+clock-tree-table-canberra_fec-FF:
+	$(call run_timing,clock_tree_table,canberra_fec,func,FF)
+
 # run the flat setup and hold at SS and FF
 flat_runs := $(foreach mode,$(SCRIPT_MODES),$(foreach corner,SS FF,flat-timing-$(mode)-$(corner)))
 .PHONY: $(flat_runs)
@@ -176,4 +185,5 @@ signoff-scripts-selftest:
 	cd $(ROOT) && python3 $(SCRIPTS)/utilization.py --self-test
 	cd $(ROOT) && python3 $(SCRIPTS)/ir_share.py --self-test
 	cd $(ROOT) && python3 $(SCRIPTS)/fresh_run.py --self-test
+	cd $(ROOT) && python3 $(ROOT)/scripts/records/clock_split.py --self-test
 	@echo "signoff-scripts-selftest: every self-test ran as expected"

@@ -30,6 +30,7 @@ route-4     3ab16f4     final        +53.9      0          +16.8   32 edges  0  
 route-5     284272f     final        +36.6      0          +8.7    4 edges   0      2,599.1 top     swap stage aims at 40 ps; 110 SLVT swaps
 signoff-2   3991ff6     sign-off     +53.3      0          +12.4   32 edges  0      5,560.0 engine  SIGNOFF PASS from a clean checkout
 signoff-2   3991ff6     sign-off     +19.8      0          +8.3    4 edges   0      2,599.1 top     SIGNOFF PASS; flat skew 112.7 ps (miss)
+signoff-2   3991ff6     sign-off     --         --         --      --        --     -- top          skew 112.7 = 44.6 derate + 68.1 raw
 ==========  ==========  ===========  =========  =========  ======  ========  =====  ==============  =========================================
 
 Records
@@ -45,3 +46,5 @@ Records
 * ``clock-top.rst``: the clock trees of the top and the engine.
 * ``signoff-2.rst``: the sign-off of both levels from a clean checkout.
 * ``release-1.0.rst``: the release runs of version 1.0.
+* ``clock-split-1.0.rst``: the flat clock skew of release 1.0 split into
+  derate and raw spread, by group of sinks.

@@ -3,7 +3,7 @@
 RECORDS := $(ROOT)/scripts/records
 RECORDS_OUT := $(BUILD)/records
 
-.PHONY: cell-kinds cell-kinds-selftest
+.PHONY: cell-kinds cell-kinds-selftest clock-split
 
 # Count the cells of each level and stage by kind
 cell-kinds:
@@ -13,3 +13,18 @@ cell-kinds:
 # Count a small probe level, and fail on each broken copy of it
 cell-kinds-selftest:
 	cd $(ROOT) && python3 $(RECORDS)/cell_kinds.py --self-test
+
+# Split the core clock's flat skew into derate and raw spread, from the clock tree tables at SS
+# and FF and the top's DEF of the same layout
+CLOCK_SPLIT_TITLE ?= the current build
+CLOCK_SPLIT_SOURCE ?= the layouts in the build
+CLOCK_SPLIT_OUT ?= $(RECORDS_OUT)/clock_split.rst
+CLOCK_SPLIT_MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeregfile_64x64
+clock_split_def = $(if $(filter extracted,$(SIGNOFF_PARASITICS)),$(BUILD)/signoff/canberra_fec_full/layout/final.def,$(call stage_file,canberra_fec,def))
+clock_split_tables := $(SCRIPTS_OUT)/clock_tree_table/canberra_fec
+clock-split: clock-tree-table-canberra_fec clock-tree-table-canberra_fec-FF
+	cd $(ROOT) && python3 $(RECORDS)/clock_split.py --ss $(clock_split_tables)/clock_tree.tsv \
+	    --ff $(clock_split_tables)/clock_tree_FF.tsv --def $(clock_split_def) \
+	    --lef $(BUILD)/fec_engine/views/fec_engine.lef $(foreach macro,$(CLOCK_SPLIT_MACROS),--lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
+	    --title "$(CLOCK_SPLIT_TITLE)" --source "$(CLOCK_SPLIT_SOURCE)" --out $(CLOCK_SPLIT_OUT) \
+	    --target "clock-split SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) SIGNOFF_STAGE=$(SIGNOFF_STAGE)"
