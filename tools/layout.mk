@@ -101,7 +101,8 @@ $(BUILD)/%/place/3_place.png: $(BUILD)/%/place/3_place.def $(FLOW)/picture.tcl
 
 # clock tree at the slow corner, hold at the fast one
 $(BUILD)/%/cts/4_1_tree.sha256: $(BUILD)/%/place/3_place.odb FORCE
-	$(call content_stamp,$@,$(call layout_common,$*) $(FLOW)/cts.tcl $(FLOW)/stages.tcl $(call layout_sdc,$*) $< \
+	$(call content_stamp,$@,$(call layout_common,$*) $(FLOW)/cts.tcl $(FLOW)/clock_distribution.tcl $(FLOW)/stages.tcl \
+	    $(call layout_sdc,$*) $< \
 	    $(call layout_views,$*),$(LAYOUT_VERSION))
 $(BUILD)/%/cts/4_1_tree.odb: $(BUILD)/%/cts/4_1_tree.sha256
 	$(call run_layout,$*,cts)
