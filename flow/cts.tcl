@@ -36,7 +36,7 @@ foreach bterm [$block getBTerms] {
 # Give each engine a clock buffer of its own, which also clocks the top flops that launch to the
 # engine or capture from it, or the clock gates of those flops. The tree then balances their
 # branch against the engine's internal tree below that shared buffer.
-if {[info exists engine_clock_buffer]} {
+if {[info exists engine_clock_buffer] && !([info exists clock_distribution] && $clock_distribution eq "hub")} {
     set engine_flops {}
     foreach name $engine_names {
         set engine [$block findInst $name]
@@ -116,13 +116,17 @@ detailed_placement
 
 # Build the tree, with its trunk on the trunk layers. The wires are estimated from the extraction
 # rules, since the layer values alone made long branches up to 35 ps slower than routed.
-set_wire_rc -clock -layer $clock_wire_layer
-run_hook clock_wires
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_trunk_layers
-unset_dont_use $clock_buffers
-clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew \
-    -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance
 file mkdir $results/cts
+if {[info exists clock_distribution] && $clock_distribution eq "hub"} {
+    source [file dirname [info script]]/clock_distribution.tcl
+} else {
+    set_wire_rc -clock -layer $clock_wire_layer
+    run_hook clock_wires
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_trunk_layers
+    unset_dont_use $clock_buffers
+    clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew \
+        -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance
+}
 report_cts -out_file $results/cts/4_1_tree.cts.rpt
 
 # legalize the tree

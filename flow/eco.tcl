@@ -35,7 +35,10 @@ foreach net [$block getNets] {
             continue
         }
         set pin [sta::db_to_sta_pin $iterm]
-        if {[get_property $pin slew_max] > $clock_slew_aim} {
+        if {[get_property $pin slew_max] > $clock_slew_aim && [[$iterm getInst] isDoNotTouch]} {
+            puts [format "clock pin %s of the held distribution has a %.1f ps edge, left as it is" \
+                [get_full_name $pin] [get_property $pin slew_max]]
+        } elseif {[get_property $pin slew_max] > $clock_slew_aim} {
             lappend slow [list $pin [$driver getInst] [$iterm getInst] [get_property $pin slew_max]]
         }
     }
