@@ -6,8 +6,8 @@ ASAP7 for 1.0 GHz under the long-life set-up. It holds four hardened copies
 of ``fec_engine`` under one top level with five SRAMs of its own, and you
 place it as one hard macro. These notes give what you need to place, power,
 clock, constrain and test it from its views alone. Unless a figure names
-another run, it was measured by ``make handoff`` on the layout of commit
-acf836e, with the parasitics that the layout flow extracted.
+another run or other parasitics, it was measured by ``make handoff`` on the
+layout of commit acf836e, with the parasitics that the layout flow extracted.
 
 Outline and edges
 -----------------
@@ -97,12 +97,16 @@ Clock          Port    Edge       func                        shift
 
 Insertion was measured from each clock port to every flop and macro clock
 pin, flat across the four engines, at SS with the long-life late derate and
-at FF without aging. Late arrival is given as minimum, mean and maximum over
-all sinks. The boundary figure is the mean, over the flops alone, of the
-arrival midway between early and late, which is the point that the port
-budgets below count from. It is the insertion that a neighbour's flops must
-match on the same clock. The spread is that of the flops' late arrivals,
-the skew that you see at the boundary.
+at FF without aging. The figures come from the netlists and parasitics that
+sign-off extracted in the release run, and the last column gives the
+boundary and spread with the flow's parasitics beside them.
+``make insertion-notes`` writes the two tables below and the figures that
+this section quotes into ``build/handoff/insertion_notes.rst``. Late arrival
+is given as minimum, mean and maximum over all sinks. The boundary figure is
+the mean, over the flops alone, of the arrival midway between early and
+late, which is the point that the port budgets below count from. It is the
+insertion that a neighbour's flops must match on the same clock. The spread
+is that of the flops' late arrivals, the skew that you see at the boundary.
 
 =========  ======  ===========================  ==========  ======
 Port       Corner  Late insertion, min / mean   Boundary    Spread
@@ -138,8 +142,9 @@ alone              FF      147.7 / 157.5 / 170.6        146.3       22.9
 The worst engine in the top is ``u_engine1`` at both corners. The engine's
 deepest sink is 268.9 ps below its pin on its own and 261.9 ps in the top,
 within the 270 ps that the design specification gives an engine. The table
-of every run is
-``build/handoff/insertion.tsv``.
+of every run is ``build/handoff/insertion_signoff.tsv``, and
+``build/handoff/insertion.tsv`` holds the same runs with the flow's
+parasitics.
 
 Resets
 ------
@@ -329,7 +334,9 @@ File                                  Content
 ``LEVEL_SS.spef``, ``LEVEL_FF.spef``  parasitics of both levels at each corner
 ``LEVEL.MODE.CORNER.sdc``             resolved constraints of each level, mode
                                       (func, shift) and corner (SS, FF)
-``insertion.tsv``                     clock insertion of every port and engine pin
+``insertion_signoff.tsv``             clock insertion of every port and engine pin,
+                                      with sign-off's parasitics
+``insertion.tsv``                     the same with the flow's parasitics
 ``clock_wires.txt``                   clock wire by layer of both levels
 ``scan_chains.rst``                   scan port pairs with their chains
 ``readback/``                         what each read-back found

@@ -9,7 +9,7 @@ HANDOFF_MEMORY_LEFS = $(wildcard $(PLATFORM_LEF)/fake*.lef)
 final_of = $(BUILD)/$(1)/final/6_final
 
 .PHONY: handoff-views handoff-readback handoff-insertion handoff-clock-wires handoff-scan-chains \
-    handoff-pin-order pin-order handoff-selftest
+    handoff-pin-order pin-order handoff-selftest insertion-notes
 
 handoff_views := canberra_fec.lef canberra_fec.gds fec_engine.lef \
     $(foreach level,$(LAYOUT_LEVELS),$(level).v \
@@ -21,7 +21,7 @@ insertion_tables := $(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(HANDOFF_MO
 
 handoff-views: $(addprefix $(HANDOFF)/,$(handoff_views))
 handoff-readback: $(addprefix $(HANDOFF)/readback/,$(readback_reports))
-handoff-insertion: $(HANDOFF)/insertion.tsv
+handoff-insertion: $(HANDOFF)/insertion.tsv $(HANDOFF)/insertion_signoff.tsv
 handoff-clock-wires: $(HANDOFF)/clock_wires.pass
 handoff-scan-chains: $(HANDOFF)/scan_chains.rst
 
@@ -97,29 +97,65 @@ $(HANDOFF)/readback/$(1)_$(2).txt: $(HANDOFF)/$(1).lef $(HANDOFF)/$(1)_$(2).lib 
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_readback,$(level),$(corner)))))
 
-# Measure the clock insertion flat, with the flow's netlists and parasitics.
-handoff_netlists = $(if $(filter canberra_fec,$(1)),$(call final_of,fec_engine).v) $(call final_of,$(1)).v
-handoff_parasitics = . $(call final_of,$(1))_$(2).spef $(if $(filter canberra_fec,$(1)), \
-    $(foreach engine,$(SCRIPT_ENGINES),$(engine) $(call final_of,fec_engine)_$(2).spef))
+# Measure the clock insertion flat, once with the flow's netlists and parasitics and once with
+# sign-off's netlists and extracted parasitics, whose figures a neighbour must match.
+insertion_netlist_flow = $(call final_of,$(1)).v
+insertion_spef_flow = $(call final_of,$(1))_$(2).spef
+insertion_netlist_extracted = $(BUILD)/signoff/$(1)_full/layout/final.v
+insertion_spef_extracted = $(BUILD)/signoff/$(1)_full/parasitics/$(2).spef
+insertion_folder_flow := insertion
+insertion_folder_extracted := insertion_signoff
+handoff_netlists = $(if $(filter canberra_fec,$(1)),$(call insertion_netlist_$(2),fec_engine)) \
+    $(call insertion_netlist_$(2),$(1))
+handoff_parasitics = . $(call insertion_spef_$(3),$(1),$(2)) $(if $(filter canberra_fec,$(1)), \
+    $(foreach engine,$(SCRIPT_ENGINES),$(engine) $(call insertion_spef_$(3),fec_engine,$(2))))
+
+# Check on every call that a level's sign-off run judged the layout in the build. The stamp
+# changes only with the check's answer, so a passing check alone remakes nothing.
+define insertion_fresh
+$(HANDOFF)/insertion_signoff/$(1)_$(2).fresh: FORCE
+	@mkdir -p $$(@D)
+	@cd $(ROOT) && set -o pipefail && python3 $(SCRIPTS)/fresh_run.py --run $(BUILD)/signoff/$(1)_full --corners $(2) \
+	    | tee $$@.new || { rm -f $$@.new; exit 2; }
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call insertion_fresh,$(level),$(corner)))))
+
+# $(call handoff_insertion,LEVEL,MODE,CORNER,KIND)
 define handoff_insertion
-$(HANDOFF)/insertion/$(1)_$(2)_$(3).tsv: $(call handoff_netlists,$(1)) $(call final_of,$(1))_$(3).spef \
-        $(call final_of,fec_engine)_$(3).spef $(HANDOFF_SCRIPTS)/insertion.tcl $(SCRIPTS)/timing_setup.tcl \
+$(HANDOFF)/$(insertion_folder_$(4))/$(1)_$(2)_$(3).tsv: $(if $(filter extracted,$(4)), \
+            $(foreach level,$(call timed_levels,$(1)),$(HANDOFF)/insertion_signoff/$(level)_$(3).fresh)) \
+        $(call handoff_netlists,$(1),$(4)) $(call insertion_spef_$(4),$(1),$(3)) \
+        $(call insertion_spef_$(4),fec_engine,$(3)) $(HANDOFF_SCRIPTS)/insertion.tcl $(SCRIPTS)/timing_setup.tcl \
         $(call layout_sdc,$(1))
 	@mkdir -p $$(@D)
-	@echo "insertion of $(1), mode $(2), corner $(3), flow parasitics"
+	@echo "insertion of $(1), mode $(2), corner $(3), $(4) parasitics"
 	cd $(ROOT) && set -o pipefail && SIGNOFF_MODE=$(2) SIGNOFF_CORNER=$(3) SIGNOFF_ROLE=$(call corner_role,$(3)) \
-	    CHECK_TOP=$(1) CHECK_NETLISTS="$(call handoff_netlists,$(1))" CHECK_PARASITICS="$(call handoff_parasitics,$(1),$(3))" \
-	    CHECK_PARASITIC_KIND=flow CHECK_SDC=constraints/$(1).$(2).sdc CHECK_OUT=$$(@D)/$(1)_$(2)_$(3) \
+	    CHECK_TOP=$(1) CHECK_NETLISTS="$(call handoff_netlists,$(1),$(4))" \
+	    CHECK_PARASITICS="$(call handoff_parasitics,$(1),$(3),$(4))" \
+	    CHECK_PARASITIC_KIND=$(4) CHECK_SDC=constraints/$(1).$(2).sdc CHECK_OUT=$$(@D)/$(1)_$(2)_$(3) \
 	    CHECK_ENGINES="$(if $(filter canberra_fec,$(1)),$(SCRIPT_ENGINES))" INSERTION_TABLE=$$@.new \
 	    timeout $(SIGNOFF_TIMEOUT) $(SIGNOFF_TIMER) scripts/handoff/insertion.tcl 2>&1 \
 	    | tee $$(@D)/$(1)_$(2)_$(3).log | grep --line-buffered -e '^check:' -e 'Error' -e 'ERROR'
 	mv $$@.new $$@
 endef
-$(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-    $(eval $(call handoff_insertion,$(level),$(mode),$(corner))))))
+$(foreach kind,flow extracted,$(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
+    $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_insertion,$(level),$(mode),$(corner),$(kind)))))))
+
+# join the runs of each set into one table
 $(HANDOFF)/insertion.tsv: $(addprefix $(HANDOFF)/insertion/,$(insertion_tables))
+$(HANDOFF)/insertion_signoff.tsv: $(addprefix $(HANDOFF)/insertion_signoff/,$(insertion_tables))
+$(HANDOFF)/insertion.tsv $(HANDOFF)/insertion_signoff.tsv:
 	{ head -n 1 $<; for table in $^; do tail -n +2 $$table; done; } > $@.new && mv $@.new $@
 	@column -t -s "$$(printf '\t')" $@
+
+# Write the two clock tables of the integration notes and the figures that their text quotes
+$(HANDOFF)/insertion_notes.rst: $(HANDOFF)/insertion_signoff.tsv $(HANDOFF)/insertion.tsv \
+        $(HANDOFF_SCRIPTS)/insertion_notes.py
+	cd $(ROOT) && python3 scripts/handoff/insertion_notes.py --signoff $< --signoff-logs $(HANDOFF)/insertion_signoff \
+	    --flow $(HANDOFF)/insertion.tsv --flow-logs $(HANDOFF)/insertion --modes $(HANDOFF_MODES) \
+	    --corners $(HANDOFF_CORNERS) --engines $(SCRIPT_ENGINES) --out $@
+insertion-notes: $(HANDOFF)/insertion_notes.rst
 
 # Report the clock wire by layer of both levels from the final DEFs. The report stays when the
 # trunk rule fails, and only a pass leaves the stamp.
@@ -157,6 +193,7 @@ handoff-selftest: $(HANDOFF)/canberra_fec.lef $(HANDOFF)/canberra_fec_SS.lib
 	cd $(ROOT) && python3 scripts/handoff/abstract.py --self-test
 	cd $(ROOT) && python3 scripts/handoff/pin_order.py --self-test
 	cd $(ROOT) && python3 scripts/handoff/scan_chains.py --self-test
+	cd $(ROOT) && python3 scripts/handoff/insertion_notes.py --self-test
 	cd $(ROOT) && python3 scripts/handoff/clock_wires.py --self-test --build $(BUILD)
 	cd $(ROOT) && $(LAYOUT_PYTHON) scripts/handoff/read_gds.py --self-test
 	cd $(ROOT) && python3 $(SCRIPTS)/probe_design.py --out $(SCRIPTS_OUT)/probe/good
