@@ -16,9 +16,9 @@ set outside [at_mean_arrival core_clk]
 
 # Hold budget of every port
 # The engine's clock has 260 ps of insertion at SS, late derated, which is
-# 260 / 1.1235 = 231 ps without derate. The top flops beside an engine hang on
-# the buffer that drives its clk pin, so their branch is balanced to the same
-# 231 ps and shares nothing with the engine's. Hold launches on the early
+# 260 / 1.1235 = 231 ps without derate. The top's flops are clocked from the
+# hub that drives the engines' clk pins, balanced to the same 231 ps, and share
+# nothing below the hub with the engine's branch. Hold launches on the early
 # branch (0.95) and captures on the late one (1.1235), which opens
 # 231 x (1.1235 - 0.95) = 40 ps in either direction. At FF the spread is
 # 1.05 - 0.95 on a shorter tree, so SS sets it. A minimum delay of -40 ps

@@ -120,11 +120,11 @@ set clock_gate_cell ICGx4_ASAP7_75t_R
 set engine_names {u_engine0 u_engine1 u_engine2 u_engine3}
 set engine_clock_buffer BUFx16f_ASAP7_75t_SL
 
-# The tree builder builds the whole top tree (tree). The hub distribution (hub) runs a held trunk
-# from the clk port to the crossing of the channels and one padded path from there to each band,
-# wide clock gate and engine; it missed the flat skew on the routes, as the run record on clock
-# distributions gives, so the tree stays.
-set clock_distribution tree
+# The hub distribution (hub) runs a held trunk from the clk port to the crossing of the channels
+# and one padded path from there to each band and engine; the tree builder builds only the leaves
+# below each band's tap. With the whole top tree left to the builder (tree) the flat skew missed
+# by 12.7 ps, as the run record on clock distributions gives.
+set clock_distribution hub
 set clock_distribution_port clk
 set clock_trunk_cell BUFx24_ASAP7_75t_SL
 set clock_trunk_step 75
@@ -134,11 +134,10 @@ set clock_tap_cell BUFx16f_ASAP7_75t_SL
 set clock_delay_cell BUFx4_ASAP7_75t_L
 set clock_delay_guess 28
 set clock_trim_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_SL}
-# A clock gate whose registers lie further apart than this gets a path of its own.
-set clock_gate_span 150
 # Late insertion of an engine's sinks below its clk pin at SS, derated, from the flat insertion
 # script on release 1.0 (run signoff-2)
 set engine_sink_window {240 261}
+set clock_top_lead 10
 
 # Repairs after the tree leave out BUFx2: routed, it drives two SRAM inputs at 105 ps at SS,
 # over the 100 ps limit.
@@ -157,9 +156,10 @@ set eco_hold_margin 5
 set clock_slew_aim 55
 set channel_pins {clk rst_n cfg_* norm_* mon_*}
 set vt_swap_cells {BUF*_ASAP7_75t_SL SDFH*_ASAP7_75t_SL}
-# Swap for 40 ps in hand: sign-off's extraction read the reorder's select path 25 ps slower
-# than the flow's (-14.8 ps against +10.1 ps on the same layout).
-set vt_swap_margin 40
+# Swap for 50 ps in hand: sign-off's extraction read the reorder's select path 25 ps slower
+# than the flow's (-14.8 ps against +10.1 ps on the same layout), and an engine's out_valid to a
+# capture gate 25 ps slower on the hub distribution (+0.8 ps against +25.6 ps).
+set vt_swap_margin 50
 
 # finish
 set filler_cells {

@@ -52,7 +52,7 @@ proc is_free {x0 y0 x1 y1} {
 set rows [lsort -integer -index 1 [lmap row [$block getRows] {list $row [lindex [$row getOrigin] 1]}]]
 proc clock_cell {master name x y input} {
     set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block ${name}_out]
     $net setSigType CLOCK
     [$cell findITerm A] connect $input
     [$cell findITerm Y] connect $net
@@ -173,9 +173,73 @@ set trunk_start [clock_cell $clock_trunk_cell clock_trunk_port [expr {$port_x + 
 set trunk_end [clock_path $clock_trunk_cell clock_trunk $trunk_points $clock_trunk_step $trunk_start]
 set hub_net [clock_cell $clock_trunk_cell clock_hub $cross_x $cross_y $trunk_end]
 
-# Drive the engines from the hub, and move each clock gate to the middle of its registers, since
-# a gate left far from them made its branch up to 60 ps later than the rest. A gate whose
-# registers lie far apart is fed from the hub on its own, so that its tree starts early.
+# Name the band of a point: round the array, or an arm of the channels.
+proc band_of {x y} {
+    if {$x < $::array_x0} {
+        return west
+    } elseif {$x > $::array_x1} {
+        return east
+    } elseif {$y < $::array_y0} {
+        return south
+    } elseif {$y > $::array_y1} {
+        return north
+    } elseif {abs($y - $::cross_y) < abs($x - $::cross_x)} {
+        return [expr {$x < $::cross_x ? "channel_west" : "channel_east"}]
+    }
+    return [expr {$y < $::cross_y ? "channel_south" : "channel_north"}]
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+# Split each clock gate whose registers lie in several bands into one copy a band, and move every
+# gate to the middle of its registers. One gate's registers in the north and the south band made
+# its branch the latest of the block, 30 ps after the others, and the reorder's gates left where
+# the placement put them made the east band's branch 100 ps later than the engines.
+set gates {}
+foreach load $loads {
+    lassign $load inst pin
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set by_band {}
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isOutputSignal]} {
+            dict lappend by_band [band_of {*}[centre [$iterm getInst]]] $iterm
+        }
+    }
+    set counts [lmap band [dict keys $by_band] {list $band [llength [dict get $by_band $band]]}]
+    set bands [lmap entry [lsort -integer -decreasing -index 1 $counts] {lindex $entry 0}]
+    foreach band $bands {
+        set copy $inst
+        if {$band ne [lindex $bands 0]} {
+            set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_$band]
+            foreach pin_name {ENA SE} {
+                [$copy findITerm $pin_name] connect [[$inst findITerm $pin_name] getNet]
+            }
+            set copy_net [odb::dbNet_create $block [$inst getName]_${band}_gclk]
+            $copy_net setSigType CLOCK
+            [$copy findITerm GCLK] connect $copy_net
+            foreach iterm [dict get $by_band $band] {
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            $copy setOrient [$inst getOrient]
+            $copy setPlacementStatus PLACED
+            lappend loads [list $copy CLK]
+            puts "clock distribution: gate [$inst getName] copied for [llength [dict get $by_band $band]] registers in band $band"
+        }
+        set xs [lmap iterm [dict get $by_band $band] {lindex [centre [$iterm getInst]] 0}]
+        set ys [lmap iterm [dict get $by_band $band] {lindex [centre [$iterm getInst]] 1}]
+        $copy setLocation [to_dbu [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
+            [to_dbu [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    }
+}
+
+# drive the engines from the hub, and sort the other sinks into bands
 set groups {}
 set padded {}
 foreach load $loads {
@@ -188,51 +252,8 @@ foreach load $loads {
             [list $name/$pin]]
         continue
     }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        set xs {}
-        set ys {}
-        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-            if {![$iterm isOutputSignal]} {
-                set load_box [[$iterm getInst] getBBox]
-                lappend xs [expr {([$load_box xMin] + [$load_box xMax]) / 2.0 / $dbu}]
-                lappend ys [expr {([$load_box yMin] + [$load_box yMax]) / 2.0 / $dbu}]
-            }
-        }
-        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-        $inst setLocation [to_dbu $x] [to_dbu $y]
-        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {$span > $clock_gate_span} {
-            set stem clock_gate[dict size $padded]
-            set start [clock_cell $clock_repeater_cell ${stem}_start $cross_x $cross_y $hub_net]
-            set end [clock_path $clock_repeater_cell ${stem}_repeater \
-                [list [list $cross_x $cross_y] [list $x $cross_y] [list $x $y]] $clock_repeater_step $start]
-            [$inst findITerm $pin] connect $end
-            dict set padded $name [list $name/$pin [list $x $y] [list GCLK $name]]
-            puts [format "clock distribution: gate %s fed on its own, registers %.0f um apart" $name $span]
-            continue
-        }
-    }
-
-    # sort the sinks into bands round the array
-    if {$x < $array_x0} {
-        set band west
-    } elseif {$x > $array_x1} {
-        set band east
-    } elseif {$y < $array_y0} {
-        set band south
-    } elseif {$y > $array_y1} {
-        set band north
-    } elseif {abs($y - $cross_y) < abs($x - $cross_x)} {
-        set band [expr {$x < $cross_x ? "channel_west" : "channel_east"}]
-    } else {
-        set band [expr {$y < $cross_y ? "channel_south" : "channel_north"}]
-    }
-    dict lappend groups $band [list $inst $pin $x $y]
+    lassign [centre $inst] x y
+    dict lappend groups [band_of $x $y] [list $inst $pin $x $y]
 }
 
 # run a path from the hub to the middle of each band, with a tap buffer there
@@ -328,9 +349,7 @@ time_tree
 # list the sinks of each group
 dict for {name group} $padded {
     lassign $group root place sinks
-    if {[lindex $sinks 0] eq "GCLK"} {
-        set sinks [clock_sinks [[[$block findInst [lindex $sinks 1]] findITerm GCLK] getNet]]
-    } elseif {[lindex $sinks 0] eq "NET"} {
+    if {[lindex $sinks 0] eq "NET"} {
         set sinks [clock_sinks [lindex $sinks 1]]
     }
     dict set padded $name [list $root $place $sinks]
@@ -348,14 +367,18 @@ proc group_window {name} {
     list [expr {($low + $high) / 2.0}] $low $high
 }
 
-# Aim every group at the latest group's middle.
+# Aim the engines at the latest middle, and the top's own groups the lead earlier. The lead keeps
+# the top's paths to its ports from the engines' later clock, which sets the port budgets.
 set aim -1e9
 dict for {name group} $padded {
     lassign [group_window $name] middle low high
     puts [format "clock distribution: %-40s late %.1f to %.1f ps at %s" $name $low $high $corner]
+    if {$name ni $engine_names} {
+        set middle [expr {$middle + $clock_top_lead}]
+    }
     set aim [expr {max($aim, $middle)}]
 }
-puts [format "clock distribution: aim at %.1f ps" $aim]
+puts [format "clock distribution: aim at %.1f ps, the top's own groups %.1f ps earlier" $aim $clock_top_lead]
 
 # Pad each group ahead of its root, with coarse delay cells first. Then try each trim cell in turn,
 # and keep the one that brings the group's middle closest to the aim, while one does.
@@ -363,28 +386,29 @@ dict for {name group} $padded {
     lassign $group root place
     set stem [regsub -all {\W} $name _]_delay
     set added 0
+    set group_aim [expr {$name in $engine_names ? $aim : $aim - $clock_top_lead}]
     set middle [lindex [group_window $name] 0]
-    set count [expr {int(floor(($aim - $middle) / $clock_delay_guess))}]
+    set count [expr {int(floor(($group_aim - $middle) / $clock_delay_guess))}]
     while {$count > 0} {
         for {set i 0} {$i < $count} {incr i} {
             insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins $root] -location $place \
-                -buffer_name $stem -net_name $stem
+                -buffer_name $stem -net_name ${stem}_net
             incr added
         }
         estimate_parasitics -placement
         set before $middle
         set middle [lindex [group_window $name] 0]
         set cell_delay [expr {($middle - $before) / $count}]
-        set count [expr {int(floor(($aim - $middle) / $cell_delay))}]
+        set count [expr {int(floor(($group_aim - $middle) / $cell_delay))}]
     }
     while {1} {
-        set best [list [expr {abs($aim - $middle)}] {}]
+        set best [list [expr {abs($group_aim - $middle)}] {}]
         foreach cell $clock_trim_cells {
             begin_trial
             insert_buffer -buffer_cell $cell -load_pins [get_pins $root] -location $place \
-                -buffer_name $stem -net_name $stem
+                -buffer_name $stem -net_name ${stem}_net
             estimate_parasitics -placement
-            set error [expr {abs($aim - [lindex [group_window $name] 0])}]
+            set error [expr {abs($group_aim - [lindex [group_window $name] 0])}]
             end_trial -undo
             if {$error < [lindex $best 0]} {
                 set best [list $error $cell]
@@ -394,7 +418,7 @@ dict for {name group} $padded {
             break
         }
         insert_buffer -buffer_cell [lindex $best 1] -load_pins [get_pins $root] -location $place \
-            -buffer_name $stem -net_name $stem
+            -buffer_name $stem -net_name ${stem}_net
         estimate_parasitics -placement
         incr added
         set middle [lindex [group_window $name] 0]
@@ -405,7 +429,6 @@ dict for {name group} $padded {
 # legalize the delay cells and keep the distribution through the repairs
 detailed_placement
 time_tree
-# keep the distribution through the repairs
 set_dont_touch [get_cells {clock_trunk_* clock_hub clock_*_start clock_*_repeater_* clock_*_tap *_delay*}]
 dict for {name group} $padded {
     lassign [group_window $name] middle low high
