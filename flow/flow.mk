@@ -34,3 +34,13 @@ doc-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/6_final.png)
 	    convert $(BUILD)/$$level/final/6_final.png -resize 880x -strip -colors 64 PNG8:$(ROOT)/doc/images/$${level}_final.png && \
 	    echo "wrote doc/images/$${level}_final.png"; \
 	done
+
+# Draw the top's clock nets alone, coloured by layer, into doc/images
+.PHONY: doc-clock-picture
+doc-clock-picture: $(BUILD)/canberra_fec/final/6_final.def $(FLOW)/picture_clock.tcl
+	cd $(ROOT) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/canberra_fec/final/6_final_clock.png \
+	    PICTURE_RESOLUTION=0.25 PICTURE_LEFS="$(wildcard $(PLATFORM_LEF)/fake*.lef) $(ENGINE_VIEWS)/fec_engine.lef" \
+	    openroad -exit -no_init flow/picture_clock.tcl > $(BUILD)/canberra_fec/logs/picture_clock.log 2>&1
+	convert $(BUILD)/canberra_fec/final/6_final_clock.png -resize 880x -strip -colors 64 \
+	    PNG8:$(ROOT)/doc/images/canberra_fec_clock.png
+	@echo "wrote doc/images/canberra_fec_clock.png"
