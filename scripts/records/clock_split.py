@@ -263,10 +263,12 @@ def group_sinks(tree, layout):
         pin = f"{engine}/clk"
         if pin not in tree.rows:
             raise InputError(f"no hierarchical pin {pin} in the table")
-        buffers[tree.rows[pin]["parent"]] = engine
+        buffers.setdefault(tree.rows[pin]["parent"], []).append(engine)
         if engine not in layout or not layout[engine]["sized"] or layout[engine]["box"] is None:
             raise InputError(f"no place or size for {engine} in the DEF and LEF")
         boxes[engine] = layout[engine]["box"]
+    # A driver shared by several engines' pins, such as a hub, is no engine's own buffer.
+    buffers = {pin: found[0] for pin, found in buffers.items() if len(found) == 1}
     west = min(box[0] for box in boxes.values())
     south = min(box[1] for box in boxes.values())
     east = max(box[2] for box in boxes.values())
