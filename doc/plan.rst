@@ -609,11 +609,13 @@ Budget                                      Value
 Insertion delay, every flop and macro       590 ps: top ``clk`` to engine
 clock pin, SS derated                       ``clk`` pin 280 ps, engine internal
                                             270 ps, 40 ps spare
-Skew, all sinks of the block, flat at SS    100 ps: 30 ps inside an engine,
-                                            30 ps at the top, 40 ps of derate
-                                            on paths the levels don't share
-Clock of top flops next to an engine        from the buffer that drives that
-                                            engine's ``clk`` pin
+Skew, all sinks of the block, flat at SS    100 ps: about 41 ps of derate
+                                            that the engines' insertion sets,
+                                            about 59 ps of raw spread for the
+                                            engines and the top together
+Clock of the top's flops                    from the hub at the crossing of
+                                            the channels, each band's window
+                                            10 ps ahead of the engines'
 Maximum transition                          100 ps data, 60 ps clock, every
                                             corner
 Static IR drop per rail                     2%: 0.8% in an engine, 1.2% at
@@ -700,6 +702,25 @@ after the window at SS, and the main tree's south, east and west bands open
 up to 3.3 ps before it. Together these make the flat skew of 112.7 ps. The
 window holds the engines' taps as built, so a new trunk that lengthens or
 shortens the taps moves it by the same amount.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The skew budget leaves the top no room for a tree that the builder roots at
+the ``clk`` port, so the top's clock is laid out by hand down to each band
+and built by the tree builder only below it. A trunk of held buffers runs
+from the ``clk`` port along the horizontal channel to a hub at the crossing
+of the channels, where every pair of sinks parts. The hub drives the four
+engines' ``clk`` pins, 22 um away, and one path to a tap at the middle of
+each band of the top's sinks: west, east, south and north of the array and
+the four arms of the channels. A clock gate whose registers lie in several
+bands is copied once a band, so that no gated branch crosses a channel.
+Delay cells ahead of each tap bring the band's late window to the engines'
+window less 10 ps, which the flow measures once the leaves are built.
+
+The derate then falls only below the hub, and the raw spread is what the
+bands' leaves and the routing add. The run record Clock distributions of the
+top gives the designs that were tried and their figures.
 
 Power grid
 ----------
