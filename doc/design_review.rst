@@ -167,14 +167,18 @@ figures come from the first whole sign-off runs in the Runs record.
        the two levels do not share (40 to 84 ps), and boundary hops needed
        hold margin that neither level's budget gave.
      - serious
-     - Top flops next to an engine are clocked from the buffer that drives
-       that engine's ``clk`` pin, skew is split 30, 30 and 40 ps, and engine
-       ports carry minimum-delay budgets.
+     - The budget is derived again from the measured split of release 1.0
+       (about 41 ps of derate below the engines' pins, 59 ps of raw spread).
+       The top is clocked through a trunk to a hub at the crossing of the
+       channels, where every pair of sinks parts, with one padded path to
+       each band, one clock gate copy a band, and engine ports carry
+       minimum-delay budgets.
      - flat timing script (setup and hold at SS and FF over both levels'
-       netlists and parasitics); insertion delay and skew script
-     - open, flat skew 112.7 ps against 100 ps at SS (74.3 ps at FF) in the
-       sign-off from a clean checkout (run signoff-2); flat setup and hold
-       pass at SS and FF
+       netlists and parasitics); insertion delay and skew script; skew
+       split record
+     - closed, flat skew 94.1 ps at SS (54.9 ps at FF) in the sign-off from
+       a clean checkout of release 1.1 (run signoff-3), 41.9 ps of it
+       derate; flat setup and hold pass at SS and FF
    * - R14
      - Frozen positions subtracted a check message that was never added to
        their APP. A bit with +4 from other sources and R = +2 from check

@@ -6,8 +6,9 @@ ASAP7 for 1.0 GHz under the long-life set-up. It holds four hardened copies
 of ``fec_engine`` under one top level with five SRAMs of its own, and you
 place it as one hard macro. These notes give what you need to place, power,
 clock, constrain and test it from its views alone. Unless a figure names
-another run or other parasitics, it was measured by ``make handoff`` on the
-layout of commit acf836e, with the parasitics that the layout flow extracted.
+another run or other parasitics, it was measured by ``make handoff`` from a
+clean checkout of commit 8250a73, the layout of release 1.1, with the
+parasitics that the layout flow extracted.
 
 Outline and edges
 -----------------
@@ -69,15 +70,15 @@ nominal supply.
 Level           VDD     VSS     Run
 ==============  ======  ======  ===============================================
 fec_engine      0.653%  0.607%  ``make signoff`` from a clean checkout at
-                                commit 3991ff6, engine level
-canberra_fec    0.63%   0.70%   the same run, IR check of the top
-Both levels     1.28%   1.31%   sum of the two rows
-Left for the    0.72%   0.69%   2% less both levels
+                                commit 8250a73, engine level
+canberra_fec    0.67%   0.70%   the same run, IR check of the top
+Both levels     1.32%   1.31%   sum of the two rows
+Left for the    0.68%   0.69%   2% less both levels
 chip's grid
 ==============  ======  ======  ===============================================
 
 Each level is within its share, and the IR checks of both levels passed.
-The top's percentages are rounded from the solver's worst drops, 4.40 mV on
+The top's percentages are rounded from the solver's worst drops, 4.66 mV on
 VDD and 4.90 mV on VSS of 700 mV. The project's IR share script, which adds
 each level's worse rail, read 1.353% for both levels in the same run.
 
@@ -108,40 +109,46 @@ late, which is the point that the port budgets below count from. It is the
 insertion that a neighbour's flops must match on the same clock. The spread
 is that of the flops' late arrivals, the skew that you see at the boundary.
 
-=========  ======  ===========================  ==========  ======
-Port       Corner  Late insertion, min / mean   Boundary    Spread
-                   / max (ps)                   (ps)        (ps)
-=========  ======  ===========================  ==========  ======
-clk        SS      370.6 / 406.1 / 431.6        365.9       61.0
-clk        FF      232.0 / 257.3 / 283.9        239.9       51.9
-pclk       SS      48.2 / 49.4 / 49.9           43.5        1.7
-pclk       FF      25.0 / 26.4 / 27.0           24.3        2.0
-=========  ======  ===========================  ==========  ======
+====  ======  =====================  ========  ======  ==============
+Port  Corner  Late insertion, min /  Boundary  Spread  Flow, boundary
+              mean / max (ps)        (ps)      (ps)    / spread (ps)
+====  ======  =====================  ========  ======  ==============
+clk   SS      446.2 / 465.5 / 495.1  420.1     48.8    416.0 / 47.0
+clk   FF      281.0 / 300.0 / 317.2  280.0     36.3    275.9 / 33.6
+pclk  SS      49.5 / 50.8 / 51.8     44.7      2.3     44.4 / 2.2
+pclk  FF      26.1 / 27.6 / 28.6     25.3      2.5     25.2 / 2.5
+====  ======  =====================  ========  ======  ==============
 
 The functional and the shift mode give the same figures, since both clocks
 reach their sinks through the same tree in either mode. ``clk`` reaches 30,742
 sinks, of which 30,689 are flops, and ``pclk`` reaches 67 flops. The design
 specification allows 590 ps at SS to every sink (section Budgets), and the
-largest is 431.6 ps.
+largest is 495.1 ps, 486.8 ps with the flow's parasitics.
 
-Each engine's ``clk`` pin is reached from the top's ``clk`` port 155.6 ps to
-163.1 ps late at SS (100.8 ps to 107.5 ps at FF), inside the 280 ps that the
-design specification gives the top. Below its pin an engine adds the
-following, in the top as placed and on its own with its own timing view.
+The top's clock runs from the ``clk`` port along the horizontal channel to a
+hub at the crossing of the channels, which drives the four engines' ``clk``
+pins and one path to each band of the top's flops. Each engine's ``clk`` pin
+is reached from the top's ``clk`` port 213.4 ps to 213.6 ps late at SS
+(143.1 ps to 143.3 ps at FF), inside the 280 ps that the design
+specification gives the top, and 208.8 ps to 209.0 ps (139.4 ps to 139.6 ps)
+with the flow's parasitics. Below its pin an engine adds the following, in
+the top as placed and on its own with its own timing view.
 
-=================  ======  ===========================  ==========  ======
-Engine clk pin     Corner  Late insertion, min / mean   Boundary    Spread
-                           / max (ps)                   (ps)        (ps)
-=================  ======  ===========================  ==========  ======
-in the top, worst  SS      241.3 / 248.9 / 261.9        239.6       20.6
-in the top, worst  FF      144.9 / 154.6 / 167.8        151.0       22.9
-alone              SS      248.3 / 255.9 / 268.9        229.8       20.6
-alone              FF      147.7 / 157.5 / 170.6        146.3       22.9
-=================  ======  ===========================  ==========  ======
+=================  ======  =====================  ========  ======  ==============
+Engine clk pin     Corner  Late insertion, min /  Boundary  Spread  Flow, boundary
+                           mean / max (ps)        (ps)      (ps)    / spread (ps)
+=================  ======  =====================  ========  ======  ==============
+in the top, worst  SS      244.0 / 252.0 / 265.0  246.4     21.0    246.4 / 20.6
+in the top, worst  FF      146.3 / 156.8 / 169.9  154.8     23.6    154.2 / 22.9
+alone              SS      247.4 / 255.4 / 268.3  229.3     21.0    229.8 / 20.6
+alone              FF      147.4 / 157.8 / 171.0  146.7     23.6    146.3 / 22.9
+=================  ======  =====================  ========  ======  ==============
 
-The worst engine in the top is ``u_engine1`` at both corners. The engine's
-deepest sink is 268.9 ps below its pin on its own and 261.9 ps in the top,
-within the 270 ps that the design specification gives an engine. The table
+The worst engine in the top is ``u_engine0`` at both corners. With the flow's
+parasitics it is ``u_engine1`` at FF, and the last column gives
+``u_engine0``'s flow figures. The engine's deepest sink is 268.3 ps below its pin on its own
+and 265.0 ps in the top, within the 270 ps that the design specification
+gives an engine, and 268.9 ps and 265.4 ps with the flow's parasitics. The table
 of every run is ``build/handoff/insertion_signoff.tsv``, and
 ``build/handoff/insertion.tsv`` holds the same runs with the flow's
 parasitics.
@@ -295,15 +302,15 @@ and on M6 and M7 in the top. The excerpt below, from
     PASS clock trunk layers fec_engine: 108 trunk nets, 0 misses, trunk layers M5-M6
     clock wire by layer of canberra_fec from build/canberra_fec/final/6_final.def
       nets    count         M2         M3         M4         M5         M6         M7
-      trunk     191       14.1       11.1       26.2       34.7     4972.2     3687.0
-      leaf      162      371.8     1122.3     1582.7     1236.6     1103.3      722.8
-      lengths in um; 353 clock nets traced, 353 nets marked USE CLOCK in the DEF
-      trunk wire 8659.2 um on M6-M7 and 86.1 um below M6, of which pin access may take 1.5 um a pin
-    PASS clock trunk layers canberra_fec: 191 trunk nets, 0 misses, trunk layers M6-M7
+      trunk     109        6.5        5.6       14.7       16.2     1352.2     1476.4
+      leaf      136      414.2     1061.6     1307.7      959.0     1307.1     1265.6
+      lengths in um; 245 clock nets traced, 245 nets marked USE CLOCK in the DEF
+      trunk wire 2828.6 um on M6-M7 and 43.1 um below M6, of which pin access may take 1.5 um a pin
+    PASS clock trunk layers canberra_fec: 109 trunk nets, 0 misses, trunk layers M6-M7
     PASS clock wires of fec_engine, canberra_fec
 
 Both levels pass with no miss. The 46.1 um of engine trunk below M5 and the
-86.1 um of top trunk below M6 lie within the pin access that the check
+43.1 um of top trunk below M6 lie within the pin access that the check
 allows, 1.5 um a pin.
 
 Views
@@ -366,20 +373,15 @@ read each abstract with its timing view and placed the block as a macro in a
 wrapper that drives and samples every pin through a flop. The 323 signal
 pins of the top and the 247 of the engine matched between LEF and Liberty.
 In the engine's view every pin but ``scan_en`` is on a timed path. In the
-top's view 28 pins are on none. These are the 22 APB inputs that the
-register map leaves unread (``apb_paddr[1:0]`` and ``apb_pwdata[31:12]``),
-``scan_en``, ``test_mode``, and bits 5 and 35 of ``scan_in`` and
-``scan_out``. The last four are an artefact of the read-back. Its wrapper
-still clocks bit 5 from ``pclk`` and bit 35 from ``clk``, as in the earlier
-layout with six chains, so their wrapper flops sit on the other, asynchronous
-clock. The Liberty view itself times ``scan_in[5]`` and ``scan_out[5]``
-against ``clk`` and ``scan_in[35]`` and ``scan_out[35]`` against ``pclk``.
+top's view 24 pins are on none: the 22 APB inputs that the register map
+leaves unread (``apb_paddr[1:0]`` and ``apb_pwdata[31:12]``), ``scan_en`` and
+``test_mode``.
 
 ==============  ======  ==================  =================  ===============
 View            Corner  Pins, LEF/Liberty   Setup slack (ps)   Hold slack (ps)
 ==============  ======  ==================  =================  ===============
-canberra_fec    SS      323 / 323           250.4              122.6
-canberra_fec    FF      323 / 323           636.4              56.8
+canberra_fec    SS      323 / 323           235.7              122.2
+canberra_fec    FF      323 / 323           635.7              56.2
 fec_engine      SS      247 / 247           497.4              164.0
 fec_engine      FF      247 / 247           775.4              87.1
 ==============  ======  ==================  =================  ===============
@@ -390,16 +392,14 @@ Open items
 =====================  ======================================================
 Item                   State
 =====================  ======================================================
-Flat skew              112.7 ps at SS against 100 ps, in ``make signoff``
-                       from a clean checkout at commit 3991ff6 on sign-off's
-                       parasitics (74.3 ps at FF). The worst pair is two of
-                       the top's monitor flops, one on an engine's clock
-                       buffer and one on the main tree; the top's own sinks
-                       spread 62.3 ps late and each engine 21.0 ps. The
-                       attempts are in the run record Clock trees of the top
-                       and the engine.
+Flat skew              closed in release 1.1: 94.1 ps at SS against 100 ps
+                       (54.9 ps at FF) in ``make signoff`` from a clean
+                       checkout at commit 8250a73, on sign-off's
+                       parasitics. The designs tried are in the run record
+                       Clock distributions of the top.
 Whole sign-off         ``make signoff`` from a clean checkout at commit
-                       3991ff6 gave SIGNOFF PASS for both levels, and both
-                       levels passed their ``--release`` runs.
+                       8250a73 gave SIGNOFF PASS for both levels with every
+                       project script passing, and both levels passed their
+                       ``--release`` runs.
 Memories               placeholders in the GDS and typical-only timing
 =====================  ======================================================

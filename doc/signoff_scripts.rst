@@ -100,6 +100,11 @@ Target                         Runs
 ``signoff-scripts-selftest``   every self-test
 =============================  ==================================================
 
+``make clock-tree-table-canberra_fec`` (and its ``-FF`` twin) runs
+``clock_tree_table``, which is no check: it writes every pin of the core
+clock's tree with its parent and its derated and nominal arrivals, and
+``make clock-split`` turns the two tables into the skew split record.
+
 The timing scripts run in the router's timer where the make include of the
 tools provides it, and in sta otherwise. The router's timer keeps clock
 arrivals on hierarchical pins. In sta the insertion at an engine's ``clk`` pin

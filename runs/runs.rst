@@ -31,6 +31,9 @@ route-5     284272f     final        +36.6      0          +8.7    4 edges   0  
 signoff-2   3991ff6     sign-off     +53.3      0          +12.4   32 edges  0      5,560.0 engine  SIGNOFF PASS from a clean checkout
 signoff-2   3991ff6     sign-off     +19.8      0          +8.3    4 edges   0      2,599.1 top     SIGNOFF PASS; flat skew 112.7 ps (miss)
 signoff-2   3991ff6     sign-off     --         --         --      --        --     -- top          skew 112.7 = 44.6 derate + 68.1 raw
+hub-3       76746e2     final        +25.6      0          +13.0   --        0      2,541.9 top     gate copies a band; flat skew 92.6 ps (flow)
+signoff-3   8250a73     sign-off     +53.3      0          +12.4   --        0      5,560.0 engine  SIGNOFF PASS from a clean checkout
+signoff-3   8250a73     sign-off     +12.0      0          +13.0   --        0      2,541.9 top     SIGNOFF PASS; flat skew 94.1 ps = 41.9 + 52.2
 ==========  ==========  ===========  =========  =========  ======  ========  =====  ==============  =========================================
 
 Records
@@ -48,3 +51,6 @@ Records
 * ``release-1.0.rst``: the release runs of version 1.0.
 * ``clock-split-1.0.rst``: the flat clock skew of release 1.0 split into
   derate and raw spread, by group of sinks.
+* ``clock-distribution.rst``: the clock distributions tried on the top.
+* ``clock-split-1.1.rst``: the same split for release 1.1.
+* ``release-1.1.rst``: the release runs of version 1.1.

@@ -1,19 +1,19 @@
 name,figure,value
 canberra_fec,bench_position_cycles,624.38
 canberra_fec,bench_throughput_mbps,8610.1
-canberra_fec,cell_area_um2,2599.06
+canberra_fec,cell_area_um2,2541.94
 canberra_fec,core_area_um2,208483
 canberra_fec,die_area_um2,212556
 canberra_fec,excepted_endpoints,256
 canberra_fec,exceptions,10
-canberra_fec,hold_slack_ns,0.008341
+canberra_fec,hold_slack_ns,0.013038
 canberra_fec,max_delays_ns,11
 canberra_fec,period_ns,1
-canberra_fec,power_mw,277.874
-canberra_fec,setup_slack_ns,0.019813
+canberra_fec,power_mw,276.864
+canberra_fec,setup_slack_ns,0.01199
 canberra_fec,synth_cells,6638
-canberra_fec,timed_endpoints,13056
-canberra_fec,wire_length_um,337928
+canberra_fec,timed_endpoints,13074
+canberra_fec,wire_length_um,335519
 fec_engine,bench_position_cycles,624.38
 fec_engine,bench_throughput_mbps,8610.1
 fec_engine,cell_area_um2,5560.02

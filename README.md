@@ -23,71 +23,76 @@ own sign-off scripts in [doc/signoff_scripts.rst](doc/signoff_scripts.rst),
 and what chip integration needs in [doc/integration.rst](doc/integration.rst)
 with the [pin order](doc/pin_order.rst). Runs are recorded in
 [runs/runs.rst](runs/runs.rst). The engine's layout is in
-[doc/images/fec_engine_final.png](doc/images/fec_engine_final.png).
+[doc/images/fec_engine_final.png](doc/images/fec_engine_final.png), and the
+top's clock nets alone, coloured by layer, in
+[doc/images/canberra_fec_clock.png](doc/images/canberra_fec_clock.png).
 
 ## Status
 
-Both levels are signed off by the sign-off command: `make signoff` from a
-clean checkout of commit 3991ff6, with an empty build folder, gave
-SIGNOFF PASS for `fec_engine` and for `canberra_fec` (run signoff-2,
-54 minutes). The project's own scripts passed in that run but for one: the
-flat clock skew across both levels reads 112.7 ps against 100 ps, so the
-block as a whole is not signed off. That miss stands in signoff/pending with
-its cause and the attempts made on it. The commits after 3991ff6 change
-documents, records and the hand-off scripts only; the layouts are those of
-3991ff6.
+The block is signed off: `make signoff` from a clean checkout of commit
+8250a73, with an empty build folder and the locked limits beside it, gave
+SIGNOFF PASS for `fec_engine` and for `canberra_fec`, and every one of the
+project's own scripts passed, the flat clock skew included (run signoff-3,
+57 minutes). The flat skew reads 94.1 ps at SS against 100 ps, since the top
+is clocked through a held trunk to a hub at the crossing of the channels and
+one padded path to each band (runs/clock-distribution.rst). The commits
+after 8250a73 change documents, records and a record generator only; the
+layouts are those of 8250a73.
 
-Release 1.0 is made at this commit with that one open item: see Release
-below.
+Release 1.1 is made at that commit: see Release below.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Throughput of the block, at least 8,400 Mb/s | 8,610.1 Mb/s | sign-off bench `workload`, signoff-2 |
-| Cycles per position and engine, at most 640 | 624.38 | sign-off bench `workload`, signoff-2 |
-| About 21,000 cells per engine | 23,605 after synthesis, 37,373 routed | signoff-2 |
-| About 13,000 cells of the top's own | 6,638 after synthesis, 17,523 routed | signoff-2 |
-| Starting utilization 54% (engine), 52% (top) | 54.0% and 52.0% at the floorplan, 61.60% and 52.68% routed | floorplan; `make signoff-utilization`, signoff-2 |
-| Outline near 1.6:1, within the frozen outline | engine 201.3 x 127.4 um (25,655 um2, goal 26,000), top 581.9 x 365.3 um (212,556 um2, goal 216,000) | sign-off goals, signoff-2 |
+| Throughput of the block, at least 8,400 Mb/s | 8,610.1 Mb/s | sign-off bench `workload`, signoff-3 |
+| Cycles per position and engine, at most 640 | 624.38 | sign-off bench `workload`, signoff-3 |
+| About 21,000 cells per engine | 23,605 after synthesis, 37,373 routed | signoff-3 |
+| About 13,000 cells of the top's own | 6,638 after synthesis, 17,005 routed | signoff-3 |
+| Starting utilization 54% (engine), 52% (top) | 54.0% and 52.0% at the floorplan, 61.60% and 52.65% routed | floorplan; `make signoff-utilization`, signoff-3 |
+| Outline near 1.6:1, within the frozen outline | engine 201.3 x 127.4 um (25,655 um2, goal 26,000), top 581.9 x 365.3 um (212,556 um2, goal 216,000) | sign-off goals, signoff-3 |
 | Channels between engines at most 12 um | 10.8 um both ways | floorplan |
-| Setup at SS, derated, extracted | engine +53.3 ps, top +19.8 ps | sign-off slack, signoff-2 |
-| Hold at FF and SS | engine +12.4 ps, top +8.3 ps (both at FF) | sign-off slack, signoff-2 |
-| Flat setup and hold across the hierarchy | no negative slack at SS and FF, func and shift | `make signoff-flat-timing`, sign-off parasitics, signoff-2 |
-| Insertion delay at most 590 ps to every flop and macro clock pin | 435.7 ps at SS, 288.4 ps at FF | `make signoff-clock-insertion`, signoff-2 |
-| Skew at most 100 ps | 112.7 ps at SS (miss), 74.3 ps at FF | as above |
-| Maximum transition 60 ps on clock pins | at most 60 ps at every tree pin, every corner and mode | `make signoff-clock-slew`, signoff-2 |
-| Maximum transition 100 ps on data | pass at both levels | sign-off electrical, signoff-2 |
-| SLVT at most 25% of cells | engine 1.68%, top 5.50% | `make signoff-slvt-share`, signoff-2 |
-| Clock trunks on M5-M6 (engine), M6-M7 (top) | no trunk net below its layers beyond pin access (108 and 191 trunk nets) | `make signoff-clock-layers`, signoff-2 |
-| Static IR drop 0.8% engine, 1.2% top, 2% together | engine 0.653%, top 0.700%, both 1.353% (estimates: typical-only SRAM power) | sign-off ir and `make signoff-ir-share`, signoff-2 |
-| Power at the workload (TT) | engine 62.1 mW, top with its engines 277.9 mW (estimates) | sign-off power, signoff-2 |
-| Scan chains of about 1,000 flops at most | 36 chains: 32 of 876 or 877 engine flops, 3 of 879, 1 of 67 (APB) | `make scan-sim-LEVEL`, signoff-2 |
+| Setup at SS, derated, extracted | engine +53.3 ps, top +12.0 ps | sign-off slack, signoff-3 |
+| Hold at FF and SS | engine +12.4 ps, top +13.0 ps (both at FF) | sign-off slack, signoff-3 |
+| Flat setup and hold across the hierarchy | no negative slack at SS and FF, func and shift (setup +11.4 ps at SS, hold +13.1 ps at FF) | `make signoff-flat-timing`, sign-off parasitics, signoff-3 |
+| Insertion delay at most 590 ps to every flop and macro clock pin | 495.1 ps at SS, 317.2 ps at FF | `make signoff-clock-insertion`, signoff-3 |
+| Skew at most 100 ps | 94.1 ps at SS (41.9 ps derate, 52.2 ps raw spread), 54.9 ps at FF | as above; split in runs/clock-split-1.1.rst |
+| Maximum transition 60 ps on clock pins | at most 60 ps at every tree pin, every corner and mode | `make signoff-clock-slew`, signoff-3 |
+| Maximum transition 100 ps on data | pass at both levels | sign-off electrical, signoff-3 |
+| SLVT at most 25% of cells | engine 1.68%, top 4.79% | `make signoff-slvt-share`, signoff-3 |
+| Clock trunks on M5-M6 (engine), M6-M7 (top) | no trunk net below its layers beyond pin access (108 and 109 trunk nets) | `make signoff-clock-layers`, signoff-3 |
+| Static IR drop 0.8% engine, 1.2% top, 2% together | engine 0.653%, top 0.700%, both 1.353% (estimates: typical-only SRAM power) | sign-off ir and `make signoff-ir-share`, signoff-3 |
+| Power at the workload (TT) | engine 62.1 mW, top with its engines 276.9 mW (estimates) | sign-off power, signoff-3 |
+| Scan chains of about 1,000 flops at most | 36 chains: 32 of 876 or 877 engine flops, 3 of 879, 1 of 67 (APB) | `make scan-sim-LEVEL`, signoff-3 |
 
 What is closed and what is open:
 
 | Item | State |
 |---|---|
-| Specification, interface, review table (R1 to R21) | written; R11, R12 and R13 open (see the table) |
+| Specification, interface, review table (R1 to R21) | written; R11 and R12 open (see the table), R13 closed in release 1.1 |
 | Reference model, code script, vectors | `make model-check` and `make vectors-check` pass |
 | RTL of both levels at full size, LANES = 32 | frozen at c32753b; scan ports widened to one pair per chain after the freeze (b47b191) |
 | Benches, coverage, mutants | top bench 12 runs, engine bench 11 runs; mutants 86.7% (engine) by the design's own bench; survivors and their proofs in doc/verification.rst |
-| Sign-off of fec_engine | SIGNOFF PASS (signoff-2), and PASS with `--release` at 3991ff6 |
-| Sign-off of canberra_fec | SIGNOFF PASS (signoff-2), and PASS with `--release` at 3991ff6 |
-| Project's own scripts | all pass but the flat skew, 112.7 ps against 100 ps (open, signoff/pending) |
+| Sign-off of fec_engine | SIGNOFF PASS (signoff-3), and PASS with `--release` at 8250a73 |
+| Sign-off of canberra_fec | SIGNOFF PASS (signoff-3), and PASS with `--release` at 8250a73 |
+| Project's own scripts | all pass, the flat skew at 94.1 ps against 100 ps (signoff-3); nothing pending |
 | Channels carry only the clock, monitor loop and power (R12) | open: signal nets of the reorder and the input bus still cross them; seven attempts in runs/channels.rst |
 | Hand-off views | `make handoff` builds and reads back GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC of both levels |
 
 ## Release
 
-Version 1.0 is the layout of commit 3991ff6. `make signoff` and
-`make handoff` ran from a clean checkout of that commit, and
-`signoff run --release` ran at both levels on that checkout: SIGNOFF PASS for
-`fec_engine` and for `canberra_fec` (runs/release-1.0.rst). `make handoff` also
-ran from a clean checkout of 9fde12b, after the hand-off scripts were mended,
-with byte-identical layouts. The flat skew of 112.7 ps against 100 ps, which
-the project's own script measures, stays open, so the block as a whole is not
-signed off. The SRAMs have typical-only timing and
-no layout in the kit, so every figure through an SRAM is an estimate and the
-GDS holds a placeholder for each memory.
+Version 1.1 is the layout of commit 8250a73. From one clean checkout of that
+commit, with an empty build folder and the locked limits beside it,
+`make signoff SIGNOFF_FLAGS=--record` (run signoff-3) and `make handoff`
+were run, and then `signoff run --release` at both levels: SIGNOFF PASS for
+`fec_engine` and for `canberra_fec`, lock judged, and every project script
+passing (runs/release-1.1.rst). Nothing is open among the specification's
+targets that either the sign-off command or the project's scripts judge.
+The SRAMs have typical-only timing and no layout in the kit, so every figure
+through an SRAM is an estimate and the GDS holds a placeholder for each
+memory. Review rows R11 (engine global route with congested edges) and R12
+(signal nets still in the channels) stay open with their reasons.
+
+Version 1.0 (commit 3991ff6, runs/release-1.0.rst) signed off both levels
+with the flat skew open at 112.7 ps.
 
 ## Building and testing
 
@@ -106,7 +111,8 @@ Other targets: `make bench` (the twelve bench runs in the simulator),
 `make early-LEVEL`, `make check-floorplan-LEVEL`, `make final-LEVEL`
 (through GDS, ECO stages included), `make signoff-scripts`,
 `make scan-sim-LEVEL`, `make xcheck-LEVEL`, `make cell-kinds`,
-`make mutant-proofs`, `make handoff`, `make doc-pictures`, and
+`make mutant-proofs`, `make handoff`, `make insertion-notes`,
+`make clock-split`, `make doc-pictures`, `make doc-clock-picture`, and
 `make signoff`, which rebuilds both levels to GDS and runs the sign-off
 command and the project's own scripts (`SIGNOFF_FLAGS=--record` writes the
 figures into runs/signoff.csv). Results go to `build/`, which should be a
