@@ -9,8 +9,18 @@ module fec_sram_64x256 (
     output [255:0]   read_data
 );
 
+    wire gated_clk;
+
+    // Clock the macro only in cycles that access it
+    ICGx1_ASAP7_75t_R u_clock_gate (
+        .CLK  (clk),
+        .ENA  (enable),
+        .SE   (1'b0),
+        .GCLK (gated_clk)
+    );
+
     fakeram7_64x256 u_macro (
-        .clk     (clk),
+        .clk     (gated_clk),
         .ce_in   (enable),
         .we_in   (write),
         .addr_in (address),
