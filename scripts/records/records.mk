@@ -3,12 +3,14 @@
 RECORDS := $(ROOT)/scripts/records
 RECORDS_OUT := $(BUILD)/records
 
-.PHONY: cell-kinds cell-kinds-selftest clock-split
+.PHONY: cell-kinds cell-kinds-selftest clock-split power-groups power-groups-selftest
 
-# Count the cells of each level and stage by kind
+# Count the cells of each level and stage by kind, with their area, and split the hold and
+# repair buffers of the last stage by what they serve
+CELL_KINDS_BUILD ?= $(BUILD)
 cell-kinds:
 	@mkdir -p $(RECORDS_OUT)
-	cd $(ROOT) && python3 $(RECORDS)/cell_kinds.py --build $(BUILD) --rst --out $(RECORDS_OUT)/cell_kinds.rst
+	cd $(ROOT) && python3 $(RECORDS)/cell_kinds.py --build $(CELL_KINDS_BUILD) --rst --out $(RECORDS_OUT)/cell_kinds.rst
 
 # Count a small probe level, and fail on each broken copy of it
 cell-kinds-selftest:
@@ -28,3 +30,17 @@ clock-split: clock-tree-table-canberra_fec clock-tree-table-canberra_fec-FF
 	    --lef $(BUILD)/fec_engine/views/fec_engine.lef $(foreach macro,$(CLOCK_SPLIT_MACROS),--lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
 	    --title "$(CLOCK_SPLIT_TITLE)" --source "$(CLOCK_SPLIT_SOURCE)" --out $(CLOCK_SPLIT_OUT) \
 	    --target "clock-split SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) SIGNOFF_STAGE=$(SIGNOFF_STAGE)"
+
+# Split the power of each sign-off run by group, from its per-instance report and the level's
+# final DEF and netlist
+POWER_GROUPS_BUILD ?= $(BUILD)
+POWER_GROUPS_RUNS ?= $(POWER_GROUPS_BUILD)/signoff/fec_engine_full $(POWER_GROUPS_BUILD)/signoff/canberra_fec_full
+power-groups:
+	@mkdir -p $(RECORDS_OUT)
+	cd $(ROOT) && python3 $(RECORDS)/power_groups.py --build $(POWER_GROUPS_BUILD) \
+	    $(foreach run,$(POWER_GROUPS_RUNS),--run $(run)) --limits-dir $(ROOT)/signoff --rst \
+	    --out $(RECORDS_OUT)/power_groups.rst
+
+# Group a small probe run, and fail on each broken copy of it
+power-groups-selftest:
+	cd $(ROOT) && python3 $(RECORDS)/power_groups.py --self-test
