@@ -392,9 +392,10 @@ and exited with 1.
 Scan shift simulation
 ---------------------
 
-``scripts/scan/scan_sim.py`` reads the stitching report of a level
-(``build/LEVEL/place/scan_chains.txt``), checks that every listed cell is a
-scan flop of the placed netlist and that no scan flop is off every chain,
+``scripts/scan/scan_sim.py`` reads the stitching report that the clock tree
+stage writes after it links the chains along the clock leaves
+(``build/LEVEL/cts/scan_chains.txt``), checks that every listed cell is a
+scan flop of the routed netlist and that no scan flop is off every chain,
 and writes a bench that holds ``scan_en`` high (and at the top ``test_mode``,
 ``rst_n`` and ``presetn``), runs ``clk`` and ``pclk`` in phase at the shift
 period of 10 ns and shifts a pseudo-random pattern into every chain. The

@@ -134,6 +134,9 @@ set_dont_use [concat $dont_use $tree_dont_use]
 global_connect
 detailed_placement
 
+# relink the scan chains along the leaves
+source [file dirname [info script]]/scan_order.tcl
+
 # Keep the trunk, the clock nets that drive buffers alone, on the trunk layers through routing.
 set trunks {}
 foreach net [$block getNets] {

@@ -1,4 +1,4 @@
-# Scan shift simulation of a placed level
+# Scan shift simulation of a routed level
 
 import argparse
 import os
@@ -21,6 +21,11 @@ CELL_FILES = [
 FLAVOURS = ["L", "SL"]
 SCAN_CELL = re.compile(r"^\s*(SDFH\w*_ASAP7_75t_\w+)\s+(\S+)\s*\(")
 SHIFT_PERIOD_NS = 10
+
+# The clock tree stage links the chains along the clock leaves, so the routed netlist and that
+# stage's report are read.
+FINAL_NETLIST = ("final", "6_final.v")
+CHAIN_REPORT = ("cts", "scan_chains.txt")
 MARGIN_CYCLES = 200
 
 # Inputs held high during the shift, and the engines whose chains the top's scan bits reach,
@@ -234,8 +239,8 @@ def measure(pattern, observed):
 
 def run_level(level, build, simulator, timeout, work, netlist_override=None, engine_netlist_override=None):
     settings = LEVELS[level]
-    netlist = netlist_override or os.path.join(build, level, "place", "3_place.v")
-    report = os.path.join(build, level, "place", "scan_chains.txt")
+    netlist = netlist_override or os.path.join(build, level, *FINAL_NETLIST)
+    report = os.path.join(build, level, *CHAIN_REPORT)
 
     # read the reports and match them with the netlists
     say("reading %s" % report)
@@ -244,8 +249,8 @@ def run_level(level, build, simulator, timeout, work, netlist_override=None, eng
     files = [netlist]
     expected = [dict(chain) for chain in chains]
     if settings["engines"]:
-        engine_netlist = engine_netlist_override or os.path.join(build, "fec_engine", "place", "3_place.v")
-        engine_report = os.path.join(build, "fec_engine", "place", "scan_chains.txt")
+        engine_netlist = engine_netlist_override or os.path.join(build, "fec_engine", *FINAL_NETLIST)
+        engine_report = os.path.join(build, "fec_engine", *CHAIN_REPORT)
         say("reading %s" % engine_report)
         engine_chains = {chain["in"]: chain for chain in read_report(engine_report)}
         check_cells(engine_netlist, list(engine_chains.values()), "fec_engine")
@@ -373,9 +378,9 @@ def main():
         # run on a netlist copy with one link cut
         work = work + "_selftest"
         os.makedirs(work, exist_ok=True)
-        chains = read_report(os.path.join(build, options.level, "place", "scan_chains.txt"))
-        copy = os.path.join(work, "3_place_cut.v")
-        victim = cut_link(os.path.join(build, options.level, "place", "3_place.v"), chains[0], copy)
+        chains = read_report(os.path.join(build, options.level, *CHAIN_REPORT))
+        copy = os.path.join(work, "6_final_cut.v")
+        victim = cut_link(os.path.join(build, options.level, *FINAL_NETLIST), chains[0], copy)
         say("self-test: scan input of %s on chain %s tied to 0 in %s" % (victim, chains[0]["in"], copy))
         failures, total, seconds = run_level(options.level, build, options.simulator, options.timeout, work,
                                              netlist_override=copy)
