@@ -169,11 +169,11 @@ $(HANDOFF)/clock_wires.pass: $(call final_of,fec_engine).def $(call final_of,can
 	touch $@
 
 # scan port pairs of the top with the chains behind them
-$(HANDOFF)/scan_chains.rst: $(BUILD)/canberra_fec/place/scan_chains.txt $(BUILD)/fec_engine/place/scan_chains.txt \
+$(HANDOFF)/scan_chains.rst: $(BUILD)/canberra_fec/cts/scan_chains.txt $(BUILD)/fec_engine/cts/scan_chains.txt \
         $(call final_of,canberra_fec).v $(HANDOFF_SCRIPTS)/scan_chains.py
 	@mkdir -p $(@D)
-	cd $(ROOT) && python3 scripts/handoff/scan_chains.py --top-report $(BUILD)/canberra_fec/place/scan_chains.txt \
-	    --engine-report $(BUILD)/fec_engine/place/scan_chains.txt --netlist $(call final_of,canberra_fec).v \
+	cd $(ROOT) && python3 scripts/handoff/scan_chains.py --top-report $(BUILD)/canberra_fec/cts/scan_chains.txt \
+	    --engine-report $(BUILD)/fec_engine/cts/scan_chains.txt --netlist $(call final_of,canberra_fec).v \
 	    --engines $(SCRIPT_ENGINES) --out $@
 
 # pin order of the top, compared with the committed copy

@@ -15,8 +15,10 @@ layout_other = $(filter-out $(1),$(LAYOUT_LEVELS))
 layout_sdc = $(filter-out $(foreach other,$(call layout_other,$(1)),$(ROOT)/constraints/$(other).%) \
     $(ROOT)/constraints/%.view.sdc,$(sort $(wildcard $(ROOT)/constraints/*.sdc $(ROOT)/constraints/*.tcl)))
 layout_blocks = $(if $(filter canberra_fec,$(1)),$(ENGINE_VIEWS)/fec_engine.lef $(ENGINE_VIEWS)/fec_engine_SS.lib)
+ENGINE_CLOCK_REPORT := $(BUILD)/fec_engine/final/6_final_%CORNER%.clock.rpt
 layout_views = $(if $(filter canberra_fec,$(1)),$(ENGINE_VIEWS)/fec_engine.lef \
-    $(foreach corner,$(LAYOUT_CORNERS),$(ENGINE_VIEWS)/fec_engine_$(corner).lib))
+    $(foreach corner,$(LAYOUT_CORNERS),$(ENGINE_VIEWS)/fec_engine_$(corner).lib \
+    $(subst %CORNER%,$(corner),$(ENGINE_CLOCK_REPORT))))
 layout_block_gds = $(if $(filter canberra_fec,$(1)),$(BUILD)/fec_engine/final/6_final.gds)
 
 # Run one stage script of a level in the router, with its log beside the results.
@@ -28,7 +30,7 @@ define run_layout
 	    FLOW_NETLIST=$(BUILD)/$(1)/synth/synth.v \
 	    FLOW_SDC_FUNC=$(ROOT)/constraints/$(1).func.sdc \
 	    FLOW_SDC_VIEW=$(ROOT)/constraints/$(1).view.sdc \
-	    FLOW_ENGINE_VIEWS=$(ENGINE_VIEWS) FLOW_HOOKS=$(ROOT)/tools/layout.hooks.tcl $(3) \
+	    FLOW_ENGINE_VIEWS=$(ENGINE_VIEWS) FLOW_ENGINE_CLOCK_REPORT=$(ENGINE_CLOCK_REPORT) FLOW_HOOKS=$(ROOT)/tools/layout.hooks.tcl $(3) \
 	    laypnr -exit flow/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2)$(4).log
 endef
 
@@ -147,6 +149,8 @@ $(BUILD)/%/final/6_final_$(1).sha256: $(BUILD)/%/final/6_final.odb FORCE
 	    $$(call layout_sdc,$$*) $$< $$(call layout_views,$$*),$(LAYOUT_VERSION))
 $(BUILD)/%/final/6_final_$(1).rpt $(BUILD)/%/final/6_final_$(1).spef: $(BUILD)/%/final/6_final_$(1).sha256
 	$$(call run_layout,$$*,timing,FLOW_CORNER=$(1),_$(1))
+$(BUILD)/%/final/6_final_$(1).clock.rpt: $(BUILD)/%/final/6_final_$(1).rpt
+	@test -f $$@
 endef
 $(foreach corner,$(LAYOUT_CORNERS),$(eval $(call final_timing,$(corner))))
 
