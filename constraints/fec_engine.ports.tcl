@@ -26,15 +26,25 @@ set outside [at_mean_arrival core_clk]
 set hold_spread 40
 set setup_share [expr {$period / 2.0}]
 
+# Hold budget of the functional inputs
+# The top's input bus, loop and reset reach every engine pin at least 83 ps
+# (FF) and 121 ps (SS) after the mean clock arrival at the engine's
+# registers, as the top's timing of release 1.1 gives with its own extracted
+# wires (the earliest rst_n at FF, in_data 99 ps). A minimum delay of 0 ps
+# keeps all of that for a rebuilt top, whose paths flat timing checks. The
+# scan inputs keep the spread, since the top's scan ports reach the engines
+# 27 ps (FF) and 59 ps (SS) before that arrival.
+set input_hold 0
+
 # Input bus from the stager
 set_input_delay {*}$outside -max $setup_share [get_ports {in_data in_valid}]
-set_input_delay {*}$outside -min -$hold_spread [get_ports {in_data in_valid}]
+set_input_delay {*}$outside -min $input_hold [get_ports {in_data in_valid}]
 set_output_delay {*}$outside -max $setup_share [get_ports in_ready]
 set_output_delay {*}$outside -min -$hold_spread [get_ports in_ready]
 
 # Decision bus to the reorder
 set_input_delay {*}$outside -max $setup_share [get_ports out_ready]
-set_input_delay {*}$outside -min -$hold_spread [get_ports out_ready]
+set_input_delay {*}$outside -min $input_hold [get_ports out_ready]
 set_output_delay {*}$outside -max $setup_share [get_ports {out_data out_valid}]
 set_output_delay {*}$outside -min -$hold_spread [get_ports {out_data out_valid}]
 
@@ -42,13 +52,13 @@ set_output_delay {*}$outside -min -$hold_spread [get_ports {out_data out_valid}]
 set loop_inputs [get_ports {norm_offset norm_scale norm_valid cfg_start cfg_restart}]
 set loop_outputs [get_ports {mon_unsat mon_corrected mon_valid mon_ready}]
 set_input_delay {*}$outside -max $setup_share $loop_inputs
-set_input_delay {*}$outside -min -$hold_spread $loop_inputs
+set_input_delay {*}$outside -min $input_hold $loop_inputs
 set_output_delay {*}$outside -max $setup_share $loop_outputs
 set_output_delay {*}$outside -min -$hold_spread $loop_outputs
 
 # Synchronized reset from the top
 set_input_delay {*}$outside -max $setup_share [get_ports rst_n]
-set_input_delay {*}$outside -min -$hold_spread [get_ports rst_n]
+set_input_delay {*}$outside -min $input_hold [get_ports rst_n]
 
 # Scan chain
 set_input_delay {*}$outside -max $setup_share [get_ports {scan_en scan_in}]

@@ -14,23 +14,37 @@ sdc = ["constraints/fec_engine.func.sdc"]
 name = "shift"
 sdc = ["constraints/fec_engine.shift.sdc"]
 
-# engine ports: half a period each way for setup, -40 ps for hold (derate spread,
-# derived in constraints/fec_engine.ports.tcl); the locked limits name no engine port
+# engine ports: half a period each way for setup; for hold 0 ps on the functional inputs, which
+# the top's measured arrivals leave 83 ps clear, and -40 ps (the derate spread) on the scan inputs
+# and every output, as derived in constraints/fec_engine.ports.tcl; the locked limits name no
+# engine port
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.04, 0.5]
+input_ns = [0.0, 0.5]
 output_ns = [-0.04, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [-0.04, 0.5]
+output_ns = [-0.04, 0.5]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [-0.04, 5.0]
+input_ns = [0.0, 5.0]
 output_ns = [-0.04, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [-0.04, 5.0]
+output_ns = [-0.04, 5.0]
 
 [[macro]]
 name = "fakeram_256x128"
