@@ -101,13 +101,22 @@ set scan_column_width 20.0
 set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # placement
+# Keep slack beyond the target. Given back, it cost the top 600 more cells, 363 of them hold
+# buffers, and 8 ps of flat skew.
+set give_back_slack 0
 set place_density 0.60
 # Keep the timing-driven placement's buffers: the input bus crosses the die, and routed setup
 # was 60 ps worse without them.
 set keep_resize_below_overflow 1.0
 # Repairs buffer with RVT and LVT cells alone. SLVT buffers took the SLVT share over 25%, and the
 # slow corner meets setup without them. The tree takes its SLVT buffers by name.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* BUF*_ASAP7_75t_SL}
+# The weak cells (*xp*, *x1p*) stay barred, and with them the kit's HB delay cells. Allowed for
+# hold repair, which runs at FF, the delay cells drove edges of up to 287 ps at SS against the
+# 100 ps limit, 869 pins in all, wherever they stood in front of a long wire.
+# The scan flops SDFHx2 and SDFHx3 may take the place of SDFHx1 behind a long or heavy net: they
+# load the clock no more and cost less than the buffers that slew repair put behind SDFHx1.
+# SDFHx4 loads the clock a third more.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx4* SDFH*_ASAP7_75t_SL ICG* DFFHQx4* BUF*_ASAP7_75t_SL}
 
 # clock tree
 set clock_wire_layer M6
@@ -133,10 +142,10 @@ set clock_repeater_step 60
 set clock_tap_cell BUFx16f_ASAP7_75t_SL
 set clock_delay_cell BUFx4_ASAP7_75t_L
 set clock_delay_guess 28
-set clock_trim_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_SL}
-# Late insertion of an engine's sinks below its clk pin at SS, derated, from the flat insertion
-# script on release 1.0 (run signoff-2)
-set engine_sink_window {240 261}
+# Fast, strong cells give the finest steps: in front of a band's start buffer the small ones
+# added 18 to 20 ps, and bands were left up to 9 ps off their aim.
+set clock_trim_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+    BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_top_lead 10
 
 # Repairs after the tree leave out BUFx2: routed, it drives two SRAM inputs at 105 ps at SS,

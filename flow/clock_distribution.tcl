@@ -355,6 +355,24 @@ dict for {name group} $padded {
     dict set padded $name [list $root $place $sinks]
 }
 
+# Read the late window of the engine's sinks below its clk pin from the engine's own timing report
+# at this corner, so that a rebuilt engine moves the aim with it.
+proc engine_window {} {
+    set path [string map [list %CORNER% $::corner] $::env(FLOW_ENGINE_CLOCK_REPORT)]
+    if {![file exists $path]} {
+        error "missing engine clock report $path"
+    }
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    if {![regexp {with the registers ([-0-9.]+) to ([-0-9.]+),} $text -> low high]} {
+        error "no window of registers and macros in $path"
+    }
+    puts [format "clock distribution: engine sinks %.1f to %.1f ps below clk at %s, from %s" $low $high $::corner $path]
+    list $low $high
+}
+set engine_sink_window [engine_window]
+
 # Give the middle of a group's late window: its registers and macros, or an engine's clk pin plus
 # the window of the sinks inside the engine.
 proc group_window {name} {
@@ -388,7 +406,9 @@ dict for {name group} $padded {
     set added 0
     set group_aim [expr {$name in $engine_names ? $aim : $aim - $clock_top_lead}]
     set middle [lindex [group_window $name] 0]
-    set count [expr {int(floor(($group_aim - $middle) / $clock_delay_guess))}]
+    # Start a cell short of the guess: the first cells took up to 31 ps each against the guess of
+    # 28, and a group once padded past its aim can't be brought back.
+    set count [expr {int(floor(($group_aim - $middle) / $clock_delay_guess)) - 1}]
     while {$count > 0} {
         for {set i 0} {$i < $count} {incr i} {
             insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins $root] -location $place \

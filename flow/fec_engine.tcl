@@ -78,11 +78,21 @@ set scan_column_width 10.0
 set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # placement
+# Give slack beyond the target back for area and power. Without it the placement's repair bought
+# 25 ps past its target with 2,850 buffers; with it the engine routed with 1,588 fewer cells and
+# 45.7 ps of setup slack at SS.
+set give_back_slack 1
 set place_density 0.60
 # Drop the buffers of the timing-driven placement's own repair. Kept, they were 13,559 cells
 # (22% of the area) on nets of one to three loads, and routed setup was 18 ps worse with them.
 set keep_resize_below_overflow 0.0
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# The weak cells (*xp*, *x1p*) stay barred, and with them the kit's HB delay cells. Allowed for
+# hold repair, which runs at FF, the delay cells drove edges of up to 287 ps at SS against the
+# 100 ps limit, 869 pins in all, wherever they stood in front of a long wire.
+# The scan flops SDFHx2 and SDFHx3 may take the place of SDFHx1 behind a long or heavy net: they
+# load the clock no more and cost less than the buffers that slew repair put behind SDFHx1.
+# SDFHx4 loads the clock a third more.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx4* SDFH*_ASAP7_75t_SL ICG* DFFHQx4*}
 
 # clock tree
 set clock_wire_layer M5
