@@ -25,7 +25,8 @@ early-canberra_fec: $(BUILD)/canberra_fec/synth/synth.v views-fec_engine
 # Add the flow's checks of both levels to CI
 .PHONY: ci-flow
 ci-flow: synth-fec_engine equivalence-fec_engine early-fec_engine synth-canberra_fec equivalence-canberra_fec \
-    early-canberra_fec floorplan-fec_engine place-fec_engine check-floorplan-fec_engine check-floorplan-selftest
+    early-canberra_fec floorplan-fec_engine place-fec_engine check-floorplan-fec_engine check-floorplan-selftest \
+    scan-sim-fec_engine
 
 # Scale the final layout pictures of both levels into doc/images for the documents
 .PHONY: doc-pictures

@@ -51,7 +51,8 @@ foreach line [split [read $handle] \n] {
 close $handle
 
 # Find the net that feeds each chain's first flop, and the pin that takes its last flop's output
-# on the way to its scan out port.
+# on the way to its scan out port. That pin is the first one back from the port whose net also
+# feeds other loads or is the flop's own, so that no functional load moves with it.
 set heads {}
 set tails {}
 dict for {scan_in entry} $old_chains {
@@ -59,8 +60,7 @@ dict for {scan_in entry} $old_chains {
     set first [$block findInst [lindex $names 0]]
     set last [$block findInst [lindex $names end]]
     dict set heads $scan_in [[$first findITerm SI] getNet]
-    set port [$block findBTerm $scan_out]
-    set net [$port getNet]
+    set net [[$block findBTerm $scan_out] getNet]
     set tail NULL
     for {set depth 0} {$depth < 16} {incr depth} {
         set driver [$net getFirstOutput]
@@ -71,11 +71,15 @@ dict for {scan_in entry} $old_chains {
         if {$source eq $last} {
             break
         }
-        set tail [$source findITerm A]
-        if {$tail eq "NULL"} {
+        set input [$source findITerm A]
+        if {$input eq "NULL"} {
             error "[$source getName] on the way from $scan_out back to [$last getName] is no buffer"
         }
-        set net [$tail getNet]
+        set tail $input
+        set net [$input getNet]
+        if {[llength [$net getITerms]] > 2 || [llength [$net getBTerms]] > 0} {
+            break
+        }
     }
     if {$tail eq "NULL"} {
         error "$scan_out is driven by its chain's last flop directly"
