@@ -79,7 +79,7 @@ $(BUILD)/%/floorplan/2_scan.odb: $(BUILD)/%/floorplan/2_scan.sha256
 
 # global placement with scan stitching and design repair
 $(BUILD)/%/place/3_1_global.sha256: $(BUILD)/%/floorplan/2_scan.odb FORCE
-	$(call content_stamp,$@,$(call layout_common,$*) $(FLOW)/global_place.tcl $(FLOW)/scan_stitch.tcl \
+	$(call content_stamp,$@,$(call layout_common,$*) $(FLOW)/global_place.tcl $(FLOW)/scan_stitch.tcl $(FLOW)/scan_procs.tcl \
 	    $(call layout_sdc,$*) $< $(call layout_blocks,$*),$(LAYOUT_VERSION))
 $(BUILD)/%/place/3_1_global.odb: $(BUILD)/%/place/3_1_global.sha256
 	$(call run_layout,$*,global_place)
@@ -104,6 +104,7 @@ $(BUILD)/%/place/3_place.png: $(BUILD)/%/place/3_place.def $(FLOW)/picture.tcl
 # clock tree at the slow corner, hold at the fast one
 $(BUILD)/%/cts/4_1_tree.sha256: $(BUILD)/%/place/3_place.odb FORCE
 	$(call content_stamp,$@,$(call layout_common,$*) $(FLOW)/cts.tcl $(FLOW)/clock_distribution.tcl $(FLOW)/stages.tcl \
+	    $(FLOW)/scan_order.tcl $(FLOW)/scan_procs.tcl \
 	    $(call layout_sdc,$*) $< \
 	    $(call layout_views,$*),$(LAYOUT_VERSION))
 $(BUILD)/%/cts/4_1_tree.odb: $(BUILD)/%/cts/4_1_tree.sha256
