@@ -7,8 +7,9 @@ keeps the failing case, its severity, the fix that the specification now
 carries, the test or run that covers it, and the state of that test or run.
 Rows R1 to R13 come from the first reading of the plan, rows R14 to R18 from
 a second one, row R19 from the code script's first run on the plan's
-schedule, row R20 from the mutant runs of the sign-off, and row R21 from the
-review of the first full pass.
+schedule, row R20 from the mutant runs of the sign-off, row R21 from the
+review of the first full pass, and rows R22 and R23 from the recovery of
+release 1.2.
 
 A state of "met" was seen in ``make model-check``, ``make bench`` and ``make
 engine-bench`` on this revision, where the code script, the model tests, the
@@ -270,6 +271,31 @@ figures come from the first whole sign-off runs in the Runs record.
        from the placement order, and one for the APB flops, each on its own
        port pair at the top's south edge (36 pairs, at most 879 flops, 8.79 us
        a pattern). The port widths changed after the RTL freeze for this.
+       Since release 1.2 the chains are linked again in the order of the
+       clock leaves after the tree, with the same parts.
      - floorplan and scan check (length, balance and port of every chain);
        scan shift simulation of all 8 and 36 chains
      - met in the sign-off from a clean checkout (run signoff-2)
+   * - R22
+     - Each SRAM was clocked on every cycle. The SRAM views charge 1.345 pJ a
+       clock edge whatever the enable, so the engine's nine SRAMs drew
+       33.5 mW of the 39.6 mW that its instances drew on the workload, with
+       their enables high in 4 to 24% of the cycles (release 1.1).
+     - serious
+     - Each SRAM wrapper clocks its macro through a clock gate that the
+       access enable opens, the register file through one a port.
+     - all bench runs; sign-off's equiv, rtl, gatesim and power at both
+       levels
+     - met in release 1.2: 36.5 mW per engine (run signoff-4)
+   * - R23
+     - The engine held its functional inputs to a minimum delay of -40 ps,
+       derived from the derate spread alone. The top's timing of release 1.1
+       delivers them at least 83 ps after the engine's mean clock arrival,
+       so the engine paid hold buffers on every input path, and the routed
+       repair of one trial spent 942 buffers on 16 input paths and left an
+       input path to a clock gate with 1.6 ps of setup.
+     - minor
+     - The functional inputs have a minimum delay of 0 ps. Scan inputs and
+       outputs keep -40 ps.
+     - flat timing across the engine boundary at SS and FF in both modes
+     - met in release 1.2 (run signoff-4)

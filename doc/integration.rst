@@ -7,13 +7,13 @@ of ``fec_engine`` under one top level with five SRAMs of its own, and you
 place it as one hard macro. These notes give what you need to place, power,
 clock, constrain and test it from its views alone. Unless a figure names
 another run or other parasitics, it was measured by ``make handoff`` from a
-clean checkout of commit 8250a73, the layout of release 1.1, with the
+clean checkout of commit 4698c28, the layout of release 1.2, with the
 parasitics that the layout flow extracted.
 
 Outline and edges
 -----------------
 
-The block is 581.850 um wide and 365.310 um high, with its origin at the
+The block is 581.904 um wide and 365.310 um high, with its origin at the
 south-west corner. Its signal pins sit on three edges, and the north edge
 has none. The edges below are those of the block placed unrotated (R0).
 
@@ -21,8 +21,8 @@ has none. The edges below are those of the block placed unrotated (R0).
 Edge   Pins  Layer  Span along the edge      Interfaces
 =====  ====  =====  =======================  ===================================
 West   132   M4     y 170.220 to 190.092 um  LLR input, ``clk``, ``rst_n``
-East   34    M4     y 173.484 to 176.652 um  decoded output
-South  157   M5     x 56.652 to 525.132 um   APB, ``pclk``, ``presetn``, scan,
+East   34    M4     y 173.772 to 176.940 um  decoded output
+South  157   M5     x 56.748 to 525.228 um   APB, ``pclk``, ``presetn``, scan,
                                              ``test_mode``
 North  0     --     --                       none
 =====  ====  =====  =======================  ===================================
@@ -32,15 +32,15 @@ The south edge holds its pins in six groups, from west to east as below.
 ====================  ============================  ======================
 Group                 Pins                          x along the south edge
 ====================  ============================  ======================
-``u_engine0`` chains  ``scan_in`` and ``scan_out``  56.652 to 58.092 um
+``u_engine0`` chains  ``scan_in`` and ``scan_out``  56.748 to 58.188 um
                       bits 0 to 7
 ``u_engine2`` chains  bits 16 to 23                 109.068 to 110.508 um
-APB                   ``apb_*``, ``pclk``,          254.124 to 263.244 um
+APB                   ``apb_*``, ``pclk``,          254.124 to 264.108 um
                       ``presetn``
-Top chains and test   bits 32 to 35, ``scan_en``,   320.076 to 320.940 um
+Top chains and test   bits 32 to 35, ``scan_en``,   321.900 to 322.764 um
                       ``test_mode``
-``u_engine3`` chains  bits 24 to 31                 482.412 to 483.852 um
-``u_engine1`` chains  bits 8 to 15                  523.692 to 525.132 um
+``u_engine3`` chains  bits 24 to 31                 481.836 to 483.276 um
+``u_engine1`` chains  bits 8 to 15                  523.788 to 525.228 um
 ====================  ============================  ======================
 
 Every pin, in order along its edge with its layer and centre, is listed in
@@ -69,22 +69,23 @@ nominal supply.
 ==============  ======  ======  ===============================================
 Level           VDD     VSS     Run
 ==============  ======  ======  ===============================================
-fec_engine      0.653%  0.607%  ``make signoff`` from a clean checkout at
-                                commit 8250a73, engine level
-canberra_fec    0.67%   0.70%   the same run, IR check of the top
-Both levels     1.32%   1.31%   sum of the two rows
-Left for the    0.68%   0.69%   2% less both levels
+fec_engine      0.459%  0.388%  ``make signoff`` from a clean checkout at
+                                commit 4698c28, engine level
+canberra_fec    0.573%  0.519%  the same run, IR check of the top
+Both levels     1.032%  0.907%  sum of the two rows
+Left for the    0.968%  1.093%  2% less both levels
 chip's grid
 ==============  ======  ======  ===============================================
 
 Each level is within its share, and the IR checks of both levels passed.
-The top's percentages are rounded from the solver's worst drops, 4.66 mV on
-VDD and 4.90 mV on VSS of 700 mV. The project's IR share script, which adds
-each level's worse rail, read 1.353% for both levels in the same run.
+The top's worst drops are 4.01 mV on VDD and 3.63 mV on VSS of 700 mV. The
+project's IR share script, which adds each level's worse rail, read 1.032%
+for both levels in the same run.
 
 The drops are estimates. Each level's currents come from its power check, in
-which the SRAMs draw the power of their typical-only models, 56.0 of the
-engine's 62.1 mW in the engine's run.
+which the SRAMs draw the power of their typical-only models, 30.4 of the
+engine's 36.5 mW in the engine's run (22.5 mW of it the fixed power that the
+limits give the SRAMs).
 
 Clocks
 ------
@@ -113,24 +114,24 @@ is that of the flops' late arrivals, the skew that you see at the boundary.
 Port  Corner  Late insertion, min /  Boundary  Spread  Flow, boundary
               mean / max (ps)        (ps)      (ps)    / spread (ps)
 ====  ======  =====================  ========  ======  ==============
-clk   SS      446.2 / 465.5 / 495.1  420.1     48.8    416.0 / 47.0
-clk   FF      281.0 / 300.0 / 317.2  280.0     36.3    275.9 / 33.6
-pclk  SS      49.5 / 50.8 / 51.8     44.7      2.3     44.4 / 2.2
-pclk  FF      26.1 / 27.6 / 28.6     25.3      2.5     25.2 / 2.5
+clk   SS      489.9 / 505.2 / 518.8  456.6     28.8    454.4 / 25.7
+clk   FF      303.7 / 326.7 / 337.3  305.3     33.6    303.0 / 32.2
+pclk  SS      43.8 / 44.5 / 45.1     39.0      1.3     39.2 / 1.3
+pclk  FF      23.1 / 23.9 / 24.4     21.9      1.3     22.0 / 1.3
 ====  ======  =====================  ========  ======  ==============
 
 The functional and the shift mode give the same figures, since both clocks
 reach their sinks through the same tree in either mode. ``clk`` reaches 30,742
 sinks, of which 30,689 are flops, and ``pclk`` reaches 67 flops. The design
 specification allows 590 ps at SS to every sink (section Budgets), and the
-largest is 495.1 ps, 486.8 ps with the flow's parasitics.
+largest is 518.8 ps, 512.8 ps with the flow's parasitics.
 
 The top's clock runs from the ``clk`` port along the horizontal channel to a
 hub at the crossing of the channels, which drives the four engines' ``clk``
 pins and one path to each band of the top's flops. Each engine's ``clk`` pin
-is reached from the top's ``clk`` port 213.4 ps to 213.6 ps late at SS
-(143.1 ps to 143.3 ps at FF), inside the 280 ps that the design
-specification gives the top, and 208.8 ps to 209.0 ps (139.4 ps to 139.6 ps)
+is reached from the top's ``clk`` port 208.4 ps to 210.2 ps late at SS
+(139.2 ps to 140.9 ps at FF), inside the 280 ps that the design
+specification gives the top, and 206.5 ps to 208.3 ps (137.7 ps to 139.4 ps)
 with the flow's parasitics. Below its pin an engine adds the following, in
 the top as placed and on its own with its own timing view.
 
@@ -138,17 +139,19 @@ the top as placed and on its own with its own timing view.
 Engine clk pin     Corner  Late insertion, min /  Boundary  Spread  Flow, boundary
                            mean / max (ps)        (ps)      (ps)    / spread (ps)
 =================  ======  =====================  ========  ======  ==============
-in the top, worst  SS      244.0 / 252.0 / 265.0  246.4     21.0    246.4 / 20.6
-in the top, worst  FF      146.3 / 156.8 / 169.9  154.8     23.6    154.2 / 22.9
-alone              SS      247.4 / 255.4 / 268.3  229.3     21.0    229.8 / 20.6
-alone              FF      147.4 / 157.8 / 171.0  146.7     23.6    146.3 / 22.9
+in the top, worst  SS      287.9 / 296.6 / 304.7  287.3     16.8    286.8 / 16.0
+in the top, worst  FF      181.2 / 187.9 / 196.4  184.4     15.2    183.6 / 14.3
+alone              SS      291.8 / 300.5 / 308.6  270.7     16.8    270.4 / 16.0
+alone              FF      182.2 / 188.9 / 197.4  176.1     15.2    175.3 / 14.3
 =================  ======  =====================  ========  ======  ==============
 
-The worst engine in the top is ``u_engine0`` at both corners. With the flow's
-parasitics it is ``u_engine1`` at FF, and the last column gives
-``u_engine0``'s flow figures. The engine's deepest sink is 268.3 ps below its pin on its own
-and 265.0 ps in the top, within the 270 ps that the design specification
-gives an engine, and 268.9 ps and 265.4 ps with the flow's parasitics. The table
+The worst engine in the top is ``u_engine0`` at both corners. The engine's
+deepest sink at SS is 308.6 ps below its pin on its own and 304.7 ps in the
+top, and 307.9 ps and 304.1 ps with the flow's parasitics. That is 39 ps
+over the 270 ps that the design specification gives an engine, since the
+engine's tree now balances the SRAMs' clock gates, while the top reaches
+the engine pins 70 ps inside its 280 ps. The block's largest insertion of
+518.8 ps stays within the 590 ps limit. The table
 of every run is ``build/handoff/insertion_signoff.tsv``, and
 ``build/handoff/insertion.tsv`` holds the same runs with the flow's
 parasitics.

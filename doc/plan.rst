@@ -502,7 +502,10 @@ clock are put in a single order, column by column from west to east, each
 column walked away from the edge that holds the level's scan pins and the
 next back towards it. That order is then cut into as many consecutive parts
 as the clock has chains, so that the chains of one domain differ by one flop
-at most. Each engine has eight chains and the top three in the core domain
+at most. Once the clock tree is built, the chains are linked again in the
+order of the clock leaves: leaf by leaf in the same columns, each leaf
+walked from where the one before ended, and cut into the same parts. A link
+within one leaf then needs no hold buffer. Each engine has eight chains and the top three in the core domain
 and one in the APB domain. Bits 8k to 8k + 7 of the top's ``scan_in`` and
 ``scan_out`` reach chains 0 to 7 of ``u_engine`` k.
 
@@ -553,6 +556,41 @@ Core, measured         197.0 x 123.1 um              577.6 x 361.0 um
                        (24,260 um2)                  (208,500 um2)
 =====================  ============================  ============================
 
+Size after layout
+~~~~~~~~~~~~~~~~~
+
+The plan estimated about 21,000 cells per engine and 13,000 of the top's
+own, about 97,000 for the block. Synthesis gives fewer at the top and more
+in the engine, and layout adds the buffering that the long-life limits
+require: the 100 ps data transition over the die, hold at FF with 20 ps in
+hand (50 ps at the SRAM inputs) and the 60 ps clock transition. The figures
+below are those of release 1.2 (run signoff-4, records Cells and power of
+release 1.1 and Buffering, area and power recovery for release 1.2).
+
+==============================  ============  ============  ============
+Cells                           Engine        Top's own     Block
+==============================  ============  ============  ============
+Plan                            21,000        13,000        97,000
+Synthesis                       23,557        6,634         100,862
+Placed, release 1.1             37,373        17,005        166,497
+Placed, release 1.2             32,033        15,885        144,017
+==============================  ============  ============  ============
+
+==============================  ============  ============
+Buffering in release 1.2        Engine        Top's own
+==============================  ============  ============
+Slew and fanout repair          5,051         6,922
+Timing repair                   840           1,008
+Hold buffers                    1,904         1,075
+Clock tree and distribution     445           205
+==============================  ============  ============
+
+The slew repair at the top is mostly the input bus, about 20 repeaters a bit
+from the stager to the engine pins at both ends of the vertical channel. The
+engine's slew repair sits mostly behind flop outputs on nets to distant
+loads. Of the hold buffers, 681 in the engine serve the SRAM inputs and 551
+at the top the ``llr_data`` inputs.
+
 RTL freeze
 ~~~~~~~~~~
 
@@ -601,7 +639,10 @@ typical view, so they get 0.90 early and 1.10 x 1.07 = 1.177 late. Hold is
 timed at SS and at FF with 8 ps of uncertainty, and FF takes 0.95 and 1.05
 without aging. The SRAM clock-to-output of 218 ps derates to about 257 ps,
 so every SRAM output is registered before any logic. SRAM figures rest on a
-typical-only model and are estimates.
+typical-only model and are estimates. Each SRAM is clocked through a clock
+gate that its access enable opens (the register file through one gate a
+port), since the model charges its clock energy on every edge and the
+enables are high in 4 to 24% of the workload's cycles.
 
 ==========================================  ==================================
 Budget                                      Value
@@ -632,9 +673,11 @@ Top port delays                             ``llr_`` and ``dec_`` inputs
                                             5 ns each way; ``scan_`` 2 ns in
                                             shift
 Engine ports                                registered on both sides; half a
-                                            period each way for setup, and a
-                                            minimum delay for hold that covers
-                                            the derate spread
+                                            period each way for setup; for
+                                            hold 0 ps on the functional
+                                            inputs, from the top's measured
+                                            arrivals, and -40 ps, the derate
+                                            spread, on scan inputs and outputs
 Throughput                                  640 cycles per position and
                                             engine; 8,400 Mb/s for the block
 ==========================================  ==================================
@@ -643,7 +686,11 @@ The insertion split follows the clock trees as built, whose figures the run
 record Clock trees of the top and the engine gives. The engine's tree needs a
 little more than 260 ps below its ``clk`` pin, and the top reaches the engine
 pins well inside its share, so the top gives 10 ps of its share to the engine
-and 10 ps to the spare. The derate share of the skew is what the late and
+and 10 ps to the spare. In release 1.2 the engine's tree balances the SRAMs'
+clock gates, and its deepest sink lies 308.6 ps below its pin at SS, 39 ps
+over its share, while the top reaches the engine pins in about 210 ps, 70 ps
+inside its share. The largest insertion, 518.8 ps, stays within the 590 ps
+(run signoff-4). The derate share of the skew is what the late and
 early derates leave on the branches that two sinks do not share, and it
 grows with the insertion.
 

@@ -389,6 +389,19 @@ runs caught on the load rate. Started by hand on an equivalent change, the
 lane's ``start_index``, the same script reported the mutant as not caught
 and exited with 1.
 
+Release 1.2 added a clock gate in front of each SRAM, and the engine's draw
+of that release holds one more survivor: ``fec_regfile_64x64.v:24``, the
+enable of a register file's write gate stuck at 1. The write port is then
+clocked in cycles whose write enable is low, and the macro writes nothing in
+them. Sign-off's proof cuts the macro out and its rule for idle RAM pins did
+not take it, so at ``--release`` the engine's main bench catches 25 of 30,
+under the 85% bar, and the row stands in ``tb/pending``. ``make
+regfile-gate-check`` simulates the register file beside a copy with that
+gate always open for 200,000 cycles of random reads and writes and compares
+their read data. It found no difference on this revision, and its self-test,
+with the copy's gate closed, failed as intended. This is a simulation, not a
+proof.
+
 Scan shift simulation
 ---------------------
 

@@ -12,6 +12,11 @@ the count fails on a broken netlist, a broken or missing DEF, a count that
 disagrees with the DEF's header or the synthesis summary, and an instance of
 unknown origin.
 
+The counts of this record are of run route-1, before releases 1.0 and 1.1.
+The record Cells and power of release 1.1 renews them on the layouts of
+that release, with the area of each kind, and the record Buffering, area
+and power recovery for release 1.2 follows them through the recovery.
+
 How the kinds are told apart
 ----------------------------
 
@@ -33,7 +38,9 @@ flops, clock gates          synthesized names on ``DFF``, ``SDF`` and ``ICG``
 port buffers                ``PORT_port``, made before the clock tree
 scan out buffers            ``scan_buffer_PORT``, made by the stitching
 clock tree buffers          ``clkbuf_``, ``clkload``, ``delaybuf``,
-                            ``clock_repeater`` and ``ENGINE_clock_buffer``
+                            ``clock_repeater`` and ``ENGINE_clock_buffer``,
+                            and the hub distribution's trunk, hub, band,
+                            repeater, tap and delay cells
 slew and fanout repair      ``load_slew``, ``wire``, ``fanout``,
                             ``max_length`` and ``max_cap``, and ``rebuffer``
                             and ``split`` first seen in ``3_1_global``

@@ -34,6 +34,8 @@ signoff-2   3991ff6     sign-off     --         --         --      --        -- 
 hub-3       76746e2     final        +25.6      0          +13.0   --        0      2,541.9 top     gate copies a band; flat skew 92.6 ps (flow)
 signoff-3   8250a73     sign-off     +53.3      0          +12.4   --        0      5,560.0 engine  SIGNOFF PASS from a clean checkout
 signoff-3   8250a73     sign-off     +12.0      0          +13.0   --        0      2,541.9 top     SIGNOFF PASS; flat skew 94.1 ps = 41.9 + 52.2
+signoff-4   4698c28     sign-off     +57.6      0          +14.1   --        0      5,203.7 engine  SIGNOFF PASS; 32,033 cells, 36.5 mW
+signoff-4   4698c28     sign-off     +35.6      0          +13.3   --        0      2,499.7 top     SIGNOFF PASS; 15,885 cells, 161.3 mW, skew 85.7 ps
 ==========  ==========  ===========  =========  =========  ======  ========  =====  ==============  =========================================
 
 Records
@@ -54,3 +56,7 @@ Records
 * ``clock-distribution.rst``: the clock distributions tried on the top.
 * ``clock-split-1.1.rst``: the same split for release 1.1.
 * ``release-1.1.rst``: the release runs of version 1.1.
+* ``cells-power-1.1.rst``: cells and power of release 1.1 by kind and group.
+* ``recovery-1.2.rst``: the engine and top designs of the recovery for
+  release 1.2.
+* ``release-1.2.rst``: the release runs of version 1.2.

@@ -30,69 +30,83 @@ top's clock nets alone, coloured by layer, in
 ## Status
 
 The block is signed off: `make signoff` from a clean checkout of commit
-8250a73, with an empty build folder and the locked limits beside it, gave
+4698c28, with an empty build folder and the locked limits beside it, gave
 SIGNOFF PASS for `fec_engine` and for `canberra_fec`, and every one of the
-project's own scripts passed, the flat clock skew included (run signoff-3,
-57 minutes). The flat skew reads 94.1 ps at SS against 100 ps, since the top
-is clocked through a held trunk to a hub at the crossing of the channels and
-one padded path to each band (runs/clock-distribution.rst). The commits
-after 8250a73 change documents, records and a record generator only; the
-layouts are those of 8250a73.
+project's own scripts passed (run signoff-4, 55 minutes). Release 1.2 is
+made at that layout: see Release below. It recovers buffering, area and
+power from release 1.1 (runs/recovery-1.2.rst): each SRAM is clocked only
+in the cycles that access it, the scan chains are linked along the clock
+leaves after the tree, repair may size scan flops, the engine's input hold
+budget comes from the top's measured arrivals, and the engine gives its
+spare slack back for area and power. Three cell targets of the release stay
+open (see the second table).
 
-Release 1.1 is made at that commit: see Release below.
-
-| Target (specification) | Measured | Run |
+| Target | Release 1.1 (signoff-3) | Release 1.2 (signoff-4) |
 |---|---|---|
-| Throughput of the block, at least 8,400 Mb/s | 8,610.1 Mb/s | sign-off bench `workload`, signoff-3 |
-| Cycles per position and engine, at most 640 | 624.38 | sign-off bench `workload`, signoff-3 |
-| About 21,000 cells per engine | 23,605 after synthesis, 37,373 routed | signoff-3 |
-| About 13,000 cells of the top's own | 6,638 after synthesis, 17,005 routed | signoff-3 |
-| Starting utilization 54% (engine), 52% (top) | 54.0% and 52.0% at the floorplan, 61.60% and 52.65% routed | floorplan; `make signoff-utilization`, signoff-3 |
-| Outline near 1.6:1, within the frozen outline | engine 201.3 x 127.4 um (25,655 um2, goal 26,000), top 581.9 x 365.3 um (212,556 um2, goal 216,000) | sign-off goals, signoff-3 |
-| Channels between engines at most 12 um | 10.8 um both ways | floorplan |
-| Setup at SS, derated, extracted | engine +53.3 ps, top +12.0 ps | sign-off slack, signoff-3 |
-| Hold at FF and SS | engine +12.4 ps, top +13.0 ps (both at FF) | sign-off slack, signoff-3 |
-| Flat setup and hold across the hierarchy | no negative slack at SS and FF, func and shift (setup +11.4 ps at SS, hold +13.1 ps at FF) | `make signoff-flat-timing`, sign-off parasitics, signoff-3 |
-| Insertion delay at most 590 ps to every flop and macro clock pin | 495.1 ps at SS, 317.2 ps at FF | `make signoff-clock-insertion`, signoff-3 |
-| Skew at most 100 ps | 94.1 ps at SS (41.9 ps derate, 52.2 ps raw spread), 54.9 ps at FF | as above; split in runs/clock-split-1.1.rst |
-| Maximum transition 60 ps on clock pins | at most 60 ps at every tree pin, every corner and mode | `make signoff-clock-slew`, signoff-3 |
-| Maximum transition 100 ps on data | pass at both levels | sign-off electrical, signoff-3 |
-| SLVT at most 25% of cells | engine 1.68%, top 4.79% | `make signoff-slvt-share`, signoff-3 |
-| Clock trunks on M5-M6 (engine), M6-M7 (top) | no trunk net below its layers beyond pin access (108 and 109 trunk nets) | `make signoff-clock-layers`, signoff-3 |
-| Static IR drop 0.8% engine, 1.2% top, 2% together | engine 0.653%, top 0.700%, both 1.353% (estimates: typical-only SRAM power) | sign-off ir and `make signoff-ir-share`, signoff-3 |
-| Power at the workload (TT) | engine 62.1 mW, top with its engines 276.9 mW (estimates) | sign-off power, signoff-3 |
-| Scan chains of about 1,000 flops at most | 36 chains: 32 of 876 or 877 engine flops, 3 of 879, 1 of 67 (APB) | `make scan-sim-LEVEL`, signoff-3 |
+| Throughput of the block, at least 8,400 Mb/s | 8,610.1 Mb/s | 8,610.1 Mb/s (sign-off bench `workload`) |
+| Cycles per position and engine, at most 640 | 624.38 | 624.38 |
+| Placed cells per engine, at most 32,000 (1.2) | 37,373 | 32,033 (open, 33 over) |
+| Placed cells of the top's own, at most 15,000 (1.2) | 17,005 | 15,885 (open) |
+| Placed cells of the block, at most 143,000 (1.2) | 166,497 | 144,017 (open) |
+| Cells after synthesis, engine and top | 23,605 and 6,638 | 23,557 and 6,634 |
+| Standard-cell area, engine and top | 5,560.0 and 2,541.9 um2 | 5,203.7 and 2,499.7 um2 |
+| Utilization, engine and top | 61.60% and 52.65% | 60.11% and 52.64% |
+| Power at the workload, at most 59.0 mW per engine (1.2) | 62.1 mW | 36.5 mW |
+| Power of the block, at most 263.0 mW (1.2) | 276.9 mW | 161.3 mW |
+| Setup at SS, at least +20 ps engine and +10 ps top (1.2) | +53.3 and +12.0 ps | +57.6 and +35.6 ps |
+| Hold at FF, at least +10 ps at both levels (1.2) | +12.4 and +13.0 ps | +14.1 and +13.3 ps |
+| Flat setup and hold, SS and FF, func and shift | setup +11.4, hold +13.1 ps | setup +32.1, hold +13.3 ps (func and shift) |
+| Flat skew at SS, at most 100 ps (95 ps in 1.2) | 94.1 ps | 85.7 ps (55.3 ps at FF) |
+| Insertion delay at most 590 ps | 495.1 ps | 518.8 ps (337.3 ps at FF) |
+| Clock transition at most 60 ps | met | met at every tree pin, corner and mode |
+| Data transition at most 100 ps | met | met (sign-off electrical) |
+| SLVT at most 25% of cells | 1.68% and 4.79% | 4.05% and 5.29% |
+| Clock trunks on M5-M6 (engine), M6-M7 (top) | 108 and 109 trunk nets, no miss | 155 and 116 trunk nets, no miss |
+| Static IR drop 0.8% engine, 1.2% top, 2% together | 0.653%, 0.700%, 1.353% | 0.459%, 0.573%, 1.032% |
+| Scan chains of about 1,000 flops at most | 36 chains, at most 879 flops | 36 chains, at most 879 flops, linked along the leaves |
+
+The sign-off figures are those of `signoff run` in `make signoff`; the flat
+figures are the project's scripts on sign-off's parasitics in the same run.
+The SRAMs have typical-only models, so every figure through an SRAM,
+power included, is an estimate.
 
 What is closed and what is open:
 
 | Item | State |
 |---|---|
-| Specification, interface, review table (R1 to R21) | written; R11 and R12 open (see the table), R13 closed in release 1.1 |
+| Specification, interface, review table (R1 to R23) | written; R11 and R12 open (see the table); R22 (SRAM clocks) and R23 (engine input hold budget) met in release 1.2 |
 | Reference model, code script, vectors | `make model-check` and `make vectors-check` pass |
-| RTL of both levels at full size, LANES = 32 | frozen at c32753b; scan ports widened to one pair per chain after the freeze (b47b191) |
-| Benches, coverage, mutants | top bench 12 runs, engine bench 11 runs; mutants 86.7% (engine) by the design's own bench; survivors and their proofs in doc/verification.rst |
-| Sign-off of fec_engine | SIGNOFF PASS (signoff-3), and PASS with `--release` at 8250a73 |
-| Sign-off of canberra_fec | SIGNOFF PASS (signoff-3), and PASS with `--release` at 8250a73 |
-| Project's own scripts | all pass, the flat skew at 94.1 ps against 100 ps (signoff-3); nothing pending |
-| Channels carry only the clock, monitor loop and power (R12) | open: signal nets of the reorder and the input bus still cross them; seven attempts in runs/channels.rst |
+| RTL of both levels at full size, LANES = 32 | frozen at c32753b; scan ports widened after the freeze (b47b191); SRAM clock gates added for release 1.2 (ff40f4e), with their reason from the power report |
+| Benches, coverage, mutants | locked at release 1.1; 12 top and 11 engine runs pass; mutants pass in `make signoff`; at `--release` the engine's main bench catches 25 of 30 (pending row in `tb/pending`, `tool:` reason, `make regfile-gate-check` stands in) |
+| Sign-off of fec_engine | SIGNOFF PASS (signoff-4); `--release` FAIL on the mutants row above alone |
+| Sign-off of canberra_fec | SIGNOFF PASS (signoff-4); `--release` FAIL on levels alone, which reads the engine's release verdict |
+| Project's own scripts | all pass (signoff-4) |
+| Cells per engine at most 32,000 | open: 32,033 in the kept design, nine engine designs recorded in runs/recovery-1.2.rst |
+| Cells of the top at most 15,000, block at most 143,000 | open: 15,885 and 144,017; the input bus to pins at both ends of the vertical channel (6,922 slew and fanout repair cells) and the `llr_data` hold (551 buffers) remain; seven top designs recorded |
+| Flow and sign-off correlation at the top | not done: the flow read the top's setup 17.9 ps more optimistic than sign-off (+53.5 against +35.6 ps); the swap stage's 50 ps margin stays |
+| Channels carry only the clock, monitor loop and power (R12) | open, as in release 1.1 |
 | Hand-off views | `make handoff` builds and reads back GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC of both levels |
 
 ## Release
 
-Version 1.1 is the layout of commit 8250a73. From one clean checkout of that
+Version 1.2 is the layout of commit 4698c28. From one clean checkout of that
 commit, with an empty build folder and the locked limits beside it,
-`make signoff SIGNOFF_FLAGS=--record` (run signoff-3) and `make handoff`
-were run, and then `signoff run --release` at both levels: SIGNOFF PASS for
-`fec_engine` and for `canberra_fec`, lock judged, and every project script
-passing (runs/release-1.1.rst). Nothing is open among the specification's
-targets that either the sign-off command or the project's scripts judge.
-The SRAMs have typical-only timing and no layout in the kit, so every figure
-through an SRAM is an estimate and the GDS holds a placeholder for each
-memory. Review rows R11 (engine global route with congested edges) and R12
-(signal nets still in the channels) stay open with their reasons.
+`make signoff SIGNOFF_FLAGS=--record` (run signoff-4) and `make handoff`
+were run, and then `signoff run --release` at both levels
+(runs/release-1.2.rst). `make signoff` gave SIGNOFF PASS at both levels with
+every project script passing. The release runs failed on one item: at
+`--release` only the main bench counts for the engine's mutants, 25 of 30
+(85% needed), because sign-off neither proves nor sets aside a mutant that
+opens a register file's write clock gate; the top's release run fails only
+on reading that verdict. The row stands in `tb/pending` with a `tool:`
+reason, and `make regfile-gate-check` stands in for it. The recorded
+figures, the regenerated pin order and that row were committed after
+4698c28; the commits after it change documents, records and checks only.
 
-Version 1.0 (commit 3991ff6, runs/release-1.0.rst) signed off both levels
-with the flat skew open at 112.7 ps.
+Version 1.1 (commit 8250a73, runs/release-1.1.rst) signed off both levels
+with every target of that release met. Version 1.0 (commit 3991ff6,
+runs/release-1.0.rst) signed off both levels with the flat skew open at
+112.7 ps. Both stay buildable from their commits.
 
 ## Building and testing
 
@@ -101,9 +115,11 @@ The test command is
     make ci
 
 which renders the documents, runs the model checks, both benches, the
-function checks of the sign-off command at both levels, and the flow of the
-engine with equivalence, early sign-off of both levels and the floorplan
-and scan check. `.ci/run` installs what it needs and calls it.
+register file gate check and its self-test, the function checks of the
+sign-off command at both levels, and the flow of the engine to its routed
+netlist with equivalence, early sign-off of both levels, the floorplan and
+scan check and the scan shift simulation. `.ci/run` installs what it needs
+and calls it.
 
 Other targets: `make bench` (the twelve bench runs in the simulator),
 `make bench-4state`, `make engine-bench`, `make synth-LEVEL`,
@@ -111,7 +127,7 @@ Other targets: `make bench` (the twelve bench runs in the simulator),
 `make early-LEVEL`, `make check-floorplan-LEVEL`, `make final-LEVEL`
 (through GDS, ECO stages included), `make signoff-scripts`,
 `make scan-sim-LEVEL`, `make xcheck-LEVEL`, `make cell-kinds`,
-`make mutant-proofs`, `make handoff`, `make insertion-notes`,
+`make mutant-proofs`, `make regfile-gate-check`, `make power-groups`, `make handoff`, `make insertion-notes`,
 `make clock-split`, `make doc-pictures`, `make doc-clock-picture`, and
 `make signoff`, which rebuilds both levels to GDS and runs the sign-off
 command and the project's own scripts (`SIGNOFF_FLAGS=--record` writes the
