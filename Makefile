@@ -11,6 +11,7 @@ all: bench
 
 include model/model.mk
 include tb/bench.mk
+include tb/engine_main_bench.mk
 include tb/regfile_gate.mk
 include tools/tools.mk
 include flow/flow.mk
@@ -34,8 +35,8 @@ signoff-ci:
 	done; exit $$status
 
 # Everything that CI runs
-ci: docs-check model-check vectors-check bench engine-bench regfile-gate-check regfile-gate-check-selftest \
-    signoff-ci ci-flow
+ci: docs-check model-check vectors-check bench engine-bench engine-main-bench regfile-gate-check \
+    regfile-gate-check-selftest signoff-ci ci-flow
 	@echo "ci: all checks ran"
 
 # Build the views, reports and read-backs that chip integration takes, and fail at the end if

@@ -32,43 +32,28 @@
     "sync": true
   },
   "bench": {
-    "top": "canberra_fec_tb",
+    "top": "fec_engine_main_tb",
     "files": [
-      "rtl/canberra_fec.v",
-      "rtl/fec_apb.v",
-      "rtl/fec_monitor.v",
-      "rtl/fec_regs.v",
-      "rtl/fec_reorder.v",
-      "rtl/fec_reset_sync.v",
-      "rtl/fec_shift_control.v",
-      "rtl/fec_sram_256x32.v",
-      "rtl/fec_sram_256x64.v",
-      "rtl/fec_stager.v",
-      "rtl/fec_sync.v",
-      "rtl/fec_top_arbiter.v",
-      "rtl/fec_top_histogram.v",
-      "tb/canberra_fec_tb.sv",
-      "tb/fec_port_assertions.sv"
+      "tb/fec_engine_main_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_engine0",
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=bursts +seed=2",
-      "+test=noise +seed=3",
-      "+test=table +seed=4",
-      "+test=commit +seed=5",
-      "+test=backpressure +seed=6",
-      "+test=reset_core +seed=7",
-      "+test=reset_apb +seed=8",
-      "+test=reset_both +seed=9",
-      "+test=restart +seed=10",
-      "+test=fixed +seed=11",
-      "+test=histogram +seed=12"
+      "+test=engine_workload +seed=1",
+      "+test=engine_gaps +seed=2",
+      "+test=engine_scale +seed=3",
+      "+test=engine_norm +seed=4",
+      "+test=engine_backpressure +seed=5",
+      "+test=engine_restart +seed=6",
+      "+test=engine_reset +seed=7",
+      "+test=engine_gaps +seed=8",
+      "+test=engine_restart +seed=9",
+      "+test=engine_norm +seed=10",
+      "+test=engine_clamp +seed=11",
+      "+test=engine_workload +seed=12 +offer=share"
     ]
   },
   "spec": "doc/plan.rst",

@@ -5,10 +5,14 @@ The block is verified at the ports of ``canberra_fec`` by one self-checking
 testbench, ``canberra_fec_tb``. It reads the vector cases that the reference
 model writes, offers their LLR words on ``llr_``, takes the decoded words on
 ``dec_`` and compares each with the model, and drives the APB registers on
-``pclk``. A second bench, ``fec_engine_tb``, drives one ``fec_engine`` at
-its own ports from the engine cases of the model. The sign-off configuration
-of ``fec_engine`` runs both, the top bench with its mutants and coverage taken
-in ``u_engine0`` and the engine bench on the engine alone.
+``pclk``. Two more benches drive one ``fec_engine`` at its own ports from
+the engine cases of the model. ``fec_engine_tb`` is the port-level engine
+bench, and ``fec_engine_main_tb`` is the engine's main bench in sign-off. The
+main bench makes the same checks and adds a run at the rate that an engine
+sees in the top, which gives the engine's power. The sign-off configuration
+of ``fec_engine`` runs the main bench on the RTL and both netlists, and the
+port-level bench as an extra bench for coverage and mutants. The top bench
+tests the engines in the top's own sign-off.
 
 Two smaller scripts check the netlists. The scan shift simulation pushes a
 pattern through every chain of the placed netlist, and the four-state reset
@@ -22,31 +26,36 @@ All targets run from the repository root. The bench runs in Verilator and in
 the four-state simulator, and the netlist scripts run in the four-state
 simulator.
 
-================================  ================================================
-Target                            What it does
-================================  ================================================
-``make bench``                    the twelve runs in Verilator
-``make bench-inject``             each injected fault of the next section, which
-                                  must fail its run with the expected message
-``make bench-4state``             the twelve runs in four states
-``make bench-4state-inject``      the two faults that only four states can show
-``make engine-bench``             the eleven engine bench runs in Verilator
-``make engine-bench-inject``      each injected fault of the engine bench, which
-                                  must fail its run with the expected message
-``make engine-mutants``           the engine bench runs on each hand-made mutant
-                                  of section Survivors, each of which some run
-                                  must catch
-``make mutant-proofs``            the proofs of section Survivors
-``make mutant-proofs-selftest``   a change that reaches the ports for each proof
-                                  harness, which the proof must refute
-``make scan-sim-fec_engine``      scan shift simulation of the placed engine
-``make scan-sim-canberra_fec``    scan shift simulation of the placed top, with
-                                  the placed engine netlist in each engine
-``make xcheck-fec_engine``        four-state reset check of the synthesized
-                                  engine
-``make xcheck-canberra_fec``      four-state reset check of the synthesized top,
-                                  with the synthesized engine netlist
-================================  ================================================
+==================================  ================================================
+Target                              What it does
+==================================  ================================================
+``make bench``                      the twelve runs in Verilator
+``make bench-inject``               each injected fault of the next section, which
+                                    must fail its run with the expected message
+``make bench-4state``               the twelve runs in four states
+``make bench-4state-inject``        the two faults that only four states can show
+``make engine-bench``               the eleven engine bench runs in Verilator
+``make engine-bench-inject``        each injected fault of the engine bench, which
+                                    must fail its run with the expected message
+``make engine-main-bench``          the twelve runs of the engine's main bench in
+                                    Verilator
+``make engine-main-bench-inject``   each injected fault of the engine's main bench,
+                                    which must fail its run with the expected
+                                    message
+``make engine-mutants``             the engine bench runs on each hand-made mutant
+                                    of section Survivors, each of which some run
+                                    must catch
+``make mutant-proofs``              the proofs of section Survivors
+``make mutant-proofs-selftest``     a change that reaches the ports for each proof
+                                    harness, which the proof must refute
+``make scan-sim-fec_engine``        scan shift simulation of the placed engine
+``make scan-sim-canberra_fec``      scan shift simulation of the placed top, with
+                                    the placed engine netlist in each engine
+``make xcheck-fec_engine``          four-state reset check of the synthesized
+                                    engine
+``make xcheck-canberra_fec``        four-state reset check of the synthesized top,
+                                    with the synthesized engine netlist
+==================================  ================================================
 
 ``scan-sim-selftest-LEVEL`` and ``xcheck-selftest-LEVEL`` run the two scripts
 on a damaged copy of the netlist and pass only when the damage is found.
@@ -260,26 +269,119 @@ second_chain      engine_workload      run and case disagree on a second chain
 none              engine_unknown       an unknown test name
 ================  ===================  =============================================
 
+Engine main bench
+-----------------
+
+``fec_engine_main_tb`` is the engine's main bench in sign-off, which runs it
+on the RTL and on the synthesized and final netlists. It makes every check
+of the port-level bench, with two changes.
+
+A netlist starts from random values or all ones, and its outputs mean
+nothing until the reset has reached every register. The main bench therefore
+judges no output until the first reset has been low for its full 32 cycles or
+has been released. The reset rule applies from the 32nd cycle of the first
+reset, and from the third cycle of any later reset. The port-level bench
+judges the first reset from its third cycle, which holds at RTL only.
+
+The twelfth run offers input and grants output at the rate that one engine
+sees in the top. In a Verilator run of the top bench's workload, seed 1, with
+a copy of the bench that counted the transfers at the ports of ``u_engine0``
+over the 44,714 cycles of the run, the engine took its 960 words one every 6
+cycles, in groups of 48 that began 3 cycles after each start. Its starts came
+626 cycles apart, and ``out_valid`` was high for 1,075 cycles to give 336
+words. The engine decoded from cycle 777 to cycle 12,373 and was idle for the
+rest of the run, while the bench read the histograms. The share run offers a
+word in every sixth cycle and raises ``out_ready`` in every fourth, and
+otherwise drives the ports as engine_workload does. It prints ``FIGURE
+position_cycles``, the mean spacing of the starts from shift 4 to the last.
+
+================================  ==================================================
+Run                               What it adds
+================================  ==================================================
+the eleven runs of the            as in the port-level bench, with the same tests
+port-level bench                  and seeds
+engine_workload, seed 12,         a word offered in every sixth cycle and
+``+offer=share``                  ``out_ready`` high in every fourth; gives the
+                                  engine's power and ``bench_position_cycles``
+================================  ==================================================
+
+In ``make engine-main-bench`` on this revision all twelve runs passed, in
+0.1 s each and 0.5 s for engine_clamp. The share run took 621.64 cycles per
+position, against 626 between the starts of the top's run, and took 2.7
+cycles of ``out_valid`` for each word, against 3.2 in the top. With input in
+every cycle, engine_workload took 546.3 cycles per position. In sign-off's
+netlist simulation (``signoff run signoff/fec_engine.toml --only
+gatesim,power``) all twelve runs passed on the synthesized and the final
+netlist, from three random starts and from all ones.
+
+Sign-off takes the engine's power from the share run, since an engine in the
+top decodes at that rate. The figures below come from the same run, and from
+a copy of the configuration that names the first run as the workload.
+
+===================================  ==========  ==========  ============
+Workload                             Length      Power       Macro power
+===================================  ==========  ==========  ============
+engine_workload, seed 12, share      9,882 ns    63.22 mW    47.49 mW
+engine_workload, seed 1, full rate   9,178 ns    65.74 mW    49.31 mW
+===================================  ==========  ==========  ============
+
+Both lie above the aim of 59.0 mW per engine in the record Buffering, area
+and power recovery for release 1.2. The 36.45 mW of release 1.2 came from the
+top's workload run, in which the engine is idle for three quarters of the
+time.
+
+``make engine-main-bench-inject`` runs every fault of the port-level bench
+on the main bench, and three more. All 25 failed their runs with the
+expected message on this revision. The faults that differ are these.
+
+=====================  ===================  ========================================
+Fault                  Run                  Check that fails
+=====================  ===================  ========================================
+reset_outputs          engine_workload      ``in_ready`` in reset, in the 32nd
+                                            cycle of the first reset
+mon_valid_reset        engine_workload      ``mon_valid`` with no shift waiting, in
+                                            the 32nd cycle of the first reset
+figure_shifts          engine_workload,     position figure, the case seen as 5
+                       ``+offer=share``     shifts long
+none, with             engine_workload      an unknown offer
+``+offer=shared``
+=====================  ===================  ========================================
+
 Coverage and mutants
 --------------------
 
-The coverage figures come from ``signoff run signoff/LEVEL.toml --only
-coverage,mutants`` on the revision before engine_clamp and the load rate
-rule, and were not made again. The mutant figures come from ``signoff run
-signoff/LEVEL.toml --only bench,mutants`` on this revision. The engine
-column counts the top bench and the engine bench together, and the figure of
-the top bench alone, which is what a release counts, follows in brackets.
+The engine's figures come from ``signoff run signoff/fec_engine.toml --only
+design,bench,coverage,mutants`` on this revision. They count the main bench
+and the port-level bench together, and the main bench alone, which is what a
+release counts, gave the same figures. The top's figures come from
+``signoff run signoff/canberra_fec.toml --only coverage,mutants`` and ``--only
+bench,mutants`` on the revision before engine_clamp and the load rate rule,
+and were not made again.
 
 ============================  ==========================  ==========================
 Figure                        fec_engine                  canberra_fec
 ============================  ==========================  ==========================
-Lines                         99.8% (566 of 567)          99.5% (1,072 of 1,077)
-Branches                      99.6% (279 of 280)          99.1% (528 of 533)
-Mutants, all                  28 of 30 (26), 1 proved     27 of 30, 1 set aside
+Lines                         99.8% (572 of 573)          99.5% (1,072 of 1,077)
+Branches                      99.6% (283 of 284)          99.1% (528 of 533)
+Mutants, all                  27 of 30, 1 proved          27 of 30, 1 set aside
                               equivalent
-Mutants, control logic        19 of 20 (17), 2 proved     18 of 20, 3 proved
+Mutants, control logic        19 of 20, 2 proved          18 of 20, 3 proved
                               equivalent                  equivalent
 ============================  ==========================  ==========================
+
+The engine's line and branch left uncovered is the default item of the edge
+ROM. Each bench alone catches the following in the engine's draw, whose 30
+and 20 mutants are the same for all three. The bars are 26 of 30 and 14 of
+20.
+
+===================================  ========  ========  ==============================
+Bench alone                          All       Control   Run
+===================================  ========  ========  ==============================
+top bench, mutants in ``u_engine0``  25 of 30  17 of 20  release 1.2, ``--release``
+port-level engine bench              27 of 30  19 of 20  a copy of the configuration
+                                                         with it as the main bench
+engine main bench                    27 of 30  19 of 20  this revision, as above
+===================================  ========  ========  ==============================
 
 The uncovered lines of the top are a core reset met in the HOLD state of
 the APB side, a HOLD state that waits more than one cycle for the
@@ -290,21 +392,21 @@ the test-mode arm of the reset synchronizer.
 Survivors
 ~~~~~~~~~
 
-In the engine's draw the engine bench catches four mutants that the top
+In the engine's draw the main bench catches four mutants that the top
 bench misses. The sign-off run names the first run that failed.
 
 ==================================  ==================  ==========================
 Mutant                              Run                 Check that fails
 ==================================  ==================  ==========================
-``fec_engine_loader.v:246``,        engine_scale,       load rate, since
-``!loaded`` inverted in             seed 3              ``in_ready`` falls for a
+``fec_engine_loader.v:246``,        engine_norm,        load rate, since
+``!loaded`` inverted in             seed 10             ``in_ready`` falls for a
 ``taken_accept``                                        cycle after each take
 ``fec_engine_lane.v:151``, lane     engine_clamp,       decision words
 24, 15 read as 13 in the R2 clamp   seed 11
-``fec_engine_monitor.v:42``, start  engine_scale,       counts of a shift
-inverted for ``offset``             seed 3
-``fec_engine_monitor.v:47``,        engine_scale,       ``mon_ready`` without
-``norm_pending`` never cleared      seed 3              ``norm_valid``
+``fec_engine_monitor.v:42``, start  engine_restart,     counts of a shift
+inverted for ``offset``             seed 6
+``fec_engine_monitor.v:47``,        engine_norm,        ``mon_ready`` without
+``norm_pending`` never cleared      seed 10             ``norm_valid``
 ==================================  ==================  ==========================
 
 The survivors below remain. Three of them are proved by ``make
@@ -380,7 +482,10 @@ inverted for ``next_offset``        ``norm_offset`` and ``norm_scale`` from one
 ==================================  ==============================================
 
 The last two rows come from the top's draw, in which only the top bench
-runs, since an extra bench must have the top's own top module. The R2 clamp
+runs, since an extra bench must have the top's own top module. For the same
+reason the top bench is not an extra bench of the engine. Sign-off takes no
+instance for an extra bench, so its coverage and mutants would be those of
+the four engines in the top. The R2 clamp
 mutant cannot be caught at the top either. The monitor sends scale fields of
 4 to 8 only, and the model found no stream at those scales in which the clamp
 decides an output (section Engine cases of the vector description). ``make
@@ -390,17 +495,20 @@ lane's ``start_index``, the same script reported the mutant as not caught
 and exited with 1.
 
 Release 1.2 added a clock gate in front of each SRAM, and the engine's draw
-of that release holds one more survivor: ``fec_regfile_64x64.v:24``, the
-enable of a register file's write gate stuck at 1. The write port is then
-clocked in cycles whose write enable is low, and the macro writes nothing in
-them. Sign-off's proof cuts the macro out and its rule for idle RAM pins did
-not take it, so at ``--release`` the engine's main bench catches 25 of 30,
-under the 85% bar, and the row stands in ``tb/pending``. ``make
+holds one more survivor: ``fec_regfile_64x64.v:24``, the enable of a
+register file's write gate stuck at 1. The write port is then clocked in
+cycles whose write enable is low, and the macro writes nothing in them.
+Sign-off's proof cuts the macro out and its rule for idle RAM pins did not
+take it. With the main bench at 27 of 30 the mutant no longer holds the
+engine under the bar, and it stays listed here as a survivor. ``make
 regfile-gate-check`` simulates the register file beside a copy with that
-gate always open for 200,000 cycles of random reads and writes and compares
-their read data. It found no difference on this revision, and its self-test,
-with the copy's gate closed, failed as intended. This is a simulation, not a
-proof.
+gate always open for 200,000 cycles of random reads and writes, 99,680 of
+them reads, and compares their read data. It found no difference on this
+revision, and its self-test, with the copy's gate closed, failed as intended.
+This shows that the model in ``tb/macros`` ignores a write clock whose write
+enable is low. It is a simulation of that model, not a proof, and it says
+nothing of the macro's own behaviour or of the power that the open gate
+costs.
 
 Scan shift simulation
 ---------------------
@@ -490,6 +598,12 @@ What is not checked
   macro are left equivalent by reasoning, without a proof.
 * The engine bench runs in the four-state simulator only by hand. No make
   target or sign-off entry runs it there.
+* The engine's main bench judges the first reset only in its 32nd cycle.
+  The rule from the third cycle of the first reset is checked by the
+  port-level bench at RTL, which a release does not count.
+* The share run spaces offers and grants evenly. It does not follow the
+  top's grant order, and gave 2.7 cycles of ``out_valid`` a word against 3.2
+  in the top.
 * The order in which the reorder grants the engines is not checked, as the
   specification does not fix it.
 * The minimum of four access cycles on APB is not checked. An access made

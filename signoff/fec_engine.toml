@@ -56,15 +56,13 @@ model = ["tb/macros/fakeram7_64x256.v"]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
 
-# the top's own memories, which the top-level bench instantiates around the engine
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/macros/fakeram_256x64.v"]
-[[macro]]
-name = "fakeram7_256x32"
-model = ["tb/macros/fakeram7_256x32.v"]
+# The power run offers input and grants output at one engine's share of the top's stream, a word
+# every 6 cycles and a grant every 4, as the top's workload gives u_engine0. The run with input in
+# every cycle decodes faster than the top can feed an engine, and is kept for function only.
+[power]
+workload = "test=engine_workload,seed=12,offer=share"
 
-# the engine's own bench, which drives the engine ports directly
+# the port-level bench, which judges the first reset from its third edge and runs on the RTL only
 [[extra_bench]]
 top = "fec_engine_tb"
 files = ["tb/fec_engine_tb.sv"]
