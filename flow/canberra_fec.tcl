@@ -122,7 +122,11 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx4* SDFH*_ASAP7_75t_SL ICG* DFF
 set clock_wire_layer M6
 set clock_trunk_layers M6-M7
 set clock_buffers {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set clock_max_skew 30
+# The tree builder spends skew on timing up to this bound. At 30 ps it put the monitor's gated
+# registers 40 ps after the rest of the south band, and the flat skew read 101.7 ps against the
+# 100 ps limit; at 15 ps the band's late arrivals span 17 ps (record Flow and sign-off
+# correlation).
+set clock_max_skew 15
 set clock_cluster_diameter 60
 set clock_buffer_distance 100
 set clock_gate_cell ICGx4_ASAP7_75t_R
@@ -161,14 +165,20 @@ set hold_margin {SS 10 FF 20}
 
 # routing
 set routing_adjustment 0.25
+# Hold on the routes is repaired on sign-off's extraction, which the flow reads within 0.3 ps at
+# FF, with 5 ps in hand for the wires that the repair routes anew. Release 1.2's layouts kept
+# 14.1 ps (engine) and 13.3 ps (top) at sign-off with it. A margin of 10 ps added 478 cells to
+# each engine (698 against 220) and moved no sign-off figure to the target's side.
 set eco_hold_margin 5
 set clock_slew_aim 55
 set channel_pins {clk rst_n cfg_* norm_* mon_*}
 set vt_swap_cells {BUF*_ASAP7_75t_SL SDFH*_ASAP7_75t_SL}
-# Swap for 50 ps in hand: sign-off's extraction read the reorder's select path 25 ps slower
-# than the flow's (-14.8 ps against +10.1 ps on the same layout), and an engine's out_valid to a
-# capture gate 25 ps slower on the hub distribution (+0.8 ps against +25.6 ps).
-set vt_swap_margin 50
+# The routed stages time on sign-off's extraction, read ahead of the constraints, and agree with
+# sign-off within 1 ps on its 20 worst paths (record Flow and sign-off correlation). Swaps and the
+# routed repair after them aim at the top's 10 ps setup target with 10 ps in hand, since the
+# repair times its new buffers on estimated wires until the final extraction.
+set vt_swap_margin 20
+set setup_eco_margin 20
 
 # finish
 set filler_cells {

@@ -5,16 +5,15 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/stages.tcl
 open_stage $results/route/5_route.odb
 set ::clock_tree_built 1
+
+# Read the routed wires before the constraints, whose port budgets count from the registers'
+# clock arrivals on them.
+read_spef $::env(FLOW_SPEF)
 read_mode_sdc func $::env(FLOW_SDC_FUNC)
 set_dont_use [concat $dont_use $tree_dont_use]
 run_hook repair
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_trunk_layers
-
-# time on the extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/route/5_2_eco_before_$corner.spef
-read_spef $results/route/5_2_eco_before_$corner.spef
 report_stage "detailed route, extracted" $results/route/5_2_eco.before.rpt
 
 # route the changes incrementally
@@ -62,43 +61,7 @@ repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_connect
 global_route -end_incremental
-detailed_route -output_drc $results/route/5_2_eco.drc.rpt -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer -droute_end_iter 64 -verbose 1
+route_changes $results/route/5_2_eco.drc.rpt
 
-# Route the nets that the markers left name once more from nothing, as wires that the router
-# keeps can hem in a pin.
-for {set round 1} {$round <= 2} {incr round} {
-    set handle [open $results/route/5_2_eco.drc.rpt]
-    set matches [regexp -all -inline -- {net:(\S+)} [read $handle]]
-    close $handle
-    set names [lsort -unique [lmap {match name} $matches {set name}]]
-    if {[llength $names] == 0} {
-        break
-    }
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "round $round: routing [llength $names] nets again: $names"
-    detailed_route -output_drc $results/route/5_2_eco.drc.rpt -bottom_routing_layer $min_routing_layer \
-        -top_routing_layer $max_routing_layer -droute_end_iter 64 -verbose 1
-}
-
-# count the markers left
-set handle [open $results/route/5_2_eco.drc.rpt]
-set markers [regexp -all -- {violation type:} [read $handle]]
-close $handle
-puts "routing markers left after the repair: $markers"
-
-# time the repaired database
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/route/5_2_eco_$corner.spef
-read_spef $results/route/5_2_eco_$corner.spef
-report_clock_tree $results/route/5_2_eco.clock.rpt
-report_stage "hold repaired at $corner on the routes, extracted" $results/route/5_2_eco.rpt
-report_checks -path_delay min -group_path_count 20 -fields {fanout capacitance slew} \
-    -format full_clock > $results/route/5_2_eco.hold_paths.rpt
-
+# The next stage times the repaired database on its own extraction.
 write_stage $results/route/5_2_eco

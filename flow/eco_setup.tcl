@@ -4,15 +4,14 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/stages.tcl
 open_stage $results/route/5_2_eco.odb
 set ::clock_tree_built 1
+
+# Read the routed wires before the constraints, whose port budgets count from the registers'
+# clock arrivals on them.
+read_spef $::env(FLOW_SPEF)
 read_mode_sdc func $::env(FLOW_SDC_FUNC)
 set_dont_use [concat $dont_use $tree_dont_use]
 run_hook repair
 set_propagated_clock [all_clocks]
-
-# time on the extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/route/5_3_setup_before_$corner.spef
-read_spef $results/route/5_3_setup_before_$corner.spef
 report_stage "hold repaired, extracted" $results/route/5_3_setup.before.rpt
 
 # Swap the cells of paths that still miss the setup margin to SLVT within their footprints, so
@@ -47,6 +46,18 @@ if {[info exists vt_swap_cells]} {
     puts "threshold swaps that changed a cell's size, taken back to its own size: $resized"
 }
 report_stage "setup repaired by threshold swaps" $results/route/5_3_setup.rpt
+
+# Repair what the swaps left under the margin with sizes and buffers, and route the changes.
+if {[info exists setup_eco_margin] && [sta::worst_slack -max] < $setup_eco_margin} {
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_trunk_layers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_eco_margin
+    detailed_placement
+    global_connect
+    global_route -end_incremental
+    route_changes $results/route/5_3_setup.drc.rpt
+    report_stage "setup repaired on the routes" $results/route/5_3_setup.rpt
+}
 report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} \
     -format full_clock > $results/route/5_3_setup.paths.rpt
 

@@ -10,9 +10,9 @@ file mkdir $handoff
 # Time with the built tree and this corner's extracted wires, from constraints without driving
 # cells.
 set ::clock_tree_built 1
+read_spef $::env(FLOW_VIEW_PARASITICS)
 read_mode_sdc func $::env(FLOW_SDC_VIEW)
 set_propagated_clock [all_clocks]
-read_spef $::env(FLOW_VIEW_PARASITICS)
 
 # write the timing view
 write_timing_model -library_name ${top_module}_$corner -cell_name $top_module $handoff/${top_module}_$corner.lib

@@ -53,17 +53,5 @@ detailed_route -output_drc $results/route/5_route.drc.rpt -bottom_routing_layer 
 set antennas [check_antennas -report_file $results/route/5_route.antenna.rpt]
 puts "antenna violations after detailed routing: $antennas"
 
-# time on the extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/route/5_route_$corner.spef
-read_spef $results/route/5_route_$corner.spef
-
-report_clock_tree $results/route/5_route.clock.rpt
-report_stage "detailed route, extracted" $results/route/5_route.rpt
-report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} \
-    -format full_clock > $results/route/5_route.paths.rpt
-report_checks -path_delay min -group_path_count 20 -fields {fanout capacitance slew} \
-    -format full_clock > $results/route/5_route.hold_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/route/5_route.limits.rpt
-
+# The next stage times the routes on their own extraction.
 write_stage $results/route/5_route

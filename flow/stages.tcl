@@ -107,3 +107,35 @@ proc repair_limits {} {
         set_case_analysis 0 [get_ports $port]
     }
 }
+
+# Route the changes of a repair in detail. Nets that the markers name are routed once more from
+# nothing, as wires that the router keeps can hem in a pin.
+proc route_changes {drc_report} {
+    set block [ord::get_db_block]
+    detailed_route -output_drc $drc_report -bottom_routing_layer $::min_routing_layer \
+        -top_routing_layer $::max_routing_layer -droute_end_iter 64 -verbose 1
+    for {set round 1} {$round <= 2} {incr round} {
+        set handle [open $drc_report]
+        set matches [regexp -all -inline -- {net:(\S+)} [read $handle]]
+        close $handle
+        set names [lsort -unique [lmap {match name} $matches {set name}]]
+        if {[llength $names] == 0} {
+            break
+        }
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "round $round: routing [llength $names] nets again: $names"
+        detailed_route -output_drc $drc_report -bottom_routing_layer $::min_routing_layer \
+            -top_routing_layer $::max_routing_layer -droute_end_iter 64 -verbose 1
+    }
+
+    # count the markers left
+    set handle [open $drc_report]
+    set markers [regexp -all -- {violation type:} [read $handle]]
+    close $handle
+    puts "routing markers left after the repair: $markers"
+}

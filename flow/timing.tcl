@@ -5,13 +5,12 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/stages.tcl
 open_stage $results/final/6_final.odb
 set ::clock_tree_built 1
+
+# Read the extracted wires before the constraints, whose port budgets count from the registers'
+# clock arrivals on them.
+read_spef $::env(FLOW_SPEF)
 read_mode_sdc func $::env(FLOW_SDC_FUNC)
 set_propagated_clock [all_clocks]
-
-# extract the wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/final/6_final_$corner.spef
-read_spef $results/final/6_final_$corner.spef
 
 # report the tree, the slack and the limits
 set stem $results/final/6_final_$corner

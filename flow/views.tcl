@@ -5,12 +5,12 @@ source [file dirname [info script]]/common.tcl
 set source_stage $::env(FLOW_VIEW_SOURCE)
 open_stage $source_stage
 
-# Time with the built tree and the extracted wires of this corner, from constraints without
+# Time with the built tree and the extracted wires, read ahead of the constraints, which have no
 # driving cells.
 set ::clock_tree_built 1
+read_spef $::env(FLOW_VIEW_PARASITICS)
 read_mode_sdc func $::env(FLOW_SDC_VIEW)
 set_propagated_clock [all_clocks]
-read_spef $::env(FLOW_VIEW_PARASITICS)
 
 # write the views
 file mkdir $results/views
