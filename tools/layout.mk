@@ -50,10 +50,13 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval final-$(level): $(BUILD)/$(level)/final/
     $(BUILD)/%/place/3_1_global.sha256 $(BUILD)/%/place/3_1_global.odb \
     $(BUILD)/%/place/3_place.sha256 $(BUILD)/%/place/3_place.odb $(BUILD)/%/place/3_place.def \
     $(BUILD)/%/cts/4_1_tree.sha256 $(BUILD)/%/cts/4_1_tree.odb $(BUILD)/%/cts/4_cts.sha256 $(BUILD)/%/cts/4_cts.odb \
-    $(BUILD)/%/route/5_route.sha256 $(BUILD)/%/route/5_route.odb \
-    $(BUILD)/%/route/5_2_eco.sha256 $(BUILD)/%/route/5_2_eco.odb \
+    $(BUILD)/%/route/5_route.sha256 $(BUILD)/%/route/5_route.odb $(BUILD)/%/route/5_route.def \
+    $(BUILD)/%/route/5_route.ext.sha256 $(BUILD)/%/route/5_route.spef \
+    $(BUILD)/%/route/5_2_eco.sha256 $(BUILD)/%/route/5_2_eco.odb $(BUILD)/%/route/5_2_eco.def \
+    $(BUILD)/%/route/5_2_eco.ext.sha256 $(BUILD)/%/route/5_2_eco.spef \
     $(BUILD)/%/route/5_3_setup.sha256 $(BUILD)/%/route/5_3_setup.odb \
     $(BUILD)/%/final/6_final.sha256 $(BUILD)/%/final/6_final.odb $(BUILD)/%/final/6_final.def \
+    $(BUILD)/%/final/6_final.ext.sha256 $(BUILD)/%/final/6_final.spef \
     $(BUILD)/%/final/6_final_SS.sha256 $(BUILD)/%/final/6_final_FF.sha256 $(BUILD)/%/final/6_final_TT.sha256 \
     $(BUILD)/%/final/6_final_SS.spef $(BUILD)/%/final/6_final_FF.spef $(BUILD)/%/final/6_final_TT.spef \
     $(ENGINE_VIEWS)/%.sha256
@@ -122,18 +125,22 @@ $(BUILD)/%/route/5_route.sha256: $(BUILD)/%/cts/4_cts.odb FORCE
 	    $(call layout_views,$*),$(LAYOUT_VERSION))
 $(BUILD)/%/route/5_route.odb: $(BUILD)/%/route/5_route.sha256
 	$(call run_layout,$*,route)
-$(BUILD)/%/route/5_2_eco.sha256: $(BUILD)/%/route/5_route.odb FORCE
-	$(call content_stamp,$@,$(call layout_common,$*) $(FLOW)/eco.tcl $(FLOW)/stages.tcl $(call layout_sdc,$*) $< \
-	    $(call layout_views,$*),$(LAYOUT_VERSION))
+$(BUILD)/%/route/5_route.def: $(BUILD)/%/route/5_route.odb
+	@test -f $@
+$(BUILD)/%/route/5_2_eco.sha256: $(BUILD)/%/route/5_route.odb $(BUILD)/%/route/5_route.spef FORCE
+	$(call content_stamp,$@,$(call layout_common,$*) $(FLOW)/eco.tcl $(FLOW)/stages.tcl $(call layout_sdc,$*) \
+	    $(filter-out FORCE,$^) $(call layout_views,$*),$(LAYOUT_VERSION))
 $(BUILD)/%/route/5_2_eco.odb: $(BUILD)/%/route/5_2_eco.sha256
-	$(call run_layout,$*,eco)
+	$(call run_layout,$*,eco,FLOW_SPEF=$(BUILD)/$*/route/5_route.spef)
+$(BUILD)/%/route/5_2_eco.def: $(BUILD)/%/route/5_2_eco.odb
+	@test -f $@
 
 # setup repair by threshold swaps at the slow corner on the routes
-$(BUILD)/%/route/5_3_setup.sha256: $(BUILD)/%/route/5_2_eco.odb FORCE
-	$(call content_stamp,$@,$(call layout_common,$*) $(FLOW)/eco_setup.tcl $(FLOW)/stages.tcl $(call layout_sdc,$*) $< \
-	    $(call layout_views,$*),$(LAYOUT_VERSION))
+$(BUILD)/%/route/5_3_setup.sha256: $(BUILD)/%/route/5_2_eco.odb $(BUILD)/%/route/5_2_eco.spef FORCE
+	$(call content_stamp,$@,$(call layout_common,$*) $(FLOW)/eco_setup.tcl $(FLOW)/stages.tcl $(call layout_sdc,$*) \
+	    $(filter-out FORCE,$^) $(call layout_views,$*),$(LAYOUT_VERSION))
 $(BUILD)/%/route/5_3_setup.odb: $(BUILD)/%/route/5_3_setup.sha256
-	$(call run_layout,$*,eco_setup)
+	$(call run_layout,$*,eco_setup,FLOW_SPEF=$(BUILD)/$*/route/5_2_eco.spef)
 
 # fill and the final database, DEF and netlist
 $(BUILD)/%/final/6_final.sha256: $(BUILD)/%/route/5_3_setup.odb FORCE
@@ -143,13 +150,31 @@ $(BUILD)/%/final/6_final.odb: $(BUILD)/%/final/6_final.sha256
 $(BUILD)/%/final/6_final.def $(BUILD)/%/final/6_final.v: $(BUILD)/%/final/6_final.odb
 	@test -f $@
 
-# timing of the final database and its parasitics, one corner a session
+# Extract the routed stages from their DEF as sign-off does, in openroad, since the router's
+# extraction was seen to read other capacitances (record Flow and sign-off correlation). The
+# rules hold one model, so the corners share the final parasitics.
+define extraction
+$(BUILD)/%/$(1).ext.sha256: $(BUILD)/%/$(1).def $(FLOW)/extract.tcl FORCE
+	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^) $$(call layout_blocks,$$*),openroad -version)
+$(BUILD)/%/$(1).spef: $(BUILD)/%/$(1).ext.sha256
+	cd $(ROOT) && set -o pipefail && FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(LAYOUT_THREADS) \
+	    EXTRACT_DEF=$(BUILD)/$$*/$(1).def EXTRACT_SPEF=$$@ \
+	    EXTRACT_LEFS="$(foreach flavour,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	        $(wildcard $(PLATFORM_LEF)/fake*.lef) $$(filter %.lef,$$(call layout_blocks,$$*))" \
+	    openroad -exit -no_init flow/extract.tcl 2>&1 | tee $(BUILD)/$$*/logs/extract_$(notdir $(1)).log
+	@test -s $$@
+endef
+$(foreach stage,route/5_route route/5_2_eco final/6_final,$(eval $(call extraction,$(stage))))
+
+# timing of the final database, one corner a session
 define final_timing
-$(BUILD)/%/final/6_final_$(1).sha256: $(BUILD)/%/final/6_final.odb FORCE
+$(BUILD)/%/final/6_final_$(1).spef: $(BUILD)/%/final/6_final.spef
+	cp $$< $$@
+$(BUILD)/%/final/6_final_$(1).sha256: $(BUILD)/%/final/6_final.odb $(BUILD)/%/final/6_final_$(1).spef FORCE
 	$$(call content_stamp,$$@,$$(call layout_common,$$*) $(FLOW)/timing.tcl $(FLOW)/stages.tcl \
-	    $$(call layout_sdc,$$*) $$< $$(call layout_views,$$*),$(LAYOUT_VERSION))
-$(BUILD)/%/final/6_final_$(1).rpt $(BUILD)/%/final/6_final_$(1).spef: $(BUILD)/%/final/6_final_$(1).sha256
-	$$(call run_layout,$$*,timing,FLOW_CORNER=$(1),_$(1))
+	    $$(call layout_sdc,$$*) $$(filter-out FORCE,$$^) $$(call layout_views,$$*),$(LAYOUT_VERSION))
+$(BUILD)/%/final/6_final_$(1).rpt: $(BUILD)/%/final/6_final_$(1).sha256
+	$$(call run_layout,$$*,timing,FLOW_CORNER=$(1) FLOW_SPEF=$(BUILD)/$$*/final/6_final_$(1).spef,_$(1))
 $(BUILD)/%/final/6_final_$(1).clock.rpt: $(BUILD)/%/final/6_final_$(1).rpt
 	@test -f $$@
 endef

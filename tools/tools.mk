@@ -14,3 +14,4 @@ FORCE:
 include $(ROOT)/tools/synth.mk
 include $(ROOT)/tools/eqcheck.mk
 -include $(ROOT)/tools/layout.mk
+-include $(ROOT)/tools/correlation.mk
