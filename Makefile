@@ -36,7 +36,7 @@ signoff-ci:
 
 # Everything that CI runs
 ci: docs-check model-check vectors-check bench engine-bench engine-main-bench regfile-gate-check \
-    regfile-gate-check-selftest signoff-ci ci-flow
+    regfile-gate-check-selftest flow-correlation-selftest signoff-ci ci-flow
 	@echo "ci: all checks ran"
 
 # Build the views, reports and read-backs that chip integration takes, and fail at the end if

@@ -14,16 +14,15 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Hold budget of every port
-# The engine's clock has 260 ps of insertion at SS, late derated, which is
-# 260 / 1.1235 = 231 ps without derate. The top's flops are clocked from the
-# hub that drives the engines' clk pins, balanced to the same 231 ps, and share
-# nothing below the hub with the engine's branch. Hold launches on the early
-# branch (0.95) and captures on the late one (1.1235), which opens
-# 231 x (1.1235 - 0.95) = 40 ps in either direction. At FF the spread is
-# 1.05 - 0.95 on a shorter tree, so SS sets it. A minimum delay of -40 ps
-# leaves those 40 ps to the engine's own paths.
-set hold_spread 40
+# Hold budget of the scan inputs and outputs
+# Flat timing of release 1.2 puts the earliest scan_in 10.1 ps (SS) and
+# 3.4 ps (FF) before the engines' mean clock arrival, and needs out_data held
+# 31.8 ps (SS) and 12.1 ps (FF) after it, mon_* 15.9 ps and less, with the
+# clock path that the engine and the top share credited. A minimum delay of
+# -40 ps covers each of these by at least 8 ps. Budgets cut closer moved the
+# engine's clock tree and cost more cells than they saved (record Engine port
+# hold budgets for release 1.2.1).
+set boundary_hold 40
 set setup_share [expr {$period / 2.0}]
 
 # Hold budget of the functional inputs
@@ -31,22 +30,20 @@ set setup_share [expr {$period / 2.0}]
 # (FF) and 121 ps (SS) after the mean clock arrival at the engine's
 # registers, as the top's timing of release 1.1 gives with its own extracted
 # wires (the earliest rst_n at FF, in_data 99 ps). A minimum delay of 0 ps
-# keeps all of that for a rebuilt top, whose paths flat timing checks. The
-# scan inputs keep the spread, since the top's scan ports reach the engines
-# 27 ps (FF) and 59 ps (SS) before that arrival.
+# keeps all of that for a rebuilt top, whose paths flat timing checks.
 set input_hold 0
 
 # Input bus from the stager
 set_input_delay {*}$outside -max $setup_share [get_ports {in_data in_valid}]
 set_input_delay {*}$outside -min $input_hold [get_ports {in_data in_valid}]
 set_output_delay {*}$outside -max $setup_share [get_ports in_ready]
-set_output_delay {*}$outside -min -$hold_spread [get_ports in_ready]
+set_output_delay {*}$outside -min -$boundary_hold [get_ports in_ready]
 
 # Decision bus to the reorder
 set_input_delay {*}$outside -max $setup_share [get_ports out_ready]
 set_input_delay {*}$outside -min $input_hold [get_ports out_ready]
 set_output_delay {*}$outside -max $setup_share [get_ports {out_data out_valid}]
-set_output_delay {*}$outside -min -$hold_spread [get_ports {out_data out_valid}]
+set_output_delay {*}$outside -min -$boundary_hold [get_ports {out_data out_valid}]
 
 # Monitor loop
 set loop_inputs [get_ports {norm_offset norm_scale norm_valid cfg_start cfg_restart}]
@@ -54,7 +51,7 @@ set loop_outputs [get_ports {mon_unsat mon_corrected mon_valid mon_ready}]
 set_input_delay {*}$outside -max $setup_share $loop_inputs
 set_input_delay {*}$outside -min $input_hold $loop_inputs
 set_output_delay {*}$outside -max $setup_share $loop_outputs
-set_output_delay {*}$outside -min -$hold_spread $loop_outputs
+set_output_delay {*}$outside -min -$boundary_hold $loop_outputs
 
 # Synchronized reset from the top
 set_input_delay {*}$outside -max $setup_share [get_ports rst_n]
@@ -62,6 +59,6 @@ set_input_delay {*}$outside -min $input_hold [get_ports rst_n]
 
 # Scan chain
 set_input_delay {*}$outside -max $setup_share [get_ports {scan_en scan_in}]
-set_input_delay {*}$outside -min -$hold_spread [get_ports {scan_en scan_in}]
+set_input_delay {*}$outside -min -$boundary_hold [get_ports {scan_en scan_in}]
 set_output_delay {*}$outside -max $setup_share [get_ports scan_out]
-set_output_delay {*}$outside -min -$hold_spread [get_ports scan_out]
+set_output_delay {*}$outside -min -$boundary_hold [get_ports scan_out]

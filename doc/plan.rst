@@ -648,8 +648,8 @@ enables are high in 4 to 24% of the workload's cycles.
 Budget                                      Value
 ==========================================  ==================================
 Insertion delay, every flop and macro       590 ps: top ``clk`` to engine
-clock pin, SS derated                       ``clk`` pin 280 ps, engine internal
-                                            270 ps, 40 ps spare
+clock pin, SS derated                       ``clk`` pin 240 ps, engine internal
+                                            330 ps, 20 ps spare
 Skew, all sinks of the block, flat at SS    100 ps: about 41 ps of derate
                                             that the engines' insertion sets,
                                             about 59 ps of raw spread for the
@@ -675,24 +675,26 @@ Top port delays                             ``llr_`` and ``dec_`` inputs
 Engine ports                                registered on both sides; half a
                                             period each way for setup; for
                                             hold 0 ps on the functional
-                                            inputs, from the top's measured
-                                            arrivals, and -40 ps, the derate
-                                            spread, on scan inputs and outputs
+                                            inputs and -40 ps on scan inputs
+                                            and outputs, each inside the
+                                            top's measured arrivals and
+                                            captures at SS and FF
 Throughput                                  640 cycles per position and
                                             engine; 8,400 Mb/s for the block
 ==========================================  ==================================
 
-The insertion split follows the clock trees as built, whose figures the run
-record Clock trees of the top and the engine gives. The engine's tree needs a
-little more than 260 ps below its ``clk`` pin, and the top reaches the engine
-pins well inside its share, so the top gives 10 ps of its share to the engine
-and 10 ps to the spare. In release 1.2 the engine's tree balances the SRAMs'
-clock gates, and its deepest sink lies 308.6 ps below its pin at SS, 39 ps
-over its share, while the top reaches the engine pins in about 210 ps, 70 ps
-inside its share. The largest insertion, 518.8 ps, stays within the 590 ps
-(run signoff-4). The derate share of the skew is what the late and
-early derates leave on the branches that two sinks do not share, and it
-grows with the insertion.
+The insertion split follows the clock trees of release 1.2 (run signoff-4).
+The engine's tree balances the SRAMs' clock gates, and its deepest sink lies
+308.6 ps below its ``clk`` pin at SS. The top reaches the engine pins in
+208.4 ps to 210.2 ps. The engine's share of 330 ps keeps 21 ps over its
+tree, and the top's share of 240 ps keeps 30 ps over its path to the pins,
+because that path follows the trunk along the channels and moves with the
+top's floorplan, while the engine's tree is closed on its own. The other
+20 ps are spare. The largest insertion, 518.8 ps, stays within the 590 ps.
+The timing scripts and the integration notes read the limit and both shares
+from ``constraints/insertion_split.txt``. The derate share of the skew is
+what the late and early derates leave on the branches that two sinks do not
+share, and it grows with the insertion.
 
 Clock skew budget
 ~~~~~~~~~~~~~~~~~

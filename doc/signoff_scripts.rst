@@ -53,8 +53,10 @@ that two sinks do not share, which is the part of the skew budget that the
 levels do not hold on their own.
 
 The script also prints the shares of the budget. For each engine it gives the
-insertion at its ``clk`` pin (280 ps), the insertion below that pin (270 ps)
-and the spread of the late arrivals at its sinks (30 ps). These shares are
+insertion at its ``clk`` pin against the top's share, the insertion below
+that pin against the engine's share, and the spread of the late arrivals at
+its sinks (30 ps). The insertion limit and both shares come from
+``constraints/insertion_split.txt``, and the script cannot run without it. These shares are
 printed as within or over budget and do not fail the script. The insertion at
 each engine's ``clk`` pin at SS is written to
 ``build/scripts/engine_clock_pins.tsv`` for the blocks around the engines.

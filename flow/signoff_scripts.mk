@@ -156,18 +156,26 @@ signoff-ir-share:
 	    --top-report $(BUILD)/signoff/canberra_fec_full/report.json
 
 # Run a timing script on the probe design and expect the given exit code. The engines read
-# probe_engine.spef unless another file of the probe is named.
-# $(call run_probe,SCRIPT,VARIANT,EXIT[,ENGINE_SPEF])
+# probe_engine.spef unless another file of the probe is named, and the insertion split comes
+# from the committed file unless the probe's broken split is asked for.
+# $(call run_probe,SCRIPT,VARIANT,EXIT[,ENGINE_SPEF[,broken_split]])
 define run_probe
-	@cd $(ROOT) && probe=$(SCRIPTS_OUT)/probe/$(2) && out=$$probe/$(1)$(if $(4),_$(4)) && \
+	@cd $(ROOT) && probe=$(SCRIPTS_OUT)/probe/$(2) && out=$$probe/$(1)$(if $(4),_$(4))$(if $(5),_$(5)) && \
 	    SIGNOFF_MODE=func SIGNOFF_CORNER=SS SIGNOFF_ROLE=slow CHECK_TOP=probe_top \
 	    CHECK_NETLISTS="$$probe/probe_engine.v $$probe/probe_top.v" \
 	    CHECK_PARASITICS=". $$probe/probe_top.spef $(foreach engine,$(SCRIPT_ENGINES),$(engine) $$probe/$(or $(4),probe_engine).spef)" \
 	    CHECK_PARASITIC_KIND=probe CHECK_SDC=$$probe/probe.sdc CHECK_OUT=$$out CHECK_ENGINES="$(SCRIPT_ENGINES)" \
+	    $(if $(5),INSERTION_SPLIT=$(SCRIPTS_OUT)/probe/$(5).txt) \
 	    timeout 300 $(SIGNOFF_TIMER) $(SCRIPTS)/$(1).tcl > $$out.log 2>&1; \
 	    status=$$?; grep '^check:' $$out.log; \
-	    if [ $$status -eq $(3) ]; then echo "self-test $(1) on the $(2) probe$(if $(4), with $(4).spef in the engines): exit $$status as expected"; \
-	    else echo "self-test $(1) on the $(2) probe$(if $(4), with $(4).spef in the engines): exit $$status, expected $(3)"; exit 1; fi
+	    if [ $$status -eq $(3) ]; then echo "self-test $(1) on the $(2) probe$(if $(4), with $(4).spef in the engines)$(if $(5), with the $(subst _, ,$(5))): exit $$status as expected"; \
+	    else echo "self-test $(1) on the $(2) probe$(if $(4), with $(4).spef in the engines)$(if $(5), with the $(subst _, ,$(5))): exit $$status, expected $(3)"; exit 1; fi
+endef
+
+# Write an insertion split whose top share carries a unit, which the readers must refuse
+define write_broken_split
+	@mkdir -p $(SCRIPTS_OUT)/probe
+	@printf 'insertion_limit 590\ntop_share 240 ps\nengine_share 330\n' > $(SCRIPTS_OUT)/probe/broken_split.txt
 endef
 
 signoff-scripts-selftest:
@@ -177,6 +185,8 @@ signoff-scripts-selftest:
 	$(call run_probe,clock_slew,bad,1)
 	$(call run_probe,clock_insertion,good,0)
 	$(call run_probe,clock_insertion,bad,1)
+	$(call write_broken_split)
+	$(call run_probe,clock_insertion,good,2,,broken_split)
 	$(call run_probe,flat_timing,good,0)
 	$(call run_probe,flat_timing,bad,1)
 	$(call run_probe,flat_timing,good,2,probe_top)

@@ -60,3 +60,8 @@ Records
 * ``recovery-1.2.rst``: the engine and top designs of the recovery for
   release 1.2.
 * ``release-1.2.rst``: the release runs of version 1.2.
+* ``budgets-1.2.1.rst``: the engine port hold budgets from flat timing of
+  release 1.2, their hold buffers, and the clock insertion split.
+* ``correlation-1.2.1.rst``: the flow's slack against sign-off's at the 20
+  worst endpoints of each level, before and after the flow times on
+  sign-off's extraction.

@@ -15,9 +15,9 @@ name = "shift"
 sdc = ["constraints/fec_engine.shift.sdc"]
 
 # engine ports: half a period each way for setup; for hold 0 ps on the functional inputs, which
-# the top's measured arrivals leave 83 ps clear, and -40 ps (the derate spread) on the scan inputs
-# and every output, as derived in constraints/fec_engine.ports.tcl; the locked limits name no
-# engine port
+# the top's measured arrivals leave 83 ps clear, and -40 ps on the scan inputs and every output,
+# at least 8 ps inside the top's measured arrivals and captures, as derived in
+# constraints/fec_engine.ports.tcl; the locked limits name no engine port
 [[timing.port]]
 name = "*"
 modes = ["func"]

@@ -2,8 +2,9 @@
 
 source [file join [file dirname [info script]] .. signoff timing_setup.tcl]
 
-set port_limit 590.0
-set engine_limit 270.0
+set shares [insertion_split]
+set port_limit [dict get $shares insertion_limit]
+set engine_limit [dict get $shares engine_share]
 set memory_masters {fakeram* fakeregfile*}
 set engines $::env(CHECK_ENGINES)
 set level $::env(CHECK_TOP)

@@ -14,9 +14,8 @@ ENGINE = "fec_engine"
 TOP = "canberra_fec"
 PORTS = ("clk", "pclk")
 ENGINE_PORT = "clk"
-PORT_LIMIT = 590.0
-TOP_SHARE = 280.0
-ENGINE_SHARE = 270.0
+SPLIT_FILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "constraints", "insertion_split.txt")
+SPLIT_KEYS = ("insertion_limit", "top_share", "engine_share")
 PIN_LINE = re.compile(r"^check: (\S+)\s+clk pin at (-?\d+\.\d) ps late, (-?\d+\.\d) ps early from (\S+)"
                       r"\s+\[(\w+) parasitics ")
 PASS_LINE = re.compile(r"^check: PASS clock insertion of (\w+), mode (\w+), corner (\w+), .*\[(\w+) parasitics ")
@@ -24,6 +23,34 @@ PASS_LINE = re.compile(r"^check: PASS clock insertion of (\w+), mode (\w+), corn
 
 class Failed(Exception):
     pass
+
+
+# the insertion limit and the top's and the engine's shares, in ps
+def read_split(path):
+    if not os.path.isfile(path):
+        raise Failed("no insertion split %s" % path)
+    split = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            fields = line.split()
+            try:
+                if len(fields) != 2 or fields[0] not in SPLIT_KEYS or fields[0] in split:
+                    raise ValueError
+                value = float(fields[1])
+                if not value > 0:
+                    raise ValueError
+            except ValueError:
+                raise Failed("insertion split %s line %d: unparsed line '%s'" % (path, number, line))
+            split[fields[0]] = value
+    absent = [key for key in SPLIT_KEYS if key not in split]
+    if absent:
+        raise Failed("insertion split %s: no %s" % (path, ", ".join(absent)))
+    if split["top_share"] + split["engine_share"] > split["insertion_limit"]:
+        raise Failed("insertion split %s: the shares exceed the limit" % path)
+    return split
 
 
 # rows of a joined insertion table, keyed by level, mode, corner and start point
@@ -155,7 +182,7 @@ def paragraph(text):
     return textwrap.wrap(text, width=78, break_on_hyphens=False) + [""]
 
 
-def compose(signoff, flow, signoff_pins, flow_pins, modes, corners, engines):
+def compose(signoff, flow, signoff_pins, flow_pins, modes, corners, engines, split):
     mode = modes[0]
     slow, fast = "SS", "FF"
     lines = []
@@ -183,7 +210,8 @@ def compose(signoff, flow, signoff_pins, flow_pins, modes, corners, engines):
     text = ("``clk`` reaches %s sinks, of which %s are flops, and %s. The design specification allows "
             "%.0f ps at %s to every sink (section Budgets), and the largest is %.1f ps, %.1f ps with "
             "the flow's parasitics."
-            % (count(clk["sinks"]), count(clk["registers"]), reach, PORT_LIMIT, slow, largest, flow_largest))
+            % (count(clk["sinks"]), count(clk["registers"]), reach, split["insertion_limit"], slow, largest,
+               flow_largest))
     for port in PORTS:
         for corner in corners:
             key = (TOP, mode, corner, port)
@@ -203,8 +231,8 @@ def compose(signoff, flow, signoff_pins, flow_pins, modes, corners, engines):
                        "at %s (%.1f ps to %.1f ps at %s), %s the %.0f ps that the design specification gives "
                        "the top. With the flow's parasitics the pins are reached %.1f ps to %.1f ps late at %s "
                        "(%.1f ps to %.1f ps at %s)."
-                       % (slow_range + (slow,) + fast_range + (fast, "inside" if slow_range[1] <= TOP_SHARE
-                                                               else "over", TOP_SHARE)
+                       % (slow_range + (slow,) + fast_range
+                          + (fast, "inside" if slow_range[1] <= split["top_share"] else "over", split["top_share"])
                           + flow_slow + (slow,) + flow_fast + (fast,)))
 
     # engine pins
@@ -240,13 +268,16 @@ def compose(signoff, flow, signoff_pins, flow_pins, modes, corners, engines):
     flow_placed = flow[(TOP, mode, slow, worst[slow] + "/clk")]["late_max"]
     text += (" The engine's deepest sink at %s is %.1f ps below its pin on its own and %.1f ps in the top, %s the "
              "%.0f ps that the design specification gives an engine, and %.1f ps and %.1f ps with the flow's "
-             "parasitics." % (slow, alone, placed, within(max(alone, placed), ENGINE_SHARE), ENGINE_SHARE,
-                              flow_alone, flow_placed))
+             "parasitics." % (slow, alone, placed, within(max(alone, placed), split["engine_share"]),
+                              split["engine_share"], flow_alone, flow_placed))
     return lines + paragraph(text)[:-1]
 
 
-def run(signoff_path, signoff_logs, flow_path, flow_logs, modes, corners, engines, out):
+def run(signoff_path, signoff_logs, flow_path, flow_logs, modes, corners, engines, out, split_path=SPLIT_FILE):
     print("clock insertion notes from %s and %s" % (signoff_path, flow_path))
+    split = read_split(split_path)
+    print("  insertion limit %.0f ps, top share %.0f ps, engine share %.0f ps from %s"
+          % (split["insertion_limit"], split["top_share"], split["engine_share"], split_path))
     signoff = read_table(signoff_path)
     flow = read_table(flow_path)
     if "SS" not in corners or "FF" not in corners:
@@ -265,7 +296,7 @@ def run(signoff_path, signoff_logs, flow_path, flow_logs, modes, corners, engine
         print("FAIL clock insertion notes: the modes give %d different figures, and the notes show one mode"
               % len(differences))
         return 1
-    lines = compose(signoff, flow, signoff_pins, flow_pins, modes, corners, engines)
+    lines = compose(signoff, flow, signoff_pins, flow_pins, modes, corners, engines, split)
     text = [".. Written by scripts/handoff/insertion_notes.py from %s and %s." % (signoff_path, flow_path), ""]
     with open(out + ".new", "w") as handle:
         handle.write("\n".join(text + lines) + "\n")
@@ -325,6 +356,23 @@ def probe(scratch, flaw):
     return paths, engines, modes, corners
 
 
+# Write the probe's split file, spoiled where the flaw names it.
+def probe_split(scratch, flaw):
+    path = os.path.join(scratch, "insertion_split.txt")
+    if flaw == "split missing":
+        return path
+    lines = ["# probe split", "insertion_limit 590", "top_share 240", "engine_share 330"]
+    if flaw == "split unparsed":
+        lines[2] = "top_share 240 ps"
+    elif flaw == "split short":
+        del lines[3]
+    elif flaw == "split over":
+        lines[3] = "engine_share 360"
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return path
+
+
 # Make sure that the sign-off figures lead each row and the flow's stand beside them.
 def check_probe_notes(path):
     with open(path) as handle:
@@ -345,15 +393,18 @@ def self_test():
              ("sign-off table short of a row", "row missing", 2),
              ("sign-off table with an unparsed line", "unparsed line", 2),
              ("sign-off log short of an engine pin", "pin missing", 2),
-             ("sign-off log of a flow run", "wrong kind", 2), ("shift mode differs from func", "modes differ", 1))
+             ("sign-off log of a flow run", "wrong kind", 2), ("shift mode differs from func", "modes differ", 1),
+             ("split file missing", "split missing", 2), ("split file with an unparsed line", "split unparsed", 2),
+             ("split file short of a share", "split short", 2), ("shares over the limit", "split over", 2))
     for name, flaw, expected in cases:
         with tempfile.TemporaryDirectory() as scratch:
             paths, engines, modes, corners = probe(scratch, flaw)
+            split_path = probe_split(scratch, flaw)
             print("\nself-test case: %s" % name)
             try:
                 result = run(paths["extracted"], os.path.join(scratch, "insertion_signoff"), paths["flow"],
                              os.path.join(scratch, "insertion"), modes, corners, engines,
-                             os.path.join(scratch, "notes.rst"))
+                             os.path.join(scratch, "notes.rst"), split_path)
             except (Failed, OSError) as error:
                 print("CANNOT RUN clock insertion notes: %s" % error)
                 result = 2
@@ -377,6 +428,7 @@ def main():
     parser.add_argument("--corners", nargs="*", default=["SS", "FF"])
     parser.add_argument("--engines", nargs="*", default=["u_engine0", "u_engine1", "u_engine2", "u_engine3"])
     parser.add_argument("--out")
+    parser.add_argument("--split", default=SPLIT_FILE, help="file of the insertion limit and the two shares")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
     try:
@@ -385,7 +437,7 @@ def main():
         if not (args.signoff and args.signoff_logs and args.flow and args.flow_logs and args.out):
             parser.error("--signoff, --signoff-logs, --flow, --flow-logs and --out, or --self-test, are needed")
         return run(args.signoff, args.signoff_logs, args.flow, args.flow_logs, args.modes, args.corners,
-                   args.engines, args.out)
+                   args.engines, args.out, args.split)
     except (Failed, OSError) as error:
         print("CANNOT RUN clock insertion notes: %s" % error)
         return 2

@@ -3,7 +3,8 @@
 RECORDS := $(ROOT)/scripts/records
 RECORDS_OUT := $(BUILD)/records
 
-.PHONY: cell-kinds cell-kinds-selftest clock-split power-groups power-groups-selftest
+.PHONY: cell-kinds cell-kinds-selftest clock-split power-groups power-groups-selftest port-budgets \
+    port-budgets-SS port-budgets-FF port-budgets-selftest flow-correlation-selftest
 
 # Count the cells of each level and stage by kind, with their area, and split the hold and
 # repair buffers of the last stage by what they serve
@@ -44,3 +45,48 @@ power-groups:
 # Group a small probe run, and fail on each broken copy of it
 power-groups-selftest:
 	cd $(ROOT) && python3 $(RECORDS)/power_groups.py --self-test
+
+# Tabulate a small sample of the flow and sign-off correlation, and fail on each broken copy of it
+flow-correlation-selftest:
+	cd $(ROOT) && python3 $(RECORDS)/correlation.py --self-test $(RECORDS_OUT)/correlation_selftest
+
+# Measure the engine ports' hold budgets flat at SS and FF, from the sign-off runs of both levels
+# (their netlists, parasitics and cell libraries) and the top's functional constraints, and
+# tabulate them by port group. make -j2 runs both corners at once.
+# The sessions use the open timer's own path and CRPR commands, so they run in sta rather than in
+# the timer of the other sign-off scripts.
+PORT_BUDGETS_TIMER ?= sta -no_init -no_splash -threads 4 -exit
+PORT_BUDGETS_BUILD ?= $(BUILD)
+PORT_BUDGETS_SOURCE ?= the sign-off runs in $(PORT_BUDGETS_BUILD)
+PORT_BUDGETS_OUT := $(RECORDS_OUT)/port_budgets
+port_budget_session = cd $(ROOT) && set -o pipefail && BUDGET_CORNER=$(1) BUDGET_ENGINES="$(SCRIPT_ENGINES)" \
+    BUDGET_TOP_RUN=$(2)/signoff/canberra_fec_full BUDGET_ENGINE_RUN=$(2)/signoff/fec_engine_full \
+    BUDGET_SDC=constraints/canberra_fec.func.sdc BUDGET_TABLE=$(3)/$(1).tsv \
+    timeout $(SIGNOFF_TIMEOUT) $(PORT_BUDGETS_TIMER) $(RECORDS)/port_budgets.tcl 2>&1 \
+    | tee $(3)/$(1).log | grep --line-buffered -e '^budget:' -e 'Error' -e 'ERROR'
+port-budgets-SS port-budgets-FF: port-budgets-%:
+	@mkdir -p $(PORT_BUDGETS_OUT)
+	@rm -f $(PORT_BUDGETS_OUT)/$*.tsv
+	$(call port_budget_session,$*,$(PORT_BUDGETS_BUILD),$(PORT_BUDGETS_OUT))
+port-budgets: port-budgets-SS port-budgets-FF
+	cd $(ROOT) && python3 $(RECORDS)/port_budgets.py --ss $(PORT_BUDGETS_OUT)/SS.tsv --ff $(PORT_BUDGETS_OUT)/FF.tsv \
+	    --engines "$(SCRIPT_ENGINES)" --source "$(PORT_BUDGETS_SOURCE)" --out $(PORT_BUDGETS_OUT)/port_budgets.rst
+
+# Tabulate a probe and fail on each broken copy of it. Then start a session on a build without
+# sign-off runs, and on one whose timing script names no libraries, and expect both to stop.
+port_budgets_probe := $(RECORDS_OUT)/port_budgets_selftest
+port-budgets-selftest:
+	cd $(ROOT) && python3 $(RECORDS)/port_budgets.py --self-test
+	@rm -rf $(port_budgets_probe) && mkdir -p $(port_budgets_probe)/empty
+	@for level in fec_engine canberra_fec; do \
+	    mkdir -p $(port_budgets_probe)/unlisted/signoff/$${level}_full/layout $(port_budgets_probe)/unlisted/signoff/$${level}_full/parasitics && \
+	    touch $(port_budgets_probe)/unlisted/signoff/$${level}_full/layout/final.v $(port_budgets_probe)/unlisted/signoff/$${level}_full/parasitics/SS.spef; \
+	done
+	@mkdir -p $(port_budgets_probe)/unlisted/signoff/canberra_fec_full/timing/func/SS && \
+	    echo 'set ::so::spef ""' > $(port_budgets_probe)/unlisted/signoff/canberra_fec_full/timing/func/SS/sta.tcl
+	@for case in empty unlisted; do \
+	    ( $(call port_budget_session,SS,$(port_budgets_probe)/$$case,$(port_budgets_probe)) ); status=$$?; \
+	    if [ $$status -eq 2 ]; then echo "self-test port budgets on the $$case build: exit 2 as expected"; \
+	    else echo "self-test port budgets on the $$case build: exit $$status, expected 2"; exit 1; fi; \
+	done
+	@echo "port-budgets-selftest: every self-test ran as expected"

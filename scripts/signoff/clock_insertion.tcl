@@ -2,10 +2,11 @@
 
 source [file join [file dirname [info script]] timing_setup.tcl]
 
-set insertion_limit 590.0
+set shares [insertion_split]
+set insertion_limit [dict get $shares insertion_limit]
+set engine_pin_budget [dict get $shares top_share]
+set engine_insertion_budget [dict get $shares engine_share]
 set skew_limit 100.0
-set engine_pin_budget 280.0
-set engine_insertion_budget 270.0
 set engine_skew_budget 30.0
 set engines $::env(CHECK_ENGINES)
 

@@ -23,6 +23,44 @@ proc cannot_run {text} {
     exit 2
 }
 
+# Read the clock insertion split, a limit and two shares in ps, from the committed file or
+# from INSERTION_SPLIT.
+set split_file [file normalize [file join [file dirname [info script]] .. .. constraints insertion_split.txt]]
+proc insertion_split {} {
+    set path $::split_file
+    if {[info exists ::env(INSERTION_SPLIT)] && $::env(INSERTION_SPLIT) ne ""} {
+        set path $::env(INSERTION_SPLIT)
+    }
+    if {[catch {open $path} handle]} {
+        cannot_run "no insertion split: $handle"
+    }
+    set lines [split [read $handle] \n]
+    close $handle
+    set shares {}
+    set number 0
+    foreach line $lines {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        if {![regexp {^(insertion_limit|top_share|engine_share)\s+(\S+)$} $line -> key value]
+                || ![string is double -strict $value] || $value <= 0 || [dict exists $shares $key]} {
+            cannot_run "insertion split $path line $number: unparsed line '$line'"
+        }
+        dict set shares $key $value
+    }
+    foreach key {insertion_limit top_share engine_share} {
+        if {![dict exists $shares $key]} {
+            cannot_run "insertion split $path: no $key"
+        }
+    }
+    if {[dict get $shares top_share] + [dict get $shares engine_share] > [dict get $shares insertion_limit]} {
+        cannot_run "insertion split $path: the shares exceed the limit"
+    }
+    return $shares
+}
+
 proc seconds_since_start {} {
     format %.1f [expr {([clock milliseconds] - $::check_start) / 1000.0}]
 }
