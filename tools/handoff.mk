@@ -127,7 +127,7 @@ $(HANDOFF)/$(insertion_folder_$(4))/$(1)_$(2)_$(3).tsv: $(if $(filter extracted,
             $(foreach level,$(call timed_levels,$(1)),$(HANDOFF)/insertion_signoff/$(level)_$(3).fresh)) \
         $(call handoff_netlists,$(1),$(4)) $(call insertion_spef_$(4),$(1),$(3)) \
         $(call insertion_spef_$(4),fec_engine,$(3)) $(HANDOFF_SCRIPTS)/insertion.tcl $(SCRIPTS)/timing_setup.tcl \
-        $(call layout_sdc,$(1))
+        $(ROOT)/constraints/insertion_split.txt $(call layout_sdc,$(1))
 	@mkdir -p $$(@D)
 	@echo "insertion of $(1), mode $(2), corner $(3), $(4) parasitics"
 	cd $(ROOT) && set -o pipefail && SIGNOFF_MODE=$(2) SIGNOFF_CORNER=$(3) SIGNOFF_ROLE=$(call corner_role,$(3)) \
@@ -151,7 +151,7 @@ $(HANDOFF)/insertion.tsv $(HANDOFF)/insertion_signoff.tsv:
 
 # Write the two clock tables of the integration notes and the figures that their text quotes
 $(HANDOFF)/insertion_notes.rst: $(HANDOFF)/insertion_signoff.tsv $(HANDOFF)/insertion.tsv \
-        $(HANDOFF_SCRIPTS)/insertion_notes.py
+        $(HANDOFF_SCRIPTS)/insertion_notes.py $(ROOT)/constraints/insertion_split.txt
 	cd $(ROOT) && python3 scripts/handoff/insertion_notes.py --signoff $< --signoff-logs $(HANDOFF)/insertion_signoff \
 	    --flow $(HANDOFF)/insertion.tsv --flow-logs $(HANDOFF)/insertion --modes $(HANDOFF_MODES) \
 	    --corners $(HANDOFF_CORNERS) --engines $(SCRIPT_ENGINES) --out $@
@@ -200,6 +200,8 @@ handoff-selftest: $(HANDOFF)/canberra_fec.lef $(HANDOFF)/canberra_fec_SS.lib
 	cd $(ROOT) && python3 $(SCRIPTS)/probe_design.py --bad --out $(SCRIPTS_OUT)/probe/bad
 	$(call run_probe_insertion,good,0)
 	$(call run_probe_insertion,bad,1)
+	$(call write_broken_split)
+	$(call run_probe_insertion,good,2,broken_split)
 	@mkdir -p $(HANDOFF)/selftest
 	sed 's/PIN llr_valid$$/PIN llr_valid_renamed/; s/END llr_valid$$/END llr_valid_renamed/' $(HANDOFF)/canberra_fec.lef \
 	    > $(HANDOFF)/selftest/renamed_pin.lef
@@ -213,15 +215,15 @@ handoff-selftest: $(HANDOFF)/canberra_fec.lef $(HANDOFF)/canberra_fec_SS.lib
 	    else echo "self-test view read-back with a renamed pin: exit $$status, expected 1"; exit 1; fi
 	@echo "handoff-selftest: every self-test ran as expected"
 
-# $(call run_probe_insertion,VARIANT,EXIT)
+# $(call run_probe_insertion,VARIANT,EXIT[,broken_split])
 define run_probe_insertion
-	@cd $(ROOT) && probe=$(SCRIPTS_OUT)/probe/$(1) && \
+	@cd $(ROOT) && probe=$(SCRIPTS_OUT)/probe/$(1) && $(if $(3),export INSERTION_SPLIT=$(SCRIPTS_OUT)/probe/$(3).txt &&) \
 	    SIGNOFF_MODE=func SIGNOFF_CORNER=SS SIGNOFF_ROLE=slow CHECK_TOP=probe_top \
 	    CHECK_NETLISTS="$$probe/probe_engine.v $$probe/probe_top.v" \
 	    CHECK_PARASITICS=". $$probe/probe_top.spef $(foreach engine,$(SCRIPT_ENGINES),$(engine) $$probe/probe_engine.spef)" \
 	    CHECK_PARASITIC_KIND=probe CHECK_SDC=$$probe/probe.sdc CHECK_OUT=$$probe/insertion CHECK_ENGINES="$(SCRIPT_ENGINES)" \
 	    INSERTION_TABLE=$$probe/insertion.tsv timeout 300 $(SIGNOFF_TIMER) scripts/handoff/insertion.tcl > $$probe/insertion.log 2>&1; \
 	    status=$$?; grep '^check:' $$probe/insertion.log; \
-	    if [ $$status -eq $(2) ]; then echo "self-test insertion on the $(1) probe: exit $$status as expected"; \
-	    else echo "self-test insertion on the $(1) probe: exit $$status, expected $(2)"; exit 1; fi
+	    if [ $$status -eq $(2) ]; then echo "self-test insertion on the $(1) probe$(if $(3), with the $(subst _, ,$(3))): exit $$status as expected"; \
+	    else echo "self-test insertion on the $(1) probe$(if $(3), with the $(subst _, ,$(3))): exit $$status, expected $(2)"; exit 1; fi
 endef
