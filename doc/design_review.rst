@@ -8,8 +8,8 @@ carries, the test or run that covers it, and the state of that test or run.
 Rows R1 to R13 come from the first reading of the plan, rows R14 to R18 from
 a second one, row R19 from the code script's first run on the plan's
 schedule, row R20 from the mutant runs of the sign-off, row R21 from the
-review of the first full pass, and rows R22 and R23 from the recovery of
-release 1.2.
+review of the first full pass, rows R22 and R23 from the recovery of
+release 1.2, and rows R24 to R26 from the review of release 1.2.
 
 A state of "met" was seen in ``make model-check``, ``make bench`` and ``make
 engine-bench`` on this revision, where the code script, the model tests, the
@@ -296,6 +296,47 @@ figures come from the first whole sign-off runs in the Runs record.
        input path to a clock gate with 1.6 ps of setup.
      - minor
      - The functional inputs have a minimum delay of 0 ps. Scan inputs and
-       outputs keep -40 ps.
+       outputs keep -40 ps, which flat timing of release 1.2 shows to lie at
+       least 8 ps inside the top's arrivals and captures (record Engine port
+       hold budgets for release 1.2.1).
      - flat timing across the engine boundary at SS and FF in both modes
-     - met in release 1.2 (run signoff-4)
+     - met in release 1.2 (run signoff-4) and release 1.2.1 (run signoff-5)
+   * - R24
+     - At a release only the engine's main bench counts for mutants. That
+       bench was the top's, which never shows four faults of the engine: a
+       loader that takes every second word, the monitor's start inverted for
+       ``offset``, ``norm_pending`` never cleared and lane 24's clamp
+       constant. It caught 25 of the 30 drawn. The engine's port-level bench
+       catches them but judges the first reset from its third cycle, which a
+       netlist from a random start fails.
+     - serious
+     - The engine's main bench is an engine-level bench that makes every
+       check of the port-level bench, judges no output before the reset has
+       acted, and adds a run at one engine's share of the top's stream.
+     - sign-off's mutants, coverage and gatesim of the engine; the top's
+       bench in the top's sign-off
+     - met in release 1.2.1 (run signoff-5): 27 of 30 and 19 of 20
+   * - R25
+     - The flow timed the routed stages on the router's own extraction and
+       read the constraints before the parasitics. On the top of release 1.2
+       it read the worst setup path 17.9 ps more optimistic than sign-off,
+       so its repairs and swaps aimed at a slack that sign-off did not see.
+     - minor
+     - The routed stages time on an extraction that equals sign-off's,
+       read ahead of the constraints (record Flow and sign-off correlation
+       for release 1.2.1).
+     - ``make flow-correlation`` at the 20 worst endpoints of each level,
+       SS and FF
+     - met: the largest gap is 1.0 ps on the release 1.2 layouts
+   * - R26
+     - The engine's power came from the top's workload run, in which an
+       engine decodes for about a quarter of the run and is idle while the
+       bench reads the histograms. The figure of 36.5 mW then understates an
+       engine that decodes a sustained stream, which draws 63.2 mW at its
+       share of the top's input.
+     - minor
+     - The engine's power comes from its main bench's run at one engine's
+       share of the stream, and each release quotes both workloads.
+     - sign-off power of the engine; the release record
+     - open: the engine's 63.2 mW and the block's figure lie above the
+       59.0 mW and 263.0 mW aims of release 1.2

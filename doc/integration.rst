@@ -7,8 +7,11 @@ of ``fec_engine`` under one top level with five SRAMs of its own, and you
 place it as one hard macro. These notes give what you need to place, power,
 clock, constrain and test it from its views alone. Unless a figure names
 another run or other parasitics, it was measured by ``make handoff`` from a
-clean checkout of commit 4698c28, the layout of release 1.2, with the
-parasitics that the layout flow extracted.
+clean checkout of commit c6a6891, the layout of release 1.2.1, with the
+parasitics that the layout flow extracted, which since that release equal
+sign-off's. Against release 1.2, ``pclk`` and ``presetn`` lie 0.672 um and
+the top chains, ``scan_en`` and ``test_mode`` 1.536 um further west on the
+south edge; the outline and every other pin are unchanged.
 
 Outline and edges
 -----------------
@@ -35,9 +38,9 @@ Group                 Pins                          x along the south edge
 ``u_engine0`` chains  ``scan_in`` and ``scan_out``  56.748 to 58.188 um
                       bits 0 to 7
 ``u_engine2`` chains  bits 16 to 23                 109.068 to 110.508 um
-APB                   ``apb_*``, ``pclk``,          254.124 to 264.108 um
+APB                   ``apb_*``, ``pclk``,          254.124 to 263.436 um
                       ``presetn``
-Top chains and test   bits 32 to 35, ``scan_en``,   321.900 to 322.764 um
+Top chains and test   bits 32 to 35, ``scan_en``,   320.364 to 321.228 um
                       ``test_mode``
 ``u_engine3`` chains  bits 24 to 31                 481.836 to 483.276 um
 ``u_engine1`` chains  bits 8 to 15                  523.788 to 525.228 um
@@ -114,48 +117,47 @@ is that of the flops' late arrivals, the skew that you see at the boundary.
 Port  Corner  Late insertion, min /  Boundary  Spread  Flow, boundary
               mean / max (ps)        (ps)      (ps)    / spread (ps)
 ====  ======  =====================  ========  ======  ==============
-clk   SS      489.9 / 505.2 / 518.8  456.6     28.8    454.4 / 25.7
-clk   FF      303.7 / 326.7 / 337.3  305.3     33.6    303.0 / 32.2
-pclk  SS      43.8 / 44.5 / 45.1     39.0      1.3     39.2 / 1.3
-pclk  FF      23.1 / 23.9 / 24.4     21.9      1.3     22.0 / 1.3
+clk   SS      490.8 / 505.5 / 514.6  456.8     23.8    456.8 / 23.8
+clk   FF      303.4 / 327.0 / 337.2  305.6     33.8    305.6 / 33.8
+pclk  SS      54.9 / 55.3 / 55.6     49.2      0.8     49.2 / 0.8
+pclk  FF      31.3 / 31.7 / 32.0     29.3      0.8     29.3 / 0.8
 ====  ======  =====================  ========  ======  ==============
 
 The functional and the shift mode give the same figures, since both clocks
 reach their sinks through the same tree in either mode. ``clk`` reaches 30,742
 sinks, of which 30,689 are flops, and ``pclk`` reaches 67 flops. The design
 specification allows 590 ps at SS to every sink (section Budgets), and the
-largest is 518.8 ps, 512.8 ps with the flow's parasitics.
+largest is 514.6 ps. Since release 1.2.1 the flow extracts the routed layout
+as sign-off does, so the flow's figures equal sign-off's.
 
 The top's clock runs from the ``clk`` port along the horizontal channel to a
 hub at the crossing of the channels, which drives the four engines' ``clk``
 pins and one path to each band of the top's flops. Each engine's ``clk`` pin
-is reached from the top's ``clk`` port 208.4 ps to 210.2 ps late at SS
-(139.2 ps to 140.9 ps at FF), inside the 240 ps that the design
-specification gives the top, and 206.5 ps to 208.3 ps (137.7 ps to 139.4 ps)
-with the flow's parasitics. Below its pin an engine adds the following, in
+is reached from the top's ``clk`` port 209.2 ps to 210.1 ps late at SS
+(140.0 ps to 140.9 ps at FF), inside the 240 ps that the design
+specification gives the top. Below its pin an engine adds the following, in
 the top as placed and on its own with its own timing view.
 
 =================  ======  =====================  ========  ======  ==============
 Engine clk pin     Corner  Late insertion, min /  Boundary  Spread  Flow, boundary
                            mean / max (ps)        (ps)      (ps)    / spread (ps)
 =================  ======  =====================  ========  ======  ==============
-in the top, worst  SS      287.9 / 296.6 / 304.7  287.3     16.8    286.8 / 16.0
-in the top, worst  FF      181.2 / 187.9 / 196.4  184.4     15.2    183.6 / 14.3
-alone              SS      291.8 / 300.5 / 308.6  270.7     16.8    270.4 / 16.0
-alone              FF      182.2 / 188.9 / 197.4  176.1     15.2    175.3 / 14.3
+in the top, worst  SS      287.7 / 296.4 / 304.5  287.0     16.7    287.0 / 16.7
+in the top, worst  FF      181.1 / 187.8 / 196.3  184.2     15.2    184.2 / 15.2
+alone              SS      291.8 / 300.5 / 308.6  270.7     16.7    270.7 / 16.7
+alone              FF      182.2 / 188.9 / 197.4  176.1     15.2    176.1 / 15.2
 =================  ======  =====================  ========  ======  ==============
 
 The worst engine in the top is ``u_engine0`` at both corners. The engine's
-deepest sink at SS is 308.6 ps below its pin on its own and 304.7 ps in the
-top, and 307.9 ps and 304.1 ps with the flow's parasitics. That is 21 ps
-inside the 330 ps that the design specification gives an engine, and the
-top reaches the engine pins 30 ps inside its 240 ps. The block's largest
-insertion of 518.8 ps stays within the 590 ps limit. The limit and both
-shares are kept in ``constraints/insertion_split.txt``, which the timing
-scripts and these notes read. The table
-of every run is ``build/handoff/insertion_signoff.tsv``, and
-``build/handoff/insertion.tsv`` holds the same runs with the flow's
-parasitics.
+deepest sink at SS is 308.6 ps below its pin on its own and 304.5 ps in the
+top, 21 ps inside the 330 ps that the design specification gives an engine,
+and the top reaches the engine pins 30 ps inside its 240 ps. The block's
+largest insertion of 514.6 ps stays within the 590 ps limit. The limit and
+both shares are kept in ``constraints/insertion_split.txt``, which the timing
+scripts and these notes read. The table of every run is
+``build/handoff/insertion_signoff.tsv``, and ``build/handoff/insertion.tsv``
+holds the same runs with the flow's parasitics. These figures are those of
+release 1.2.1 (run signoff-5).
 
 Resets
 ------

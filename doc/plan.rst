@@ -25,7 +25,8 @@ Top port prefixes      ``llr_`` (west), ``dec_`` (east), ``apb_`` (south),
 Engine port prefixes   ``in_``, ``out_``, ``mon_``, ``norm_``, ``cfg_``,
                        ``scan_``
 Figures                ``FIGURE throughput_mbps`` (top bench),
-                       ``FIGURE position_cycles`` (top bench, per engine)
+                       ``FIGURE position_cycles`` (top bench, per engine;
+                       the engine's main bench at one engine's share)
 =====================  =====================================================
 
 Code

@@ -380,7 +380,8 @@ Bench alone                          All       Control   Run
 top bench, mutants in ``u_engine0``  25 of 30  17 of 20  release 1.2, ``--release``
 port-level engine bench              27 of 30  19 of 20  a copy of the configuration
                                                          with it as the main bench
-engine main bench                    27 of 30  19 of 20  this revision, as above
+engine main bench                    27 of 30  19 of 20  this revision, as above, and
+                                                         release 1.2.1, ``--release``
 ===================================  ========  ========  ==============================
 
 The uncovered lines of the top are a core reset met in the HOLD state of

@@ -83,6 +83,31 @@ flow's hold repair on the routes is pessimistic there. The helper of the
 constraints picks by the midpoint in both tools, and the tie is not the
 project's to break. No register endpoint is affected.
 
+The flow also reads output ports against a reference register otherwise than
+sign-off does. For setup at ``llr_ready`` the router takes the early clock
+arrival at its reference register with credit for the common clock path,
+and sign-off takes the late arrival at its own reference register. On the
+release 1.2.1 top the flow reads +23.0 ps there and sign-off +84.8 ps, so the
+flow's worst setup of the top (+23.0 ps) lies 15.5 ps under sign-off's
+(+38.5 ps, at the clock gate of ``u_regs``). The flow is pessimistic on
+these paths, and none of them is among sign-off's 20 worst. It was not
+mended, since it lies in how the timers treat a reference pin.
+
+Result on the release 1.2.1 layouts
+-----------------------------------
+
+The same comparison on the layouts of release 1.2.1 (run signoff-5), whose
+flow already timed on sign-off's extraction, in ps:
+
+=============  ======  =======  ======
+Level          Corner  Before   After
+=============  ======  =======  ======
+fec_engine     SS      4.3      0.8
+fec_engine     FF      2.2      0.5
+canberra_fec   SS      21.7     0.3
+canberra_fec   FF      0.8      0.0
+=============  ======  =======  ======
+
 Margins
 -------
 
@@ -116,8 +141,8 @@ the flat skew read 101.7 ps against the 100 ps limit. With the bound at
 threshold swap or routed repair needed. A bound of 20 ps left the band at
 33 ps.
 
-Path by path
-------------
+Path by path, release 1.2
+-------------------------
 
 The tables below are written by ``make flow-correlation`` for the release
 1.2 layouts (``build/records/correlation/correlation.rst``) and copied here
@@ -302,4 +327,190 @@ Pin                                    Before  After  Change
 =====================================  ======  =====  ======
 
 Its data arrive at 300.0 ps before and 301.9 ps after, against a required time of 286.3 and 288.6 ps.
+
+Path by path, release 1.2.1
+---------------------------
+
+Written by ``make flow-correlation`` for the release 1.2.1 layouts and the
+sign-off runs of run signoff-5, and copied here unchanged.
+
+fec_engine, SS
+^^^^^^^^^^^^^^
+
+The 20 worst endpoints of fec_engine, setup at SS, in ps. The largest gap to sign-off is 4.3 ps before and 0.8 ps after.
+
+===============================================  ========  ======  ====  =====  ====
+Endpoint                                         Sign-off  Before  Gap   After  Gap
+===============================================  ========  ======  ====  =====  ====
+``u_loader.g_entry[1].u_entry_gate.u_icg/ENA``   57.8      58.9    +1.0  57.6   -0.2
+``u_loader.g_entry[0].u_entry_gate.u_icg/ENA``   63.9      63.9    -0.1  63.6   -0.3
+``u_loader.g_channel[6].u_part_gate.u_icg/ENA``  65.8      66.2    +0.5  65.5   -0.3
+``u_loader.g_channel[2].u_part_gate.u_icg/ENA``  72.8      74.6    +1.8  72.5   -0.3
+``u_loader.g_channel[4].u_part_gate.u_icg/ENA``  74.3      77.6    +3.4  74.0   -0.3
+``u_loader.g_channel[1].u_part_gate.u_icg/ENA``  75.8      77.1    +1.3  75.3   -0.5
+``u_loader.word_count[5]$_SDFFE_PP0P_/D``        79.6      79.5    -0.1  78.9   -0.8
+``u_loader.g_channel[5].u_part_gate.u_icg/ENA``  80.8      81.1    +0.3  80.3   -0.5
+``u_loader.word_count[4]$_SDFFE_PP0P_/D``        81.9      81.6    -0.2  81.5   -0.3
+``u_loader.g_channel[3].u_part_gate.u_icg/ENA``  82.5      82.7    +0.2  82.2   -0.3
+``u_retire.u_wait_gate.u_icg/ENA``               84.4      82.8    -1.6  84.1   -0.3
+``u_loader.g_channel[7].u_part_gate.u_icg/ENA``  95.5      95.5    -0.1  95.3   -0.3
+``u_loader.even_pending[0]$_SDFFE_PP0P_/D``      100.1     100.8   +0.7  99.8   -0.3
+``u_loader.sign_pending$_SDFFE_PP0P_/D``         100.5     100.6   +0.0  100.2  -0.3
+``u_loader.word_count[2]$_SDFFE_PP0P_/D``        103.7     103.6   -0.1  103.4  -0.3
+``u_loader.sign_group[2]$_DFFE_PP_/D``           105.9     104.9   -0.9  105.2  -0.7
+``u_loader.sign_group[1]$_DFFE_PP_/D``           106.8     106.1   -0.7  106.1  -0.7
+``u_loader.sign_group[0]$_DFFE_PP_/D``           107.0     105.8   -1.2  106.7  -0.3
+``u_loader.g_channel[0].u_part_gate.u_icg/ENA``  107.3     111.5   +4.3  107.0  -0.3
+``g_lane[5].u_lane.app_update[1]$_DFF_P_/SI``    108.9     110.4   +1.5  108.7  -0.2
+===============================================  ========  ======  ====  =====  ====
+
+Stages of the worst path to ``u_loader.g_entry[1].u_entry_gate.u_icg/ENA`` whose delays differ most, before and after, in ps:
+
+==============================================  ======  =====  ======
+Pin                                             Before  After  Change
+==============================================  ======  =====  ======
+``_28092_/Y``                                   24.1    25.0   +0.9
+``_28113_/Y``                                   23.5    22.9   -0.5
+``clock_repeater62495/Y``                       24.2    24.7   +0.5
+``clkbuf_1_0__f_clk/Y``                         31.6    31.2   -0.4
+``in_valid_port57959/Y``                        58.1    58.4   +0.3
+``u_loader.g_entry[1].u_entry_gate.u_icg/CLK``  5.1     5.3    +0.2
+==============================================  ======  =====  ======
+
+Its data arrive at 987.9 ps before and 990.0 ps after, against a required time of 1046.8 and 1047.6 ps.
+
+fec_engine, FF
+^^^^^^^^^^^^^^
+
+The 20 worst endpoints of fec_engine, hold at FF, in ps. The largest gap to sign-off is 2.2 ps before and 0.5 ps after.
+
+==================================================  ========  ======  ====  =====  ====
+Endpoint                                            Sign-off  Before  Gap   After  Gap
+==================================================  ========  ======  ====  =====  ====
+``g_lane[6].u_lane.old_message[2]$_DFF_P_/SI``      14.1      14.4    +0.4  14.1   +0.0
+``u_sign_memory.u_sign.u_macro/wd_in[29]``          15.6      16.1    +0.5  15.6   -0.0
+``u_loader.column_low[81]$_DFF_P_/D``               15.6      15.8    +0.2  15.1   -0.5
+``u_loader.column_low[53]$_DFF_P_/D``               15.7      16.4    +0.7  15.2   -0.5
+``u_loader.g_channel[4].part[0]$_DFF_P_/D``         16.2      16.5    +0.2  15.8   -0.5
+``u_loader.g_entry[0].held_odd[89]$_DFF_P_/D``      16.2      17.2    +1.0  15.8   -0.4
+``u_loader.g_channel[5].part[25]$_DFF_P_/SI``       16.3      17.4    +1.0  16.3   -0.0
+``u_loader.g_entry[0].held_even[105]$_DFF_P_/D``    16.4      17.1    +0.7  15.9   -0.5
+``u_loader.g_entry[1].held_even[85]$_DFF_P_/D``     16.7      17.7    +1.0  16.2   -0.5
+``u_loader.g_channel[2].part[6]$_DFF_P_/D``         16.7      17.6    +0.9  16.3   -0.4
+``u_loader.g_channel[1].part[24]$_DFF_P_/D``        16.9      17.5    +0.6  16.4   -0.4
+``u_loader.g_channel[1].part[25]$_DFF_P_/D``        17.1      18.1    +1.0  16.6   -0.5
+``u_loader.g_channel[4].part[26]$_DFF_P_/D``        17.2      17.4    +0.1  16.7   -0.5
+``u_loader.g_channel[4].part[21]$_DFF_P_/D``        17.3      17.7    +0.4  16.9   -0.4
+``u_app.captured1[130]$_DFF_P_/SI``                 17.3      18.1    +0.8  17.3   +0.0
+``u_loader.g_channel[4].part[20]$_DFF_P_/D``        17.3      18.8    +1.5  16.9   -0.5
+``u_sign_memory.g_collect[0].part[10]$_DFF_P_/SI``  17.4      18.2    +0.7  17.4   -0.0
+``u_loader.g_channel[4].part[19]$_DFF_P_/D``        17.5      19.6    +2.2  17.0   -0.4
+``u_loader.g_entry[0].held_even[84]$_DFF_P_/D``     17.6      18.5    +1.0  17.1   -0.5
+``u_loader.g_entry[0].held_even[100]$_DFF_P_/D``    17.6      17.4    -0.3  17.2   -0.4
+==================================================  ========  ======  ====  =====  ====
+
+Stages of the worst path to ``g_lane[6].u_lane.old_message[2]$_DFF_P_/SI`` whose delays differ most, before and after, in ps:
+
+==============================================  ======  =====  ======
+Pin                                             Before  After  Change
+==============================================  ======  =====  ======
+``clkbuf_2_1_0_clk/Y``                          26.7    27.3   +0.6
+``clock_repeater62495/Y``                       20.3    20.8   +0.5
+``g_lane[6].u_lane.old_message[0]$_DFF_P_/QN``  29.2    28.8   -0.4
+``clkbuf_1_0__f_clk/Y``                         26.4    26.1   -0.3
+``clkbuf_2_3__f__08135_/Y``                     16.2    16.5   +0.3
+``clkbuf_leaf_12__08135_/Y``                    15.1    14.9   -0.2
+==============================================  ======  =====  ======
+
+Its data arrive at 191.5 ps before and 192.0 ps after, against a required time of 177.0 and 177.9 ps.
+
+canberra_fec, SS
+^^^^^^^^^^^^^^^^
+
+The 20 worst endpoints of canberra_fec, setup at SS, in ps. The largest gap to sign-off is 21.7 ps before and 0.3 ps after.
+
+==================================================  ========  ======  =====  =====  ====
+Endpoint                                            Sign-off  Before  Gap    After  Gap
+==================================================  ========  ======  =====  =====  ====
+``u_regs.u_active_gate.u_icg/ENA``                  38.5      49.4    +10.8  38.6   +0.1
+``u_engine0/scan_in[7]``                            52.4      67.0    +14.5  52.6   +0.1
+``u_reorder.write_data[57]$_DFF_P_/D``              52.7      74.5    +21.7  52.4   -0.3
+``u_engine0/scan_in[0]``                            55.4      65.0    +9.6   55.5   +0.1
+``u_engine0/scan_in[6]``                            60.8      72.5    +11.7  60.9   +0.1
+``u_engine1/scan_in[5]``                            61.4      78.1    +16.7  61.6   +0.1
+``u_reorder.g_engine[2].u_capture_gate.u_icg/ENA``  63.3      68.0    +4.6   63.4   +0.0
+``u_engine0/scan_in[3]``                            64.6      76.6    +12.0  64.7   +0.1
+``u_engine0/scan_in[2]``                            66.4      78.8    +12.4  66.5   +0.1
+``u_engine1/scan_in[2]``                            68.2      83.2    +15.0  68.3   +0.1
+``u_engine0/scan_in[4]``                            68.3      81.3    +13.0  68.5   +0.2
+``u_engine0/scan_in[5]``                            70.2      78.0    +7.7   70.3   +0.1
+``u_engine1/scan_in[6]``                            71.6      83.8    +12.1  71.8   +0.2
+``u_reorder.write_data[41]$_DFF_P_/D``              71.9      86.2    +14.3  71.7   -0.2
+``u_engine0/scan_in[1]``                            73.7      87.5    +13.8  73.8   +0.2
+``u_engine1/scan_in[7]``                            74.8      84.2    +9.4   75.0   +0.1
+``u_engine1/scan_in[3]``                            76.2      85.9    +9.7   76.3   +0.1
+``u_reorder.write_data[30]$_DFF_P_/D``              76.6      94.5    +17.9  76.4   -0.2
+``u_engine1/scan_in[0]``                            76.6      83.2    +6.6   76.7   +0.1
+``u_stager.ready$_DFF_P_/D``                        76.7      80.8    +4.2   76.5   -0.2
+==================================================  ========  ======  =====  =====  ====
+
+Stages of the worst path to ``u_regs.u_active_gate.u_icg/ENA`` whose delays differ most, before and after, in ps:
+
+============================  ======  =====  ======
+Pin                           Before  After  Change
+============================  ======  =====  ======
+``clock_south_repeater_1/Y``  24.0    25.8   +1.8
+``clock_south_repeater_0/Y``  24.6    25.9   +1.3
+``rebuffer9554/Y``            30.5    31.8   +1.3
+``clock_trunk_3/Y``           27.7    28.8   +1.2
+``rebuffer9555/Y``            28.4    29.3   +0.9
+``rebuffer9552/Y``            28.5    29.4   +0.9
+============================  ======  =====  ======
+
+Its data arrive at 1183.2 ps before and 1197.9 ps after, against a required time of 1232.5 and 1236.5 ps.
+
+canberra_fec, FF
+^^^^^^^^^^^^^^^^
+
+The 20 worst endpoints of canberra_fec, hold at FF, in ps. The largest gap to sign-off is 0.8 ps before and 0.0 ps after.
+
+================================================  ========  ======  ====  =====  ====
+Endpoint                                          Sign-off  Before  Gap   After  Gap
+================================================  ========  ======  ====  =====  ====
+``u_reorder.write_data[20]$_DFF_P_/SI``           14.3      15.0    +0.6  14.3   +0.0
+``u_reorder.half$_DFFE_PP_/SI``                   14.4      14.5    +0.1  14.4   +0.0
+``u_reorder.write_data[53]$_DFF_P_/SI``           14.5      14.8    +0.3  14.5   -0.0
+``u_stager.in_data[91]$_DFF_P_/SI``               14.6      14.7    +0.1  14.6   +0.0
+``u_reorder.write_data[0]$_DFF_P_/SI``            14.6      14.8    +0.1  14.6   +0.0
+``u_reorder.write_data[62]$_DFF_P_/SI``           14.7      15.1    +0.4  14.7   -0.0
+``u_reorder.g_engine[1].capture[41]$_DFF_P_/SI``  14.7      15.3    +0.6  14.7   -0.0
+``u_reorder.write_data[34]$_DFF_P_/SI``           15.0      15.4    +0.5  14.9   -0.0
+``u_stager.command_buffer$_DFF_P_/SI``            15.0      15.8    +0.8  15.0   +0.0
+``u_reorder.write_data[36]$_DFF_P_/SI``           15.2      15.4    +0.1  15.2   -0.0
+``u_stager.in_data[3]$_DFF_P_/SI``                15.3      15.8    +0.5  15.3   +0.0
+``u_reorder.g_engine[1].capture[6]$_DFF_P_/SI``   15.3      15.7    +0.3  15.3   -0.0
+``u_reorder.write_data[19]$_DFF_P_/SI``           15.4      16.0    +0.6  15.4   -0.0
+``u_stager.g_stage[3].held[55]$_DFF_P_/SI``       15.6      16.1    +0.5  15.6   +0.0
+``u_reorder.write_data[4]$_DFF_P_/SI``            16.2      16.8    +0.6  16.2   +0.0
+``u_stager.in_data[30]$_DFF_P_/SI``               16.2      16.6    +0.3  16.2   -0.0
+``u_stager.ready$_DFF_P_/SI``                     16.3      16.7    +0.4  16.3   +0.0
+``u_stager.in_data[96]$_DFF_P_/SI``               16.3      16.9    +0.5  16.4   +0.0
+``u_stager.in_data[95]$_DFF_P_/SI``               16.6      17.1    +0.5  16.6   +0.0
+``u_reorder.write_data[50]$_DFF_P_/SI``           16.9      17.1    +0.3  16.9   +0.0
+================================================  ========  ======  ====  =====  ====
+
+Stages of the worst path to ``u_reorder.write_data[20]$_DFF_P_/SI`` whose delays differ most, before and after, in ps:
+
+=======================================  ======  =====  ======
+Pin                                      Before  After  Change
+=======================================  ======  =====  ======
+``clock_trunk_3/Y``                      23.5    24.6   +1.1
+``clock_east_repeater_2/Y``              17.8    18.8   +1.1
+``clock_east_repeater_0/Y``              17.9    18.9   +1.0
+``u_reorder.write_data[13]$_DFF_P_/QN``  29.3    28.7   -0.6
+``clock_east_repeater_3/Y``              16.9    17.3   +0.4
+``clock_east_repeater_1/Y``              17.9    18.3   +0.4
+=======================================  ======  =====  ======
+
+Its data arrive at 304.9 ps before and 307.7 ps after, against a required time of 289.9 and 293.4 ps.
 

@@ -36,6 +36,8 @@ signoff-3   8250a73     sign-off     +53.3      0          +12.4   --        0  
 signoff-3   8250a73     sign-off     +12.0      0          +13.0   --        0      2,541.9 top     SIGNOFF PASS; flat skew 94.1 ps = 41.9 + 52.2
 signoff-4   4698c28     sign-off     +57.6      0          +14.1   --        0      5,203.7 engine  SIGNOFF PASS; 32,033 cells, 36.5 mW
 signoff-4   4698c28     sign-off     +35.6      0          +13.3   --        0      2,499.7 top     SIGNOFF PASS; 15,885 cells, 161.3 mW, skew 85.7 ps
+signoff-5   c6a6891     sign-off     +57.8      0          +14.1   --        0      5,203.8 engine  SIGNOFF PASS, --release PASS; 63.4 mW share run
+signoff-5   c6a6891     sign-off     +38.5      0          +14.3   --        0      2,618.3 top     SIGNOFF PASS; 16,536 cells, 269.3 mW, skew 80.6 ps
 ==========  ==========  ===========  =========  =========  ======  ========  =====  ==============  =========================================
 
 Records
@@ -62,6 +64,7 @@ Records
 * ``release-1.2.rst``: the release runs of version 1.2.
 * ``budgets-1.2.1.rst``: the engine port hold budgets from flat timing of
   release 1.2, their hold buffers, and the clock insertion split.
+* ``release-1.2.1.rst``: the release runs of version 1.2.1.
 * ``correlation-1.2.1.rst``: the flow's slack against sign-off's at the 20
   worst endpoints of each level, before and after the flow times on
   sign-off's extraction.

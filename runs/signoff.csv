@@ -1,30 +1,29 @@
 name,figure,value
 canberra_fec,bench_position_cycles,624.38
 canberra_fec,bench_throughput_mbps,8610.1
-canberra_fec,cell_area_um2,2499.68
+canberra_fec,cell_area_um2,2618.32
 canberra_fec,core_area_um2,208502
 canberra_fec,die_area_um2,212575
 canberra_fec,excepted_endpoints,256
 canberra_fec,exceptions,10
-canberra_fec,hold_slack_ns,0.013338
+canberra_fec,hold_slack_ns,0.014337
 canberra_fec,max_delays_ns,11
 canberra_fec,period_ns,1
-canberra_fec,power_mw,161.284
-canberra_fec,setup_slack_ns,0.035635
-canberra_fec,synth_cells,6634
-canberra_fec,timed_endpoints,13088
-canberra_fec,wire_length_um,332986
-fec_engine,bench_position_cycles,624.38
-fec_engine,bench_throughput_mbps,8610.1
-fec_engine,cell_area_um2,5203.73
+canberra_fec,power_mw,269.346
+canberra_fec,setup_slack_ns,0.038532
+canberra_fec,synth_cells,6677
+canberra_fec,timed_endpoints,13082
+canberra_fec,wire_length_um,336584
+fec_engine,bench_position_cycles,621.64
+fec_engine,cell_area_um2,5203.85
 fec_engine,core_area_um2,24260.3
 fec_engine,die_area_um2,25662.1
 fec_engine,excepted_endpoints,0
 fec_engine,exceptions,2
 fec_engine,hold_slack_ns,0.014073
 fec_engine,period_ns,1
-fec_engine,power_mw,36.4511
-fec_engine,setup_slack_ns,0.057615
+fec_engine,power_mw,63.389
+fec_engine,setup_slack_ns,0.057819
 fec_engine,synth_cells,23557
 fec_engine,timed_endpoints,30718
-fec_engine,wire_length_um,309516
+fec_engine,wire_length_um,309470

@@ -29,84 +29,96 @@ top's clock nets alone, coloured by layer, in
 
 ## Status
 
-The block is signed off: `make signoff` from a clean checkout of commit
-4698c28, with an empty build folder and the locked limits beside it, gave
-SIGNOFF PASS for `fec_engine` and for `canberra_fec`, and every one of the
-project's own scripts passed (run signoff-4, 55 minutes). Release 1.2 is
-made at that layout: see Release below. It recovers buffering, area and
-power from release 1.1 (runs/recovery-1.2.rst): each SRAM is clocked only
-in the cycles that access it, the scan chains are linked along the clock
-leaves after the tree, repair may size scan flops, the engine's input hold
-budget comes from the top's measured arrivals, and the engine gives its
-spare slack back for area and power. Three cell targets of the release stay
-open (see the second table).
+Release 1.2.1 is the layout of commit c6a6891: `make signoff` from a clean
+checkout of that commit, with an empty build folder and the locked limits
+beside it, gave SIGNOFF PASS for `fec_engine` and for `canberra_fec`, every
+one of the project's own scripts passed (run signoff-5, 59 minutes), and
+`signoff run --release` passed at both levels (see Release below). It makes
+an engine-level bench the engine's main bench, so that the engine's release
+counts the faults that only its ports show; it times the flow's routed
+stages on sign-off's extraction, which brought the flow within 1 ps of
+sign-off on the worst paths (runs/correlation-1.2.1.rst); and it reads the
+clock insertion split from one file (runs/budgets-1.2.1.rst). The power aims
+of release 1.2 and three cell targets stay open (see the second table).
 
-| Target | Release 1.1 (signoff-3) | Release 1.2 (signoff-4) |
-|---|---|---|
-| Throughput of the block, at least 8,400 Mb/s | 8,610.1 Mb/s | 8,610.1 Mb/s (sign-off bench `workload`) |
-| Cycles per position and engine, at most 640 | 624.38 | 624.38 |
-| Placed cells per engine, at most 32,000 (1.2) | 37,373 | 32,033 (open, 33 over) |
-| Placed cells of the top's own, at most 15,000 (1.2) | 17,005 | 15,885 (open) |
-| Placed cells of the block, at most 143,000 (1.2) | 166,497 | 144,017 (open) |
-| Cells after synthesis, engine and top | 23,605 and 6,638 | 23,557 and 6,634 |
-| Standard-cell area, engine and top | 5,560.0 and 2,541.9 um2 | 5,203.7 and 2,499.7 um2 |
-| Utilization, engine and top | 61.60% and 52.65% | 60.11% and 52.64% |
-| Power at the workload, at most 59.0 mW per engine (1.2) | 62.1 mW | 36.5 mW |
-| Power of the block, at most 263.0 mW (1.2) | 276.9 mW | 161.3 mW |
-| Setup at SS, at least +20 ps engine and +10 ps top (1.2) | +53.3 and +12.0 ps | +57.6 and +35.6 ps |
-| Hold at FF, at least +10 ps at both levels (1.2) | +12.4 and +13.0 ps | +14.1 and +13.3 ps |
-| Flat setup and hold, SS and FF, func and shift | setup +11.4, hold +13.1 ps | setup +32.1, hold +13.3 ps (func and shift) |
-| Flat skew at SS, at most 100 ps (95 ps in 1.2) | 94.1 ps | 85.7 ps (55.3 ps at FF) |
-| Insertion delay at most 590 ps | 495.1 ps | 518.8 ps (337.3 ps at FF) |
-| Clock transition at most 60 ps | met | met at every tree pin, corner and mode |
-| Data transition at most 100 ps | met | met (sign-off electrical) |
-| SLVT at most 25% of cells | 1.68% and 4.79% | 4.05% and 5.29% |
-| Clock trunks on M5-M6 (engine), M6-M7 (top) | 108 and 109 trunk nets, no miss | 155 and 116 trunk nets, no miss |
-| Static IR drop 0.8% engine, 1.2% top, 2% together | 0.653%, 0.700%, 1.353% | 0.459%, 0.573%, 1.032% |
-| Scan chains of about 1,000 flops at most | 36 chains, at most 879 flops | 36 chains, at most 879 flops, linked along the leaves |
+| Target | Release 1.1 (signoff-3) | Release 1.2 (signoff-4) | Release 1.2.1 (signoff-5) |
+|---|---|---|---|
+| Throughput of the block, at least 8,400 Mb/s | 8,610.1 Mb/s | 8,610.1 Mb/s | 8,610.1 Mb/s (top bench `workload`) |
+| Cycles per position and engine, at most 640 | 624.38 | 624.38 | 624.38 in the top; 621.64 at the engine's share |
+| Placed cells per engine, at most 32,000 (1.2) | 37,373 | 32,033 | 32,034 (open, 34 over) |
+| Placed cells of the top's own, at most 15,000 (1.2) | 17,005 | 15,885 | 16,536 (open) |
+| Placed cells of the block, at most 143,000 (1.2) | 166,497 | 144,017 | 144,672 (open) |
+| Cells after synthesis, engine and top | 23,605 and 6,638 | 23,557 and 6,634 | 23,557 and 6,677 |
+| Standard-cell area, engine and top | 5,560.0 and 2,541.9 um2 | 5,203.7 and 2,499.7 um2 | 5,203.8 and 2,618.3 um2 |
+| Utilization, engine and top | 61.60% and 52.65% | 60.11% and 52.64% | 60.11% and 52.70% |
+| Engine power, at most 59.0 mW (1.2), on the top's workload | 62.1 mW | 36.5 mW | 36.5 mW |
+| Engine power on its main bench's share run (sign-off's figure) | -- | -- | 63.4 mW (open) |
+| Power of the block, at most 263.0 mW (1.2) | 276.9 mW | 161.3 mW | 269.3 mW with each engine at 63.4 mW (open) |
+| Setup at SS, at least +20 ps engine and +10 ps top (1.2) | +53.3 and +12.0 ps | +57.6 and +35.6 ps | +57.8 and +38.5 ps |
+| Hold at FF, at least +10 ps at both levels (1.2) | +12.4 and +13.0 ps | +14.1 and +13.3 ps | +14.1 and +14.3 ps |
+| Flat setup and hold, SS and FF, func and shift | setup +11.4, hold +13.1 ps | setup +32.1, hold +13.3 ps | setup +27.4, hold +14.1 ps (func and shift) |
+| Flat skew at SS, at most 100 ps (95 ps in 1.2) | 94.1 ps | 85.7 ps | 80.6 ps (56.1 ps at FF) |
+| Insertion delay at most 590 ps (engine 330, top 240 in 1.2.1) | 495.1 ps | 518.8 ps | 514.6 ps (engine 304.5, top 210.1) |
+| Clock transition at most 60 ps | met | met | met at every tree pin, corner and mode |
+| Data transition at most 100 ps | met | met | met (sign-off electrical) |
+| SLVT at most 25% of cells | 1.68% and 4.79% | 4.05% and 5.29% | 4.05% and 5.32% |
+| Clock trunks on M5-M6 (engine), M6-M7 (top) | 108 and 109, no miss | 155 and 116, no miss | 155 and 127 trunk nets, no miss |
+| Static IR drop 0.8% engine, 1.2% top, 2% together | 0.653%, 0.700%, 1.353% | 0.459%, 0.573%, 1.032% | 0.579%, 0.714%, 1.293% |
+| Scan chains of about 1,000 flops at most | 36 chains, at most 879 flops | the same, linked along the leaves | the same |
+| Flow and sign-off agree within about 5 ps on the 20 worst paths (1.2.1) | -- | 22.3 ps apart | 0.8 ps at most |
 
 The sign-off figures are those of `signoff run` in `make signoff`; the flat
 figures are the project's scripts on sign-off's parasitics in the same run.
 The SRAMs have typical-only models, so every figure through an SRAM,
-power included, is an estimate.
+power included, is an estimate. Most of release 1.2's power recovery is the
+SRAMs' clock energy: the kit's SRAM views charge a fixed energy on every
+clock edge whatever the enable, so gating each SRAM's clock removes it,
+while the cells outside the SRAMs drew 6.1 mW per engine in release 1.1 and
+6.0 mW in 1.2. A memory whose view charged only enabled cycles would show
+little of that saving. Release 1.2.1 takes the engine's power from a run in
+which it decodes throughout, where releases 1.1 and 1.2 took it from the
+top's workload, in which an engine is idle for three quarters of the run;
+both are quoted above, and the block's figure takes each engine at its
+sign-off figure.
 
 What is closed and what is open:
 
 | Item | State |
 |---|---|
-| Specification, interface, review table (R1 to R23) | written; R11 and R12 open (see the table); R22 (SRAM clocks) and R23 (engine input hold budget) met in release 1.2 |
+| Specification, interface, review table (R1 to R26) | written; R11, R12 and R26 open (see the table); R24 (engine's release bench) and R25 (flow correlation) met in release 1.2.1 |
 | Reference model, code script, vectors | `make model-check` and `make vectors-check` pass |
-| RTL of both levels at full size, LANES = 32 | frozen at c32753b; scan ports widened after the freeze (b47b191); SRAM clock gates added for release 1.2 (ff40f4e), with their reason from the power report |
-| Benches, coverage, mutants | locked at release 1.1; 12 top and 11 engine runs pass; mutants pass in `make signoff`; at `--release` the engine's main bench catches 25 of 30 (pending row in `tb/pending`, `tool:` reason, `make regfile-gate-check` stands in) |
-| Sign-off of fec_engine | SIGNOFF PASS (signoff-4); `--release` FAIL on the mutants row above alone |
-| Sign-off of canberra_fec | SIGNOFF PASS (signoff-4); `--release` FAIL on levels alone, which reads the engine's release verdict |
-| Project's own scripts | all pass (signoff-4) |
-| Cells per engine at most 32,000 | open: 32,033 in the kept design, nine engine designs recorded in runs/recovery-1.2.rst |
-| Cells of the top at most 15,000, block at most 143,000 | open: 15,885 and 144,017; the input bus to pins at both ends of the vertical channel (6,922 slew and fanout repair cells) and the `llr_data` hold (551 buffers) remain; seven top designs recorded |
-| Flow and sign-off correlation at the top | not done: the flow read the top's setup 17.9 ps more optimistic than sign-off (+53.5 against +35.6 ps); the swap stage's 50 ps margin stays |
+| RTL of both levels at full size, LANES = 32 | frozen at c32753b; scan ports widened after the freeze (b47b191); SRAM clock gates added for release 1.2 (ff40f4e); unchanged in 1.2.1 |
+| Benches, coverage, mutants | top bench and port-level engine bench locked at release 1.1; the engine's main bench (`tb/fec_engine_main_tb.sv`, 12 runs) catches alone 27 of 30 drawn mutants and 19 of 20 in control logic, with 99.8% of lines and 99.6% of branches; the pending list is empty |
+| Sign-off of fec_engine | SIGNOFF PASS (signoff-5) and `--release` PASS |
+| Sign-off of canberra_fec | SIGNOFF PASS (signoff-5) and `--release` PASS |
+| Project's own scripts | all pass (signoff-5) |
+| Flow and sign-off correlation | met: within 0.8 ps at the 20 worst endpoints of each level at SS and FF; the top's output ports still read up to 62 ps more pessimistic in the flow (record) |
+| Engine port hold budgets | derived from flat timing at SS and FF; -40 ps kept, at least 8 ps inside every measured requirement, since each derived set cost more cells than it saved |
+| Engine power at most 59.0 mW, block at most 263.0 mW | open on sign-off's figures (63.4 and 269.3 mW, engine decoding throughout); met on the top's workload (36.5 mW per engine) |
+| Cells per engine at most 32,000 | open: 32,034 |
+| Cells of the top at most 15,000, block at most 143,000 | open: 16,536 and 144,672; the top was placed again on the engine's new views and its tree stage repaired more; the input bus and the `llr_data` hold remain the largest users |
 | Channels carry only the clock, monitor loop and power (R12) | open, as in release 1.1 |
 | Hand-off views | `make handoff` builds and reads back GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC of both levels |
 
 ## Release
 
-Version 1.2 is the layout of commit 4698c28. From one clean checkout of that
-commit, with an empty build folder and the locked limits beside it,
-`make signoff SIGNOFF_FLAGS=--record` (run signoff-4) and `make handoff`
-were run, and then `signoff run --release` at both levels
-(runs/release-1.2.rst). `make signoff` gave SIGNOFF PASS at both levels with
-every project script passing. The release runs failed on one item: at
-`--release` only the main bench counts for the engine's mutants, 25 of 30
-(85% needed), because sign-off neither proves nor sets aside a mutant that
-opens a register file's write clock gate; the top's release run fails only
-on reading that verdict. The row stands in `tb/pending` with a `tool:`
-reason, and `make regfile-gate-check` stands in for it. The recorded
-figures, the regenerated pin order and that row were committed after
-4698c28; the commits after it change documents, records and checks only.
+Version 1.2.1 is the layout of commit c6a6891. From one clean checkout of
+that commit, with an empty build folder and the locked limits beside it,
+`make signoff SIGNOFF_FLAGS=--record` (run signoff-5) and `make handoff` were
+run, and then `signoff run --release` at both levels (runs/release-1.2.1.rst).
+`make signoff` gave SIGNOFF PASS at both levels with every project script
+passing, and both release runs gave SIGNOFF PASS, the lock and the
+recorded figures judged. The recorded figures and the regenerated pin order
+were committed after c6a6891; the commits after it change documents,
+records and checks only.
 
-Version 1.1 (commit 8250a73, runs/release-1.1.rst) signed off both levels
-with every target of that release met. Version 1.0 (commit 3991ff6,
+Version 1.2 (commit 4698c28, runs/release-1.2.rst) passed `make signoff` at
+both levels and failed `--release` on the engine's mutants alone, 25 of 30
+counted on the top's bench. Version 1.1 (commit 8250a73,
+runs/release-1.1.rst) signed off both levels, `--release` included, with
+every target of that release met. Version 1.0 (commit 3991ff6,
 runs/release-1.0.rst) signed off both levels with the flat skew open at
-112.7 ps. Both stay buildable from their commits.
+112.7 ps. All stay buildable from their commits.
 
 ## Building and testing
 
@@ -114,8 +126,9 @@ The test command is
 
     make ci
 
-which renders the documents, runs the model checks, both benches, the
-register file gate check and its self-test, the function checks of the
+which renders the documents, runs the model checks, the three benches, the
+register file gate check and its self-test, the self-test of the flow
+correlation table, the function checks of the
 sign-off command at both levels, and the flow of the engine to its routed
 netlist with equivalence, early sign-off of both levels, the floorplan and
 scan check and the scan shift simulation. `.ci/run` installs what it needs
@@ -127,7 +140,8 @@ Other targets: `make bench` (the twelve bench runs in the simulator),
 `make early-LEVEL`, `make check-floorplan-LEVEL`, `make final-LEVEL`
 (through GDS, ECO stages included), `make signoff-scripts`,
 `make scan-sim-LEVEL`, `make xcheck-LEVEL`, `make cell-kinds`,
-`make mutant-proofs`, `make regfile-gate-check`, `make power-groups`, `make handoff`, `make insertion-notes`,
+`make mutant-proofs`, `make regfile-gate-check`, `make power-groups`, `make engine-main-bench`,
+`make flow-correlation`, `make port-budgets`, `make handoff`, `make insertion-notes`,
 `make clock-split`, `make doc-pictures`, `make doc-clock-picture`, and
 `make signoff`, which rebuilds both levels to GDS and runs the sign-off
 command and the project's own scripts (`SIGNOFF_FLAGS=--record` writes the
