@@ -333,10 +333,14 @@ figures come from the first whole sign-off runs in the Runs record.
        engine decodes for about a quarter of the run and is idle while the
        bench reads the histograms. The figure of 36.5 mW then understates an
        engine that decodes a sustained stream, which draws 63.2 mW at its
-       share of the top's input.
+       share of the top's input (the engine's main bench, on the layout
+       before release 1.2.1).
      - minor
      - The engine's power comes from its main bench's run at one engine's
        share of the stream, and each release quotes both workloads.
      - sign-off power of the engine; the release record
-     - open: the engine's 63.2 mW and the block's figure lie above the
-       59.0 mW and 263.0 mW aims of release 1.2
+     - open: the engine's 63.39 mW and the block's 269.35 mW (run
+       signoff-5) lie above the 59.0 mW and 263.0 mW aims of release 1.2;
+       the SRAM rows take 47.49 mW of the engine's figure, and the aim needs
+       28% off the standard cells' 15.90 mW (record Release 1.2.1, power by
+       group)

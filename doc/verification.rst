@@ -325,7 +325,9 @@ engine_workload, seed 12, share      9,882 ns    63.22 mW    47.49 mW
 engine_workload, seed 1, full rate   9,178 ns    65.74 mW    49.31 mW
 ===================================  ==========  ==========  ============
 
-Both lie above the aim of 59.0 mW per engine in the record Buffering, area
+These were measured on the layout before release 1.2.1; on the release
+layout the share run read 63.39 mW (run signoff-5). Both lie above the aim
+of 59.0 mW per engine in the record Buffering, area
 and power recovery for release 1.2. The 36.45 mW of release 1.2 came from the
 top's workload run, in which the engine is idle for three quarters of the
 time.

@@ -105,6 +105,39 @@ outside the SRAMs drew 6.1 mW in release 1.1 and 6.0 mW in 1.2. A memory
 whose view charges only the enabled cycles would show no such saving, and
 every power figure here is an estimate of the views, not of silicon.
 
+Power by group, from ``make power-groups`` on the share run and the top of
+run signoff-5, and from ``scripts/records/power_groups.py`` on the scratch
+run of the top's workload named above, all on the same layouts:
+
+=====================================  ============  ============  ============
+Group, mW                              engine,       engine,       canberra_fec
+                                       share run     top's         own
+                                                     workload
+=====================================  ============  ============  ============
+clock network                          3.286         1.657         1.994
+registers                              5.496         1.990         0.945
+combinational logic from synthesis     2.850         0.920         0.049
+slew and fanout repair buffers         3.383         1.225         0.577
+timing repair cells                    0.332         0.129         0.078
+hold buffers                           0.483         0.118         0.244
+port buffers                           0.066         0.006         0.026
+SRAMs, per-instance report             24.992        7.908         1.375
+SRAMs, fixed power of the limits       22.500        22.500        10.500
+total                                  63.389        36.452        15.789
+=====================================  ============  ============  ============
+
+The per-instance SRAM rows are the views' clock-pin energy and 1.16 mW of
+the engine's macro leakage: a register
+file's view charges 1.345 pJ on each edge of each of its two clocks (the
+kit's Liberty of ``fakeregfile_64x64``), so its
+figure follows only how many cycles its clocks run, which the RTL's clock
+gates set. Taken together, the SRAM rows of the share run (47.49 mW) leave
+15.90 mW to the standard cells. Reaching 59.0 mW per engine needs 4.39 mW,
+28% of that, taken off the standard cells or off the SRAMs' clocked
+cycles. All slew and fanout repair buffers and hold buffers together draw
+3.87 mW, less than that, so the layout alone does not reach the aim; the
+RTL's clock gating or the workload decides it.
+
 Targets
 -------
 

@@ -79,7 +79,10 @@ little of that saving. Release 1.2.1 takes the engine's power from a run in
 which it decodes throughout, where releases 1.1 and 1.2 took it from the
 top's workload, in which an engine is idle for three quarters of the run;
 both are quoted above, and the block's figure takes each engine at its
-sign-off figure.
+sign-off figure. Of the engine's 63.4 mW on its share run, the SRAMs take
+47.5 mW (22.5 mW of it the fixed figures of the limits); 59.0 mW would need
+28% off the standard cells' 15.9 mW, more than all slew, fanout and hold
+buffers draw (runs/release-1.2.1.rst, power by group).
 
 What is closed and what is open:
 
