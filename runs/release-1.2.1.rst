@@ -180,3 +180,9 @@ What failed or went unchecked
   sign-off (``llr_ready``), from how the timers take a reference pin's
   clock arrival for setup; it was not mended.
 - Each design of this release was built once, with one seed.
+- CI on commit 6062d61, which recorded this release, failed the lock check:
+  that commit had reworded a locked file (the test cases' notes) after the
+  release runs. Commit b51efa7 restored the locked copy, and ``.ci/run`` in a
+  clean clone beside the locked files, with an empty ``HOME``, then passed in
+  9 min 48 s with the lock judged at both levels. The release runs above were
+  made on c6a6891, which holds the locked copy.
