@@ -93,6 +93,47 @@ flow's worst setup of the top (+23.0 ps) lies 15.5 ps under sign-off's
 these paths, and none of them is among sign-off's 20 worst. It was not
 mended, since it lies in how the timers treat a reference pin.
 
+Cells on the output paths
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.3 asked whether this pessimism adds cells. The worst setup path of
+each of the top's 104 outputs was traced in the final netlist of release
+1.2.1 (run signoff-5), and each cell was traced to the stage that made it by
+its presence in the synthesis netlist and in each stage's DEF. The stages
+from the tree stage on were run again on a scratch copy of the release
+placement with report lines added, which gave the same reports and a
+byte-identical final netlist, and sign-off's reading was rebuilt there as
+the flow's data arrival against the late clock arrival at the reference
+register (within 0.2 ps of sign-off at the final database).
+
+The pessimism leaves no cell on these paths. The 104 paths hold 396 cells,
+75 from synthesis. Of the 321 that the flow put in, 273 come from the
+placement stages, which time on ideal clocks where no reference pin applies,
+42 from the tree stage (35 of them its port buffers), and 6 from the repair
+on the global routes. Only ``dec_valid`` stood under a setup margin in the
+flow's reading and over it in sign-off's. The tree stage's repair took it at
+-44.8 ps against its 10 ps margin, where sign-off's reading gives +15.6 ps,
+and built six cells into the path. The repair on the global routes took all
+six out again and left two buffers one size larger (0.23 um2 of the top's
+2,618.3 um2). No hold-repair cell lies in the fan-in of any output.
+
+=======================  ======  ==================  ==================
+Setup repair             Margin  Worst output, flow  Sign-off's reading
+=======================  ======  ==================  ==================
+Tree (``llr_ready``)     10 ps   -122.9 ps           -62.5 ps
+Tree (``dec_valid``)     10 ps   -44.8 ps            +15.6 ps
+Global routes            10 ps   +21.6 ps            +46.1 ps
+Extracted routes         20 ps   +23.0 ps            +85.0 ps
+=======================  ======  ==================  ==================
+
+So the pessimism is not mended in the flow. A mend was tried on the scratch
+copy, which restates each late output budget with a reference pin from the
+late arrival at that register in the routed setup stage and the final
+timing only. It left the layout byte-identical and brought all 104 outputs
+within 0.5 ps of sign-off. It was not adopted, since it saves no cell, it
+was not run on the engine, and its error paths (an empty or infinite
+arrival, an edge-specific budget) were not tested.
+
 Result on the release 1.2.1 layouts
 -----------------------------------
 
