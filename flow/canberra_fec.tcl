@@ -100,6 +100,44 @@ set scan_start_edge south
 set scan_column_width 20.0
 set scan_out_buffer BUFx2_ASAP7_75t_R
 
+# spare cells
+# The mix is the engine's. Seven groups stand beside the register block (u_regs and u_apb), which
+# sits over the APB pins and up the south arm of the vertical channel, so that a change there of
+# about 20 cells finds about 90 spares within 50 um. The others stand along the engines' edges in
+# the four bands, where the registers of the stager, the reorder and the monitor gather, and in
+# the arms of the channels and beside their crossing, where a group fits between the engines'
+# clearances. Derive the points again if the engines or the APB pins move.
+set spare_mix {
+    {inv INVx2_ASAP7_75t_R 2 lo}
+    {inv INVx4_ASAP7_75t_R 1 lo}
+    {buf BUFx2_ASAP7_75t_R 1 lo}
+    {buf BUFx4_ASAP7_75t_R 1 lo}
+    {nand2 NAND2x1_ASAP7_75t_R 2 hi}
+    {nor2 NOR2x1_ASAP7_75t_R 2 hi}
+    {aoi21 AOI21x1_ASAP7_75t_R 1 hi}
+    {oai21 OAI21x1_ASAP7_75t_R 1 hi}
+    {aoi22 AOI22x1_ASAP7_75t_R 1 hi}
+    {xor2 XOR2x1_ASAP7_75t_R 1 lo}
+    {mux2 AO22x1_ASAP7_75t_R 1 lo}
+    {flop SDFHx1_ASAP7_75t_R 1 lo}
+    {tie_lo TIELOx1_ASAP7_75t_R 1 -}
+    {tie_hi TIEHIx1_ASAP7_75t_R 1 -}
+}
+set spare_group_rows 3
+set spare_clock_port clk
+set spare_pitch 0
+set spare_points {
+    {258.0 8.0} {275.0 8.0} {292.0 8.0} {258.0 30.0} {275.0 30.0} {292.0 30.0} {299.2 70.0}
+    {380.0 49.0} {470.0 49.0}
+    {45.0 100.0} {60.0 140.0} {60.0 200.0} {45.0 250.0}
+    {280.0 326.0} {380.0 326.0} {480.0 326.0}
+    {512.0 85.0} {540.0 120.0} {512.0 186.0} {540.0 250.0}
+    {299.2 130.0} {299.2 255.0} {190.0 187.4} {330.0 187.4} {410.0 187.4}
+}
+set spare_search_reach 10.0
+set spare_macro_clearance 3.0
+set spare_min_gap 12.0
+
 # placement
 # Keep slack beyond the target. Given back, it cost the top 600 more cells, 363 of them hold
 # buffers, and 8 ps of flat skew.

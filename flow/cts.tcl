@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/stages.tcl
+source [file dirname [info script]]/scan_procs.tcl
 open_stage $results/place/3_place.odb
 read_mode_sdc func $::env(FLOW_SDC_FUNC)
 set_dont_use [concat $dont_use $tree_dont_use]
@@ -114,6 +115,16 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+# Lift the hold on the spare flops while the tree takes their clock pins onto its leaves, and
+# set it again once the tree is built.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[is_spare $inst] && [string match SDF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 0
+        lappend spare_flops $inst
+    }
+}
+
 # Build the tree, with its trunk on the trunk layers. The wires are estimated from the extraction
 # rules, since the layer values alone made long branches up to 35 ps slower than routed.
 file mkdir $results/cts
@@ -128,6 +139,10 @@ if {[info exists clock_distribution] && $clock_distribution eq "hub"} {
         -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance
 }
 report_cts -out_file $results/cts/4_1_tree.cts.rpt
+foreach inst $spare_flops {
+    $inst setDoNotTouch 1
+}
+puts "spare flops on the tree: [llength $spare_flops]"
 
 # legalize the tree
 set_dont_use [concat $dont_use $tree_dont_use]

@@ -77,6 +77,42 @@ set scan_start_edge north
 set scan_column_width 10.0
 set scan_out_buffer BUFx2_ASAP7_75t_R
 
+# spare cells
+# Each group holds the mix below in three abutted rows, tied through its own TIELO and TIEHI.
+# The kit has no MUX2, so AO22x1 with a spare inverter on the select stands in for one. The
+# inputs of the NAND, NOR, AOI and OAI cells go to TIEHI and the rest to TIELO, which splits the
+# load between the two ties.
+set spare_mix {
+    {inv INVx2_ASAP7_75t_R 2 lo}
+    {inv INVx4_ASAP7_75t_R 1 lo}
+    {buf BUFx2_ASAP7_75t_R 1 lo}
+    {buf BUFx4_ASAP7_75t_R 1 lo}
+    {nand2 NAND2x1_ASAP7_75t_R 2 hi}
+    {nor2 NOR2x1_ASAP7_75t_R 2 hi}
+    {aoi21 AOI21x1_ASAP7_75t_R 1 hi}
+    {oai21 OAI21x1_ASAP7_75t_R 1 hi}
+    {aoi22 AOI22x1_ASAP7_75t_R 1 hi}
+    {xor2 XOR2x1_ASAP7_75t_R 1 lo}
+    {mux2 AO22x1_ASAP7_75t_R 1 lo}
+    {flop SDFHx1_ASAP7_75t_R 1 lo}
+    {tie_lo TIELOx1_ASAP7_75t_R 1 -}
+    {tie_hi TIEHIx1_ASAP7_75t_R 1 -}
+}
+set spare_group_rows 3
+set spare_clock_port clk
+# Aim two groups up the middle of each logic column, one above and one below the minima SRAM,
+# and five along each of the north and south strips. Derive the points again if the columns move.
+set spare_pitch 0
+set spare_points {
+    {8.4 42.0} {8.4 85.0} {51.4 42.0} {51.4 85.0} {105.8 42.0} {105.8 85.0} {175.0 42.0} {175.0 85.0}
+    {150.0 30.0} {150.0 96.0}
+    {20.0 115.0} {60.0 115.0} {100.0 115.0} {140.0 115.0} {180.0 115.0}
+    {20.0 12.0} {60.0 12.0} {100.0 12.0} {140.0 12.0} {180.0 12.0}
+}
+set spare_search_reach 10.0
+set spare_macro_clearance 3.0
+set spare_min_gap 12.0
+
 # placement
 # Give slack beyond the target back for area and power. Without it the placement's repair bought
 # 25 ps past its target with 2,850 buffers; with it the engine routed with 1,588 fewer cells and

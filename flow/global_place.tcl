@@ -1,7 +1,7 @@
 # Global placement with scan stitching by location
 
 source [file dirname [info script]]/common.tcl
-open_stage $results/floorplan/2_scan.odb
+open_stage $results/floorplan/2_spares.odb
 read_mode_sdc func $::env(FLOW_SDC_FUNC)
 set_dont_use $dont_use
 run_hook repair

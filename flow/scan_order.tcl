@@ -51,8 +51,11 @@ foreach line [split [read $handle] \n] {
 close $handle
 
 # Find the net that feeds each chain's first flop, and the pin that takes its last flop's output
-# on the way to its scan out port. That pin is the first one back from the port whose net also
-# feeds other loads or is the flop's own, so that no functional load moves with it.
+# on the way to its scan out port. That pin is the last one back from the port before a net that
+# also feeds other loads or is the flop's own, so that no functional load moves with it. It must
+# leave an even number of inverters between it and the port: the repairs build that path of
+# inverters as well as buffers, and a pin behind an odd number inverted four of the engine's
+# eight chains.
 set heads {}
 set tails {}
 dict for {scan_in entry} $old_chains {
@@ -62,6 +65,7 @@ dict for {scan_in entry} $old_chains {
     dict set heads $scan_in [[$first findITerm SI] getNet]
     set net [[$block findBTerm $scan_out] getNet]
     set tail NULL
+    set inverters 0
     for {set depth 0} {$depth < 16} {incr depth} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
@@ -75,14 +79,19 @@ dict for {scan_in entry} $old_chains {
         if {$input eq "NULL"} {
             error "[$source getName] on the way from $scan_out back to [$last getName] is no buffer"
         }
-        set tail $input
+        if {[string match INV* [[$source getMaster] getName]]} {
+            incr inverters
+        }
+        if {$inverters % 2 == 0} {
+            set tail $input
+        }
         set net [$input getNet]
         if {[llength [$net getITerms]] > 2 || [llength [$net getBTerms]] > 0} {
             break
         }
     }
     if {$tail eq "NULL"} {
-        error "$scan_out is driven by its chain's last flop directly"
+        error "$scan_out has no buffer of its own that keeps the polarity of its chain's last flop"
     }
     dict set tails $scan_in $tail
 }
@@ -98,7 +107,7 @@ set links_across 0
 dict for {clock chains} $clock_chains {
     set leaves {}
     foreach inst [$block getInsts] {
-        if {[string match SDF* [[$inst getMaster] getName]] && [clock_port $inst] eq $clock} {
+        if {[string match SDF* [[$inst getMaster] getName]] && ![is_spare $inst] && [clock_port $inst] eq $clock} {
             dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
         }
     }

@@ -48,3 +48,8 @@ proc first_stage {inst} {
     }
     return [expr {[[ord::get_db_block] findInst ${prefix}stage2$suffix] ne "NULL"}]
 }
+
+# Spare cells, which the spare cell stage names with this prefix
+proc is_spare {inst} {
+    string match spare_g* [$inst getName]
+}

@@ -6,10 +6,10 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 source [file dirname [info script]]/scan_procs.tcl
 
-# collect the scan flops by clock port
+# Collect the scan flops by clock port. Spare flops stay off the chains, with SE, SI and D tied.
 set flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![is_spare $inst]} {
         dict lappend flops [clock_port $inst] $inst
     }
 }

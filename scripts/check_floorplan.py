@@ -473,6 +473,8 @@ def check_level(level, floorplan_def, placed_def, masters, settings):
     # scan chains
     loads, drivers = index_nets(design, masters)
     scan_flops = {name for name, c in design["components"].items() if c["master"].startswith("SDF")}
+    spare_flops = {name for name in scan_flops if re.match(r"spare_g\d+_flop_\d+$", name)}
+    scan_flops -= spare_flops
     chained = set()
     lengths = {}
     for scan_in, scan_out, clock in targets["chains"]:
@@ -497,6 +499,7 @@ def check_level(level, floorplan_def, placed_def, masters, settings):
     for clock, counts in sorted(lengths.items()):
         report.check(max(counts) - min(counts) <= 1, "%d chains on %s balanced, %d to %d flops"
                      % (len(counts), clock, min(counts), max(counts)))
+    report.check(not spare_flops & chained, "%d spare flops, none on a chain" % len(spare_flops))
     missing = sorted(scan_flops - chained)
     report.check(not missing, "%d scan flops, %d on a chain%s"
                  % (len(scan_flops), len(chained & scan_flops), (", first off: " + missing[0]) if missing else ""))

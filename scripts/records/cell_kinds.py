@@ -10,6 +10,7 @@ import tempfile
 STAGES = [
     ("synth", "synth/synth.v"),
     ("floorplan", "floorplan/2_scan.def"),
+    ("spares", "floorplan/2_spares.def"),
     ("global", "place/3_1_global.def"),
     ("place", "place/3_place.def"),
     ("tree", "cts/4_1_tree.def"),
@@ -26,6 +27,7 @@ KINDS = [
     ("row_ends", "row end caps"),
     ("fillers", "fillers"),
     ("decaps", "decaps"),
+    ("spares", "spare cells"),
     ("ties", "tie cells"),
     ("port_buffers", "port buffers"),
     ("scan_buffers", "scan out buffers"),
@@ -58,6 +60,7 @@ DELAY_CELL = re.compile(r"_delay\d*$")
 BANDS = ["west", "east", "south", "north", "channel_west", "channel_east", "channel_south", "channel_north"]
 REPAIR_CHAIN = re.compile(r"^(load_slew|wire|fanout|max_length|max_cap|rebuffer|split)\d+$")
 SRAM = re.compile(r"^(fakeram|fakeregfile)")
+SPARE = re.compile(r"^spare_g\d+_\w+_\d+$")
 
 HOLD_CLASSES = [
     ("scan", "scan inputs only"),
@@ -170,6 +173,8 @@ def kind_of(name, master, synthesized, first_stage):
         return "fillers"
     if master.startswith("DECAP"):
         return "decaps"
+    if SPARE.match(name):
+        return "spares"
     if master.startswith(("TIEHI", "TIELO")):
         return "ties"
     if name in synthesized:
@@ -503,6 +508,8 @@ def format_level(level, result, rst):
     stages = [stage for stage, _ in STAGES if stage in table]
     rows = [[label] + [f"{table[stage][kind]:,}" for stage in stages] for kind, label in KINDS]
     rows.append(["cells, taps, fill and macros aside"] + [f"{cell_count(table[stage]):,}" for stage in stages])
+    rows.append(["cells outside the spares"] + [f"{cell_count(table[stage]) - table[stage]['spares']:,}"
+                                                for stage in stages])
     rows.append(["all instances"] + [f"{table[stage]['total']:,}" for stage in stages])
     parts = [f"{level}\n{'-' * len(level)}\n" if rst else f"{level}\n",
              "Cells by kind and stage.\n", format_rows(["kind"] + stages, rows, rst)]
@@ -680,8 +687,11 @@ def write_probe(root, level, broken=None):
               ("_1_", "NAND2xp5_ASAP7_75t_R"), ("_2_", "TIELOx1_ASAP7_75t_R"),
               ("u_core.u_macro", "fakeram_256x128"), ("TAP_TAPCELL_ROW_0_1", "TAPCELL_ASAP7_75t_R"),
               ("PHY_EDGE_ROW_0_Left_2", "TAPCELL_ASAP7_75t_R")]
+    swapped = placed
+    placed = placed + [("spare_g00_buf_0", "BUFx2_ASAP7_75t_R"), ("spare_g00_tie_lo_0", "TIELOx1_ASAP7_75t_R")]
     stages = {
-        "floorplan": placed,
+        "floorplan": swapped,
+        "spares": placed,
         "global": placed + [("rebuffer1", "BUFx2_ASAP7_75t_R"), ("load_slew2", "BUFx3_ASAP7_75t_R"),
                             ("u_core.u_macro_3", "TIEHIx1_ASAP7_75t_R")],
         "place": placed + [("rebuffer1", "BUFx2_ASAP7_75t_R"), ("load_slew2", "BUFx3_ASAP7_75t_R"),
@@ -736,19 +746,20 @@ def self_test():
         expected = {
             ("synth", "flops"): 1, ("synth", "clock_gates"): 1, ("synth", "ties"): 1, ("synth", "logic"): 1,
             ("synth", "macros"): 1, ("floorplan", "scan_flops"): 1, ("floorplan", "flops"): 0,
+            ("floorplan", "spares"): 0, ("spares", "spares"): 2, ("spares", "ties"): 1, ("final", "spares"): 2,
             ("floorplan", "taps"): 1, ("floorplan", "row_ends"): 1, ("global", "design_repair"): 2,
             ("global", "ties"): 2, ("place", "design_repair"): 2, ("place", "timing_repair"): 2,
             ("tree", "clock_buffers"): 3, ("tree", "clock_gates"): 2, ("tree", "port_buffers"): 1,
             ("tree", "scan_buffers"): 1, ("tree", "hold_buffers"): 1, ("cts", "hold_buffers"): 2,
             ("eco", "hold_buffers"): 3, ("setup", "hold_buffers"): 3, ("final", "fillers"): 2,
-            ("final", "total"): 23,
+            ("final", "total"): 25,
         }
         for (stage, kind), value in expected.items():
             if table[stage][kind] != value:
                 print(f"self-test: {stage} {kind} counted {table[stage][kind]}, expected {value}")
                 failures += 1
-        if cell_count(table["final"]) != 18:
-            print(f"self-test: final cells counted {cell_count(table['final'])}, expected 18")
+        if cell_count(table["final"]) != 20:
+            print(f"self-test: final cells counted {cell_count(table['final'])}, expected 20")
             failures += 1
         expected_areas = {("final", "hold_buffers"): (0.189 + 0.216 + 0.189) * 0.27,
                           ("final", "clock_buffers"): (0.432 + 0.729 + 0.216) * 0.27,

@@ -4,7 +4,7 @@ RECORDS := $(ROOT)/scripts/records
 RECORDS_OUT := $(BUILD)/records
 
 .PHONY: cell-kinds cell-kinds-selftest clock-split power-groups power-groups-selftest port-budgets \
-    port-budgets-SS port-budgets-FF port-budgets-selftest flow-correlation-selftest
+    port-budgets-SS port-budgets-FF port-budgets-selftest flow-correlation-selftest spare-reach spare-reach-selftest
 
 # Count the cells of each level and stage by kind, with their area, and split the hold and
 # repair buffers of the last stage by what they serve
@@ -16,6 +16,26 @@ cell-kinds:
 # Count a small probe level, and fail on each broken copy of it
 cell-kinds-selftest:
 	cd $(ROOT) && python3 $(RECORDS)/cell_kinds.py --self-test
+
+# Measure the spare cells of each level on its final DEF: the distance from every register to the
+# nearest spare group, the spares within reach of the top's register block, and the spares' power
+# where the level's full sign-off run has a per-instance power report
+SPARE_REACH_BUILD ?= $(BUILD)
+SPARE_REACH_LIMITS_fec_engine := --max-distance 35
+SPARE_REACH_LIMITS_canberra_fec := --max-distance 60 --block u_regs --block u_apb --reach 50 --min-within 80
+spare_reach_power = $(wildcard $(SPARE_REACH_BUILD)/signoff/$(1)_full/power/instances.tsv)
+spare-reach:
+	@mkdir -p $(RECORDS_OUT)
+	@status=0; for level in fec_engine canberra_fec; do \
+	    case $$level in fec_engine) limits="$(SPARE_REACH_LIMITS_fec_engine)" power="$(call spare_reach_power,fec_engine)";; \
+	        *) limits="$(SPARE_REACH_LIMITS_canberra_fec)" power="$(call spare_reach_power,canberra_fec)";; esac; \
+	    cd $(ROOT) && python3 $(RECORDS)/spare_reach.py --def $(SPARE_REACH_BUILD)/$$level/final/6_final.def --level $$level \
+	        $$limits $${power:+--power $$power} --out $(RECORDS_OUT)/spare_reach_$$level.txt || status=1; \
+	done; exit $$status
+
+# Measure a small probe DEF, and fail on a copy without spares and on other broken copies
+spare-reach-selftest:
+	cd $(ROOT) && python3 $(RECORDS)/spare_reach.py --self-test
 
 # Split the core clock's flat skew into derate and raw spread, from the clock tree tables at SS
 # and FF and the top's DEF of the same layout

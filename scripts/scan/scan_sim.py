@@ -20,6 +20,7 @@ CELL_FILES = [
 ]
 FLAVOURS = ["L", "SL"]
 SCAN_CELL = re.compile(r"^\s*(SDFH\w*_ASAP7_75t_\w+)\s+(\S+)\s*\(")
+SPARE_FLOP = re.compile(r"^spare_g\d+_flop_\d+$")
 SHIFT_PERIOD_NS = 10
 
 # The clock tree stage links the chains along the clock leaves, so the routed netlist and that
@@ -90,7 +91,13 @@ def check_cells(netlist, chains, label):
             found = SCAN_CELL.match(line)
             if found:
                 flops.add(found.group(2).lstrip("\\"))
+    # Spare flops stay off the chains, with SE, SI and D tied low in their group.
+    spares = {name for name in flops if SPARE_FLOP.match(name)}
+    flops -= spares
     listed = [name for chain in chains for name in chain["cells"]]
+    chained_spares = [name for name in listed if name in spares]
+    if chained_spares:
+        raise CheckError("%s: spare flop %s is on a chain" % (label, chained_spares[0]))
     missing = [name for name in listed if name not in flops]
     if missing:
         raise CheckError("%s: %d listed cells are not scan flops of the netlist, first %s" %
@@ -98,8 +105,8 @@ def check_cells(netlist, chains, label):
     if len(set(listed)) != len(listed):
         raise CheckError("%s: a cell is listed on more than one chain" % label)
     off_chain = len(flops) - len(listed)
-    say("%s: %d scan flops in the netlist, %d on %d chains, %d off every chain" %
-        (label, len(flops), len(listed), len(chains), off_chain))
+    say("%s: %d scan flops in the netlist, %d on %d chains, %d off every chain, and %d spare flops" %
+        (label, len(flops), len(listed), len(chains), off_chain, len(spares)))
     if off_chain:
         raise CheckError("%s: %d scan flops are on no chain" % (label, off_chain))
 
