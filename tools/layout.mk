@@ -35,7 +35,7 @@ define run_layout
 endef
 
 .PHONY: $(foreach level,$(LAYOUT_LEVELS),floorplan-$(level) place-$(level)) views-fec_engine
-$(foreach level,$(LAYOUT_LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/floorplan/2_scan.odb))
+$(foreach level,$(LAYOUT_LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/floorplan/2_spares.odb))
 $(foreach level,$(LAYOUT_LEVELS),$(eval place-$(level): $(BUILD)/$(level)/place/3_place.png))
 views-fec_engine: $(foreach corner,$(LAYOUT_CORNERS),$(ENGINE_VIEWS)/fec_engine_$(corner).lib)
 .PHONY: $(foreach level,$(LAYOUT_LEVELS),cts-$(level) route-$(level) final-$(level))
@@ -47,6 +47,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval final-$(level): $(BUILD)/$(level)/final/
 .PRECIOUS: $(BUILD)/%/floorplan/1_floorplan.sha256 $(BUILD)/%/floorplan/1_floorplan.odb \
     $(BUILD)/%/floorplan/2_pdn.sha256 $(BUILD)/%/floorplan/2_pdn.odb \
     $(BUILD)/%/floorplan/2_scan.sha256 $(BUILD)/%/floorplan/2_scan.odb \
+    $(BUILD)/%/floorplan/2_spares.sha256 $(BUILD)/%/floorplan/2_spares.odb \
     $(BUILD)/%/place/3_1_global.sha256 $(BUILD)/%/place/3_1_global.odb \
     $(BUILD)/%/place/3_place.sha256 $(BUILD)/%/place/3_place.odb $(BUILD)/%/place/3_place.def \
     $(BUILD)/%/cts/4_1_tree.sha256 $(BUILD)/%/cts/4_1_tree.odb $(BUILD)/%/cts/4_cts.sha256 $(BUILD)/%/cts/4_cts.odb \
@@ -80,8 +81,14 @@ $(BUILD)/%/floorplan/2_scan.sha256: $(BUILD)/%/floorplan/2_pdn.odb FORCE
 $(BUILD)/%/floorplan/2_scan.odb: $(BUILD)/%/floorplan/2_scan.sha256
 	$(call run_layout,$*,scan_swap)
 
+# spare cells in fixed groups
+$(BUILD)/%/floorplan/2_spares.sha256: $(BUILD)/%/floorplan/2_scan.odb FORCE
+	$(call content_stamp,$@,$(call layout_common,$*) $(FLOW)/spares.tcl $(FLOW)/stages.tcl $<,$(LAYOUT_VERSION))
+$(BUILD)/%/floorplan/2_spares.odb: $(BUILD)/%/floorplan/2_spares.sha256
+	$(call run_layout,$*,spares)
+
 # global placement with scan stitching and design repair
-$(BUILD)/%/place/3_1_global.sha256: $(BUILD)/%/floorplan/2_scan.odb FORCE
+$(BUILD)/%/place/3_1_global.sha256: $(BUILD)/%/floorplan/2_spares.odb FORCE
 	$(call content_stamp,$@,$(call layout_common,$*) $(FLOW)/global_place.tcl $(FLOW)/scan_stitch.tcl $(FLOW)/scan_procs.tcl \
 	    $(call layout_sdc,$*) $< $(call layout_blocks,$*),$(LAYOUT_VERSION))
 $(BUILD)/%/place/3_1_global.odb: $(BUILD)/%/place/3_1_global.sha256

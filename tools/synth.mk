@@ -6,7 +6,11 @@ SYNTH_THREADS ?= 8
 # black box must still be declared.
 SYNTH_RTL_fec_engine := $(sort $(wildcard $(ROOT)/rtl/fec_engine*.v) \
     $(addprefix $(ROOT)/rtl/,fec_clock_gate.v fec_sram_256x128.v fec_sram_64x256.v fec_regfile_64x64.v))
-SYNTH_RTL_canberra_fec := $(sort $(wildcard $(ROOT)/rtl/*.v))
+# The top's layout is built from its base design, which the ECO of a later release changes in
+# metal only. The base keeps the RTL files of its release that the ECO changed (base/).
+SYNTH_RTL_canberra_fec_release := $(sort $(wildcard $(ROOT)/rtl/*.v))
+SYNTH_RTL_canberra_fec := $(foreach file,$(SYNTH_RTL_canberra_fec_release),\
+    $(if $(wildcard $(ROOT)/base/$(notdir $(file))),$(ROOT)/base/$(notdir $(file)),$(file)))
 synth_constraints = $(sort $(wildcard $(ROOT)/constraints/$(1).*.sdc $(ROOT)/constraints/$(1).*.tcl) $(ROOT)/constraints/long_life.tcl)
 
 # The top reads the engine's slow timing view, so it waits for the engine's layout.
