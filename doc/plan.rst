@@ -592,6 +592,72 @@ engine's slew repair sits mostly behind flop outputs on nets to distant
 loads. Of the hold buffers, 681 in the engine serve the SRAM inputs and 551
 at the top the ``llr_data`` inputs.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 both levels carry spare cells, so that a change after
+tape-out can be made in metal alone. They stand in fixed groups that a stage
+after the scan swap places before the logic placement, on legal row sites
+clear of taps, hard blockages and each macro's halo by a further 3 um. No
+later stage resizes, buffers, moves or removes a spare, since every spare
+and each tie net is held with dont_touch. The spares are named
+``spare_gNN_<kind>_<k>`` and the tie nets ``spare_gNN_tie_lo`` and
+``spare_gNN_tie_hi``.
+
+Each group holds 17 cells in three abutted rows, about 2.4 um by 0.8 um,
+all of the R flavour for the lowest leakage and none of the barred weak
+sizes. The NAND, NOR, AOI and OAI inputs go to the group's TIEHI and the
+others to its TIELO, which splits the load between the two ties. Outputs
+stay open.
+
+=======  ==============  =====  ==============================================
+Kind     Cells           Count  Use
+=======  ==============  =====  ==============================================
+inv      INVx2, INVx4    2, 1   polarity, drive for a short net
+buf      BUFx2, BUFx4    1, 1   a slow net or a hold miss
+nand2    NAND2x1         2      two-input logic
+nor2     NOR2x1          2      two-input logic
+aoi21    AOI21x1         1      two levels of logic in one cell
+oai21    OAI21x1         1      two levels of logic in one cell
+aoi22    AOI22x1         1      two levels of logic in one cell
+xor2     XOR2x1          1      parity and compare changes
+mux2     AO22x1          1      a multiplexer with a spare inverter on the
+                                select, since the kit has no MUX2
+flop     SDFHx1          1      a state bit, in the design's scan flop form
+tie      TIELOx1,        1, 1   the group's ties
+         TIEHIx1
+=======  ==============  =====  ==============================================
+
+The groups spread over every standard-cell region. In the engine two stand
+up the middle of each logic column, one above and one below the minima
+SRAM, and five along each of the north and south strips. At the top seven
+stand beside the register block (``u_regs`` and ``u_apb``), over the APB
+pins and up the south arm of the vertical channel, and the others along the
+engines' edges in the four bands, in the arms of the channels and beside
+their crossing. A change of about 20 cells in the register block then uses
+no more than a quarter of the spares within 50 um of it.
+
+============  ======  =====  =============  ===============================
+Level         Groups  Cells  Share of the   Register to nearest group
+                             placed cells
+============  ======  =====  =============  ===============================
+fec_engine    20      340    1.0%           at most 35 um
+canberra_fec  25      425    2.6%           at most 60 um, and at least 80
+                                            spares within 50 um of the
+                                            register block
+============  ======  =====  =============  ===============================
+
+``make spare-reach`` measures these distances on each level's final DEF and
+fails beyond them.
+
+Each spare flop's clock pin joins ``clk`` before the clock tree stage, so
+the tree builder balances it as any register and an ECO needs no change to
+the tree. SE, SI and D are tied low, and no spare flop is on a scan chain. A
+spare flop drawn into a change therefore stays off the chains, and its
+faults are tested only through the functions that reach it. The spares'
+own faults cannot be tested, since their outputs are not observed. The cost
+of this choice is measured in the release record of release 1.3.
+
 RTL freeze
 ~~~~~~~~~~
 
