@@ -121,6 +121,8 @@ Offset     Name           Access  Reset         Content
 0x01C      NORM_NOW       RO      0             parameters of the last shift
 0x020      FIXED_NORM     RW      0x00000061    bits 1 to 0 offset, 7 to 4
                                                 scale (shadow)
+0x028      ALARM          RO/W1C  0             bit 0 SD, signal degrade (from
+                                                release 1.3, see below)
 0x040+4i   THRESH[i]      RW      see below     bits 11 to 0 threshold
                                                 (shadow), i = 0 to 7
 0x060+4i   NORM_TABLE[i]  RW      see below     bits 1 to 0 offset, 7 to 4
@@ -149,6 +151,19 @@ about 256 cycles of ``clk`` after the reset ends.
 NORM_NOW holds the offset (bits 1 to 0), scale (bits 7 to 4, after the
 clamp to 4 to 8) and selected entry (bits 10 to 8, 0 when the monitor is
 disabled) in force for the last shift that started.
+
+ALARM was added after release, in release 1.3, so that carrier equipment
+can raise a signal-degrade alarm when the line's error rate nears the
+decoder's limit. Its bit 0, SD, sets when a shift starts with table entry 7
+selected, that is when NORM_NOW bits 10 to 8 take the value 7 for that
+shift. It never sets with the monitor disabled, since the entry then reads
+0. SD holds until software writes 1 to bit 0 of ALARM, or until a core
+reset. A shift at entry 7 and a write of 1 in the same cycle of ``clk``
+leave SD set, so that no degraded shift goes unreported. Bits 31 to 1 read
+0. Reads and writes of ALARM complete without an error. The change adds no
+port and changes no other register, and decoding is unchanged. Releases up
+to 1.2.1 answer an access to 0x028 with an error, as an address outside the
+map.
 
 THRESH[7] is stored and read back, but it does not change the selection,
 because entry 7 is taken whenever no earlier entry matches.

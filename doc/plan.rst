@@ -453,6 +453,25 @@ word is word 0 of position 0 of the new chain. Configuration and histograms
 are kept. Counts of the old chain that arrive during the restart start no
 boundary and are not added to the histograms.
 
+Signal-degrade alarm
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds the register ALARM (offset 0x028) as the first change
+after release. Carrier equipment raises a signal-degrade alarm when the
+line's error rate nears the decoder's limit, and the monitor already marks
+that point by selecting table entry 7 once the unsatisfied-check count
+reaches the last threshold band. Bit 0 of ALARM, SD, sets when a shift
+starts with entry 7 selected, that is when NORM_NOW bits 10 to 8 take the
+value 7 for that shift, and holds until software writes 1 to it or the core
+is reset. With the monitor disabled the entry reads 0, so SD cannot set. A
+set and a clear in the same cycle leave SD set. The register adds no port,
+changes no other register and leaves the decoding as it was. Its bits and
+access rules are in the interface description (register map).
+
+The change is made in the RTL and, on the released top, as a metal-only ECO
+on spare cells (section Spare cells), so that release 1.3 keeps the base
+layers of its base layout.
+
 APB interface
 ~~~~~~~~~~~~~
 
@@ -664,6 +683,10 @@ RTL freeze
 The RTL is frozen at commit c32753b, from which the figures above come.
 After freeze an RTL change needs a reason from a report, a review or a
 failing test, recorded in its commit.
+
+The freeze was lifted once after release, for the signal-degrade alarm of
+release 1.3 alone (section Signal-degrade alarm). The layout keeps the base
+design of release 1.2.1 and takes the alarm as a metal-only change.
 
 The engine is about 1.6:1. Its nine macros stand as columns across its
 height in mirrored pairs (MY, logic, R0), so that every macro's pin edge

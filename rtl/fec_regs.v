@@ -57,11 +57,12 @@ module fec_regs (
     wire is_applied = low & (index == 5'd6);
     wire is_norm_now = low & (index == 5'd7);
     wire is_fixed = low & (index == 5'd8);
+    wire is_alarm = low & (index == 5'd10);
     wire is_thresh = low & (index[4:3] == 2'b10);
     wire is_table = low & (index[4:3] == 2'b11);
     wire is_hist = (region == 2'd1) | (region == 2'd2);
     wire mapped = is_id | is_ctrl | is_commit | is_restart | is_status | is_shift_count
-                | is_applied | is_norm_now | is_fixed | is_thresh | is_table | is_hist;
+                | is_applied | is_norm_now | is_fixed | is_alarm | is_thresh | is_table | is_hist;
 
     assign hist_select = access_address[9];
     assign hist_word = access_address[7:0];
@@ -74,6 +75,7 @@ module fec_regs (
     wire commit_write = write_strobe & is_commit & access_wdata[0];
     wire restart_write = write_strobe & is_restart & access_wdata[0];
     wire status_write = write_strobe & is_status & access_wdata[0];
+    wire alarm_write = write_strobe & is_alarm & access_wdata[0];
     wire [7:0] thresh_write = {8{write_strobe & is_thresh}} & (8'd1 << index[2:0]);
     wire [7:0] table_write = {8{write_strobe & is_table}} & (8'd1 << index[2:0]);
     wire hist_start = executing & ~access_write & is_hist;
@@ -233,6 +235,20 @@ module fec_regs (
             core_reset_flag <= 1'b0;
     end
 
+    // Raise signal degrade on a shift at the last entry
+    // A set wins over a clear in the same cycle, so no degraded shift goes unreported.
+    reg signal_degrade;
+    wire degrade_start = shift_start & (norm_entry == 3'd7);
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            signal_degrade <= 1'b0;
+        else if (degrade_start)
+            signal_degrade <= 1'b1;
+        else if (alarm_write)
+            signal_degrade <= 1'b0;
+    end
+
     // Sequence a restart
     reg [1:0] restart_state;
     reg [3:0] restart_count;
@@ -290,6 +306,8 @@ module fec_regs (
                 read_value = {21'd0, norm_now[8:6], norm_now[5:2], 2'd0, norm_now[1:0]};
             if (is_fixed)
                 read_value = {24'd0, shadow_fixed[5:2], 2'd0, shadow_fixed[1:0]};
+            if (is_alarm)
+                read_value = {31'd0, signal_degrade};
             if (is_thresh)
                 read_value = {20'd0, shadow_thresh[12 * index[2:0] +: 12]};
             if (is_table)
