@@ -12,6 +12,7 @@ all: bench
 include model/model.mk
 include tb/bench.mk
 include tb/engine_main_bench.mk
+include tb/top_main_bench.mk
 include tb/regfile_gate.mk
 include tools/tools.mk
 include flow/flow.mk
@@ -35,7 +36,7 @@ signoff-ci:
 	done; exit $$status
 
 # Everything that CI runs
-ci: docs-check model-check vectors-check bench engine-bench engine-main-bench regfile-gate-check \
+ci: docs-check model-check vectors-check bench top-main-bench top-main-bench-inject engine-bench engine-main-bench regfile-gate-check \
     regfile-gate-check-selftest flow-correlation-selftest signoff-ci ci-flow
 	@echo "ci: all checks ran"
 

@@ -57,9 +57,9 @@
     }
   ],
   "bench": {
-    "top": "canberra_fec_tb",
+    "top": "canberra_fec_main_tb",
     "files": [
-      "tb/canberra_fec_tb.sv",
+      "tb/canberra_fec_main_tb.sv",
       "tb/fec_port_assertions.sv"
     ],
     "inc": [],
@@ -69,16 +69,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=bursts +seed=2",
-      "+test=noise +seed=3",
-      "+test=table +seed=4",
+      "+test=bursts +seed=2 +alarm=race",
+      "+test=noise +seed=3 +alarm=degrade",
+      "+test=table +seed=4 +alarm=table",
       "+test=commit +seed=5",
       "+test=backpressure +seed=6",
       "+test=reset_core +seed=7",
       "+test=reset_apb +seed=8",
       "+test=reset_both +seed=9",
       "+test=restart +seed=10",
-      "+test=fixed +seed=11",
+      "+test=fixed +seed=11 +alarm=disabled",
       "+test=histogram +seed=12"
     ]
   },

@@ -1,8 +1,10 @@
 canberra-fec verification
 =========================
 
-The block is verified at the ports of ``canberra_fec`` by one self-checking
-testbench, ``canberra_fec_tb``. It reads the vector cases that the reference
+The block is verified at the ports of ``canberra_fec`` by a self-checking
+testbench, ``canberra_fec_tb``, and from release 1.3 by its main bench
+``canberra_fec_main_tb``, which repeats every run and check of it and adds
+the tests of the ALARM register. The bench reads the vector cases that the reference
 model writes, offers their LLR words on ``llr_``, takes the decoded words on
 ``dec_`` and compares each with the model, and drives the APB registers on
 ``pclk``. Two more benches drive one ``fec_engine`` at its own ports from
@@ -34,6 +36,13 @@ Target                              What it does
                                     must fail its run with the expected message
 ``make bench-4state``               the twelve runs in four states
 ``make bench-4state-inject``        the two faults that only four states can show
+``make top-main-bench``             the twelve runs of the top's main bench in
+                                    Verilator, with the alarm rule bound in
+``make top-main-bench-inject``      each injected fault of the top bench and of the
+                                    alarm tests on the main bench, which must fail
+                                    its run with the expected message
+``make top-main-bench-netlist``     the main bench on a netlist (``NETLIST=``) in
+                                    the four-state simulator
 ``make engine-bench``               the eleven engine bench runs in Verilator
 ``make engine-bench-inject``        each injected fault of the engine bench, which
                                     must fail its run with the expected message
@@ -348,6 +357,81 @@ figure_shifts          engine_workload,     position figure, the case seen as 5
 none, with             engine_workload      an unknown offer
 ``+offer=shared``
 =====================  ===================  ========================================
+
+Top main bench
+--------------
+
+``canberra_fec_main_tb`` is the top's main bench in sign-off from release
+1.3, and the top bench of release 1.2.1 stays an extra bench, unchanged.
+The main bench is a copy of that bench with the tests of the ALARM register
+(interface description, register map) added. Sign-off's design check allows
+twelve runs, and the top bench has twelve, so the alarm tests are phases
+that four runs take after all that the top bench does in them, chosen with
+``+alarm=``. Each phase begins with a core reset. The other eight runs keep
+their plusargs.
+
+Every run reads ALARM as 0 after the first reset, checks at the end of each
+stream that ALARM is 1 exactly when a shift of the stream was at entry 7 (from
+the case's record of NORM_NOW), and compares all 32 bits of every read, so
+bits 31 to 1 must read 0. No access to 0x028 may end with ``apb_pslverr``.
+The register map test writes 0xFFFFFFFE and 0xFFFFFFFF to ALARM and checks
+that 0x02C still ends with an error.
+
+The alarm phases make their own traffic. Random signs at full magnitude
+leave about half of the checks unsatisfied, which selects entries up to 6
+with the reset table. A degraded line inverts one column of every position,
+so that every check of a full window is unsatisfied (U = 3,072, above
+THRESH[6]); the reference model gives entries 0, 3, 5, 6, 7 and 7 on from
+there for it. A phase offers one frame at a time and reads NORM_NOW and
+ALARM after each shift.
+
+=======================  =========================================================
+Run                      Alarm phase
+=======================  =========================================================
+table, ``+alarm=table``  SD from the table run holds until the core reset and is 0
+                         after it; the table case frame by frame leaves SD 0 through
+                         shifts 0 to 6 and sets it at shift 7, at entry 7; writes of
+                         0 and 0xFFFFFFFE and a reset of ``presetn`` alone keep SD,
+                         and a write of 1 clears it
+noise,                   the reset table on random signs reaches entry 6 with SD 0,
+``+alarm=degrade``       then the degraded line sets SD at its first shift at entry
+                         7; SD cleared between two such shifts sets again at the next
+fixed,                   MON_EN = 0 committed on the degraded line: the entry reads 0
+``+alarm=disabled``      and SD stays 0 for 10 shifts; MON_EN = 1 committed sets SD
+                         at the shift of the commit
+bursts, ``+alarm=race``  a write of 1 made to execute in the cycle in which a shift
+                         starts at entry 7 leaves SD set, and one a cycle earlier
+                         clears it
+=======================  =========================================================
+
+The race phase finds the meeting cycle from the ports. It releases the last
+word of a frame a chosen number of ``clk`` cycles after a ``pclk`` edge and
+starts a transfer 30 ``pclk`` edges later, and it reads SHIFT_COUNT at each
+offset to find the first one whose read still returns the old count. A write
+of 1 at that offset must leave SD set, and one an offset earlier must clear
+it. The ports cannot show which of the two parities of the shift start met
+the write exactly, so ``make top-main-bench`` also binds a check into the
+register block (``ALARM_RULE_CHECK``) that asserts SD is set after every
+cycle with both a shift start at entry 7 and a write of 1, and counts those
+cycles. In the runs of this revision it counted one such cycle, in the race
+run. Sign-off builds the bench without it, since its runs also take
+netlists, where the names are gone.
+
+In ``make top-main-bench`` on this revision all twelve runs passed, in about
+10 s together, with ``FIGURE throughput_mbps`` 8,610.1 and
+``FIGURE position_cycles`` 624.38 as before. ``make top-main-bench-inject``
+runs the 13 faults of the top bench and 14 alarm faults, and every one failed
+its run with the expected message. On the top's final netlist of release
+1.2.1, which has no ALARM register, ``make top-main-bench-netlist`` passed
+the twelve runs of the top bench and failed the four alarm runs ("read of
+ALARM (0x028) completed with pslverr 1"), as expected of a netlist without
+the change.
+
+Eight mutants of the alarm logic were made by hand in a copy of the register
+block, and the twelve runs caught each of them: a clear that wins over a set
+(caught only by the race run), entry 6 in place of 7, a clear on any write,
+a reset value of 1, SD on bit 1, 0x028 left out of the map, a set not
+qualified by the shift start, and no reset (caught only by the table phase).
 
 Coverage and mutants
 --------------------

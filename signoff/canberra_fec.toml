@@ -83,6 +83,25 @@ model = ["tb/macros/fakeram7_64x256.v"]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
 
+# the top bench of release 1.2.1, whose runs the main bench repeats before its alarm phases
+[[extra_bench]]
+top = "canberra_fec_tb"
+files = ["tb/canberra_fec_tb.sv", "tb/fec_port_assertions.sv"]
+plusargs = [
+    "+test=workload +seed=1",
+    "+test=bursts +seed=2",
+    "+test=noise +seed=3",
+    "+test=table +seed=4",
+    "+test=commit +seed=5",
+    "+test=backpressure +seed=6",
+    "+test=reset_core +seed=7",
+    "+test=reset_apb +seed=8",
+    "+test=reset_both +seed=9",
+    "+test=restart +seed=10",
+    "+test=fixed +seed=11",
+    "+test=histogram +seed=12",
+]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
