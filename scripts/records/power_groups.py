@@ -24,6 +24,7 @@ GROUPS = [
     ("port_buffers", "port buffers", {"port_buffers"}),
     ("scan_buffers", "scan out buffers", {"scan_buffers"}),
     ("ties", "tie cells", {"ties"}),
+    ("spares", "spare cells with their ties", {"spares"}),
     ("physical", "taps, fillers and decaps", {"taps", "row_ends", "fillers", "decaps"}),
 ]
 
@@ -251,7 +252,8 @@ def self_test():
         expected = {("clock", None): (5, 0.5), ("registers", None): (1, 0.1), ("logic", None): (1, 0.1),
                     ("design_repair", None): (2, 0.2), ("timing_repair", None): (2, 0.2),
                     ("hold_buffers", None): (3, 0.3), ("port_buffers", None): (1, 0.1),
-                    ("scan_buffers", None): (1, 0.1), ("ties", None): (2, 0.2), ("physical", None): (4, 0.4),
+                    ("scan_buffers", None): (1, 0.1), ("ties", None): (2, 0.2), ("spares", None): (2, 0.2),
+                    ("physical", None): (4, 0.4),
                     ("sram", "fakeram_256x128"): (1, 0.2)}
         for key, (count, power) in expected.items():
             found = summary["groups"].get(key, [0, 0.0])
@@ -260,7 +262,7 @@ def self_test():
                       f"expected {count} at {power:.3f} mW")
                 failures += 1
         leakage = summary["leakage"]
-        if leakage["SL"][0] != 2 or leakage["R"][0] != 20 or abs(leakage["macros"][1] - 0.002) > 1e-9:
+        if leakage["SL"][0] != 2 or leakage["R"][0] != 22 or abs(leakage["macros"][1] - 0.002) > 1e-9:
             print(f"self-test: leakage by flavour is {leakage}")
             failures += 1
         if abs(summary["difference"] - 3.0) > 1e-9 or len(summary["fixed"]) != 1:
