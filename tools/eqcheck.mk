@@ -32,3 +32,26 @@ $(BUILD)/fec_engine/eqcheck/final.sha256: $(ENGINE_ROUTED_NETLIST) $(BUILD)/fec_
 $(BUILD)/fec_engine/eqcheck/final/result.txt: $(BUILD)/fec_engine/eqcheck/final.sha256
 	cd $(ROOT) && bash tools/eqcheck/run.sh fec_engine $(ENGINE_ROUTED_NETLIST) $(BUILD)/fec_engine/synth/stages \
 	    $(BUILD)/fec_engine/synth/libraries.txt $(@D) scan $(SYNTH_RTL_fec_engine)
+
+# Netlist of the metal-only change, proved in two steps. A synthesis of the RTL that holds the
+# change is proved equal to that RTL, and the changed netlist equal to that synthesis, since the
+# base's synthesis stages cannot guide a proof against RTL that differs from the base's.
+ECO_NETLIST ?= $(BUILD)/canberra_fec/eco/7_eco.v
+ECO_REFERENCE := $(RELEASE_SYNTH)
+.PHONY: equivalence-eco
+equivalence-eco: $(ECO_REFERENCE)/rtl/result.txt $(BUILD)/canberra_fec/eqcheck/eco/result.txt
+
+.PRECIOUS: $(ECO_REFERENCE)/rtl.sha256 $(BUILD)/canberra_fec/eqcheck/eco.sha256
+$(ECO_REFERENCE)/rtl.sha256: $(ECO_REFERENCE)/synth.v FORCE
+	$(call content_stamp,$@,$(ROOT)/tools/eqcheck/run.sh $(ROOT)/tools/eqcheck/drop_outputs.py \
+	    $(ROOT)/tools/eqcheck/canberra_fec.yaml $(SYNTH_RTL_canberra_fec_release) $<,eqcheck --version)
+$(ECO_REFERENCE)/rtl/result.txt: $(ECO_REFERENCE)/rtl.sha256
+	cd $(ROOT) && bash tools/eqcheck/run.sh canberra_fec $(ECO_REFERENCE)/synth.v $(ECO_REFERENCE)/stages \
+	    $(ECO_REFERENCE)/libraries.txt $(@D) plain $(SYNTH_RTL_canberra_fec_release)
+
+$(BUILD)/canberra_fec/eqcheck/eco.sha256: $(ECO_NETLIST) $(ECO_REFERENCE)/rtl/result.txt FORCE
+	$(call content_stamp,$@,$(ROOT)/tools/eqcheck/run_netlists.sh $(ROOT)/tools/eqcheck/drop_outputs.py \
+	    $(ROOT)/tools/eqcheck/canberra_fec_netlists.yaml $(ECO_REFERENCE)/synth.v $(ECO_NETLIST),eqcheck --version)
+$(BUILD)/canberra_fec/eqcheck/eco/result.txt: $(BUILD)/canberra_fec/eqcheck/eco.sha256
+	cd $(ROOT) && bash tools/eqcheck/run_netlists.sh canberra_fec $(ECO_REFERENCE)/synth.v $(ECO_NETLIST) \
+	    $(ECO_REFERENCE)/rtl/in/ref.v.boxes $(ECO_REFERENCE)/libraries.txt $(@D)

@@ -6,7 +6,8 @@ HANDOFF_MODES := func shift
 HANDOFF_SCRIPTS := $(ROOT)/scripts/handoff
 HANDOFF_READER := openroad -no_init -no_splash -threads 4 -exit
 HANDOFF_MEMORY_LEFS = $(wildcard $(PLATFORM_LEF)/fake*.lef)
-final_of = $(BUILD)/$(1)/final/6_final
+# The top hands off its layout after the metal-only change, the engine its final one.
+final_of = $(if $(filter canberra_fec,$(1)),$(BUILD)/canberra_fec/eco/7_eco,$(BUILD)/$(1)/final/6_final)
 
 .PHONY: handoff-views handoff-readback handoff-insertion handoff-clock-wires handoff-scan-chains \
     handoff-pin-order pin-order handoff-selftest insertion-notes
@@ -48,8 +49,15 @@ $(HANDOFF)/fec_engine_%.lib: $(ENGINE_VIEWS)/fec_engine_%.lib
 	cp $< $@
 
 # netlists and parasitics of both levels
-$(HANDOFF)/%.v: $(BUILD)/%/final/6_final.v
+$(HANDOFF)/fec_engine.v: $(call final_of,fec_engine).v
 	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/canberra_fec.v: $(call final_of,canberra_fec).v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The change's extraction serves every corner, as the final stage's does.
+$(BUILD)/canberra_fec/eco/7_eco_%.spef: $(BUILD)/canberra_fec/eco/7_eco.spef
 	cp $< $@
 define handoff_spef
 $(HANDOFF)/$(1)_$(2).spef: $(call final_of,$(1))_$(2).spef

@@ -34,3 +34,20 @@ $(BUILD)/%/synth/synth.v: $(BUILD)/%/synth/inputs.sha256
 	cd $(ROOT) && set -o pipefail && \
 	    gatesyn tools/synth.tcl $* $(@D) $(SYNTH_THREADS) "$(SYNTH_RTL_$*)" "$(call synth_engine_view,$*)" 2>&1 | tee $(@D)/synth.log
 	@cat $(@D)/summary.txt
+
+# The top's RTL as released, with the changes made after its base, for the proofs of sign-off and
+# of the ECO
+RELEASE_SYNTH := $(BUILD)/canberra_fec/release_synth
+.PHONY: synth-release-canberra_fec
+synth-release-canberra_fec: $(RELEASE_SYNTH)/synth.v
+.PRECIOUS: $(RELEASE_SYNTH)/inputs.sha256
+$(RELEASE_SYNTH)/inputs.sha256: $(ENGINE_SLOW_VIEW) FORCE
+	$(call content_stamp,$@,$(ROOT)/tools/synth.tcl $(SYNTH_RTL_canberra_fec_release) \
+	    $(call synth_constraints,canberra_fec) $(ENGINE_SLOW_VIEW),gatesyn --version)
+$(RELEASE_SYNTH)/synth.v: $(RELEASE_SYNTH)/inputs.sha256
+	@echo "synthesizing the released canberra_fec with $(SYNTH_THREADS) threads"
+	rm -rf $(@D)/synth.v $(@D)/summary.txt $(@D)/stages
+	cd $(ROOT) && set -o pipefail && \
+	    gatesyn tools/synth.tcl canberra_fec $(@D) $(SYNTH_THREADS) "$(SYNTH_RTL_canberra_fec_release)" \
+	    "$(ENGINE_SLOW_VIEW)" 2>&1 | tee $(@D)/synth.log
+	@cat $(@D)/summary.txt

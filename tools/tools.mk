@@ -14,4 +14,5 @@ FORCE:
 include $(ROOT)/tools/synth.mk
 include $(ROOT)/tools/eqcheck.mk
 -include $(ROOT)/tools/layout.mk
+-include $(ROOT)/tools/eco.mk
 -include $(ROOT)/tools/correlation.mk
