@@ -9,7 +9,8 @@ Rows R1 to R13 come from the first reading of the plan, rows R14 to R18 from
 a second one, row R19 from the code script's first run on the plan's
 schedule, row R20 from the mutant runs of the sign-off, row R21 from the
 review of the first full pass, rows R22 and R23 from the recovery of
-release 1.2, and rows R24 to R26 from the review of release 1.2.
+release 1.2, rows R24 to R26 from the review of release 1.2, and rows R27
+and R28 from the change request of release 1.3.
 
 A state of "met" was seen in ``make model-check``, ``make bench`` and ``make
 engine-bench`` on this revision, where the code script, the model tests, the
@@ -346,3 +347,28 @@ figures come from the first whole sign-off runs in the Runs record.
        run signoff-5) are the reference from release 1.2.1 on; release 1.3
        bounds them at 64.0 mW per engine and 272.0 mW for the block on the
        share run, and 36.8 mW per engine on the top's workload
+   * - R27
+     - Neither level held a spare cell, so the first functional change after
+       tape-out would have needed new base layers.
+     - major
+     - Both levels carry spare cells in fixed groups, tied off and held from
+       every stage (specification, section Spare cells).
+     - ``make spare-reach`` on the final DEF of each level (distance from
+       every register to its nearest group, spares within reach of the
+       register block), ``make cell-kinds``, and sign-off's placement and
+       structure checks on the base
+     - met on the base of release 1.3 (run signoff-6): 20 groups of 17 in
+       the engine and 25 at the top, registers at most 29.6 um and 52.7 um
+       from a group, 90 spares within 50 um of the register block
+   * - R28
+     - A change after release made on the base layout could move or change
+       a cell, and so the base layers, without anything noticing.
+     - major
+     - The change is a scripted ECO stage on the base's routed database,
+       driven by a committed change list, that uses spares alone and fails
+       on any instance that differs from the base.
+     - ``make check-metal-only`` (cells, pins, every layer below M1 by XOR,
+       the engine's GDS, the top's abstract), with its self-test, sign-off's
+       frozen check against the base, and ``make equivalence-eco``
+     - see the release record of release 1.3
+

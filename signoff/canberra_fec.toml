@@ -1,10 +1,17 @@
 include = "signoff/canberra_fec.limits.toml"
 design = "design.json"
 
+# The top is signed off after its metal-only change on the base layout, against a synthesis of
+# the RTL that holds the change.
 [files]
-synth = "build/canberra_fec/synth/synth.v"
-def = "build/canberra_fec/final/6_final.def"
-gds = "build/canberra_fec/final/6_final.gds"
+synth = "build/canberra_fec/release_synth/synth.v"
+def = "build/canberra_fec/eco/7_eco.def"
+gds = "build/canberra_fec/eco/7_eco.gds"
+
+# The change may touch metal and vias alone: the base's cells, places, tree, pins and outline stay.
+[frozen]
+start = "build/canberra_fec/final/6_final.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"

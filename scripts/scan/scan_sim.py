@@ -370,6 +370,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--self-test", action="store_true",
                         help="cut one chain link in a copy of the netlist and expect the check to fail")
+    parser.add_argument("--netlist", help="the level's netlist in place of its final one, e.g. after an ECO")
     options = parser.parse_args()
     build = os.path.abspath(options.build)
     work = os.path.join(build, "verif", "scan", options.level)
@@ -377,7 +378,8 @@ def main():
 
     try:
         if not options.self_test:
-            failures, total, seconds = run_level(options.level, build, options.simulator, options.timeout, work)
+            failures, total, seconds = run_level(options.level, build, options.simulator, options.timeout, work,
+                                                 netlist_override=options.netlist and os.path.abspath(options.netlist))
             say("%s: %d of %d chains deliver the pattern at their reported length (%.0f s in all)" %
                 (options.level, total - len(failures), total, time.time() - start))
             return 1 if failures else 0
