@@ -18,6 +18,8 @@ flow-correlation: $(foreach run,$(correlation_runs),$(CORRELATION_OUT)/$(run).rs
 
 correlation_name = $(patsubst %_SS,%,$(patsubst %_FF,%,$(1)))
 correlation_corner = $(lastword $(subst _, ,$(1)))
+# The top is signed off after its metal-only change, so its flow database is the ECO's.
+correlation_stage = $(if $(filter canberra_fec,$(1)),eco/7_eco,final/6_final)
 correlation_tsv = $(CORRELATION_BUILD)/signoff/$(call correlation_name,$(1))_full/timing/func/$(call correlation_corner,$(1))/sta.tsv
 
 define correlation_rules
@@ -34,7 +36,7 @@ $(CORRELATION_OUT)/$(1).before.rpt $(CORRELATION_OUT)/$(1).after.rpt: $(CORRELAT
 	        FLOW_THREADS=$(LAYOUT_THREADS) FLOW_CORNER=$(call correlation_corner,$(1)) FLOW_SCRIPTS=$(FLOW) \
 	        FLOW_SDC_FUNC=$(ROOT)/constraints/$(call correlation_name,$(1)).func.sdc \
 	        FLOW_ENGINE_VIEWS=$(CORRELATION_BUILD)/fec_engine/views \
-	        CORRELATION_DATABASE=$(CORRELATION_BUILD)/$(call correlation_name,$(1))/final/6_final.odb \
+	        CORRELATION_DATABASE=$(CORRELATION_BUILD)/$(call correlation_name,$(1))/$(call correlation_stage,$(call correlation_name,$(1))).odb \
 	        CORRELATION_SPEF=$(CORRELATION_OUT)/$(call correlation_name,$(1)).spef \
 	        CORRELATION_METHOD=$$$$method CORRELATION_ENDPOINTS=$$< CORRELATION_OUT=$$$$out \
 	        laypnr -exit $(CORRELATION_SCRIPTS)/correlation.tcl > $$$$out.log 2>&1 || exit 1; \
@@ -50,10 +52,13 @@ endef
 $(foreach run,$(correlation_runs),$(eval $(call correlation_rules,$(run))))
 
 # the present method's parasitics of each final layout
-$(CORRELATION_OUT)/%.spef: $(CORRELATION_BUILD)/%/final/6_final.def $(FLOW)/extract.tcl
+define correlation_extraction
+$(CORRELATION_OUT)/$(1).spef: $(CORRELATION_BUILD)/$(1)/$(call correlation_stage,$(1)).def $(FLOW)/extract.tcl
 	@mkdir -p $(CORRELATION_OUT)
-	cd $(ROOT) && FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(LAYOUT_THREADS) EXTRACT_DEF=$< EXTRACT_SPEF=$@ \
+	cd $(ROOT) && FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(LAYOUT_THREADS) EXTRACT_DEF=$$< EXTRACT_SPEF=$$@ \
 	    EXTRACT_LEFS="$(foreach flavour,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-	        $(wildcard $(PLATFORM_LEF)/fake*.lef) $(if $(filter canberra_fec,$*),$(CORRELATION_BUILD)/fec_engine/views/fec_engine.lef)" \
-	    openroad -exit -no_init flow/extract.tcl > $@.log 2>&1
-	@test -s $@
+	        $(wildcard $(PLATFORM_LEF)/fake*.lef) $(if $(filter canberra_fec,$(1)),$(CORRELATION_BUILD)/fec_engine/views/fec_engine.lef)" \
+	    openroad -exit -no_init flow/extract.tcl > $$@.log 2>&1
+	@test -s $$@
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call correlation_extraction,$(level))))
