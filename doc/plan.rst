@@ -686,7 +686,11 @@ failing test, recorded in its commit.
 
 The freeze was lifted once after release, for the signal-degrade alarm of
 release 1.3 alone (section Signal-degrade alarm). The layout keeps the base
-design of release 1.2.1 and takes the alarm as a metal-only change.
+design of release 1.2.1 and takes the alarm as a metal-only change. One more
+change of release 1.3 touches only the engine's assertions: their arming
+flag now starts set, because sign-off's gate-level run of the top's new main
+bench started it cleared from a random state and armed the checks before
+the engine's reset had acted. No synthesized netlist changed with it.
 
 The engine is about 1.6:1. Its nine macros stand as columns across its
 height in mirrored pairs (MY, logic, R0), so that every macro's pin edge

@@ -174,8 +174,11 @@ module fec_engine_app (
     assign read_data0 = captured0;
     assign read_data1 = captured1;
 
-    // Arm the checks once reset has acted, since gate-level runs start from any state
+    // Arm the checks once reset has acted, since gate-level runs start from any state. The flag
+    // starts set, as a random start that cleared it armed the checks on unreset state.
     reg checks_waiting;
+
+    initial checks_waiting = 1'b1;
 
     always @(posedge clk) begin
         if (reset)
