@@ -13,6 +13,26 @@ sign-off's. Against release 1.2, ``pclk`` and ``presetn`` lie 0.672 um and
 the top chains, ``scan_en`` and ``test_mode`` 1.536 um further west on the
 south edge; the outline and every other pin are unchanged.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 adds the register ALARM at offset 0x028 (interface description,
+register map). Its bit 0, SD, reports a shift at table entry 7 until
+software writes 1 to it, and an access to 0x028 no longer ends with
+``apb_pslverr``. No port, pin, pin shape or other register changes, and the
+decoding is unchanged. The top carries it as a metal-only change on the
+layout of its base, which holds spare cells at both levels (specification,
+section Spare cells), so the outline, the abstract, the pins, the engines and
+every layer below M1 are those of the base. ``make check-metal-only``
+compares them, and the views below are written from the top's database after
+that change.
+
+Both netlists hold the spare cells, named ``spare_gNN_<kind>_<k>``, with their
+inputs tied and their outputs open, 340 in each engine and 425 at the top.
+Keep them through your own flows: a tool that removes unloaded cells would
+take the spares, and with them the metal-only path for later changes. The
+top's netlist uses 19 of its spares for ALARM.
+
 Outline and edges
 -----------------
 
@@ -232,6 +252,11 @@ functional mode holds both at 0. ``test_mode`` also bypasses the reset
 synchronizers. ASAP7's scan flop has only an inverted output, so a chain may
 invert its data.
 
+The spare flops are on no chain, with SE, SI and D tied low, and so is the
+ALARM flop of release 1.3 (``spare_g04_flop_0`` at the top), which the ECO
+took from a spare. Its faults are tested only through the register's
+function, as a pattern of your own must do.
+
 Each engine has eight chains of 876 or 877 flops, and the top has three
 chains of 879 flops in the core domain and one of 67 in the APB domain, 36
 port pairs in all. A pattern takes as many shift cycles as the longest
@@ -322,8 +347,8 @@ allows, 1.5 um a pin.
 Views
 -----
 
-``make handoff`` builds every view into ``build/handoff/`` from the final
-databases of both levels, reads each one back, and fails if any step fails.
+``make handoff`` builds every view into ``build/handoff/`` from the
+engine's final database and the top's database after the metal-only change, reads each one back, and fails if any step fails.
 Its parts can be run alone as ``make handoff-views``, ``handoff-readback``,
 ``handoff-insertion``, ``handoff-clock-wires``, ``handoff-scan-chains`` and
 ``handoff-pin-order``. ``make pin-order`` writes the pin order document

@@ -17,7 +17,10 @@ corner, the final netlists, the extracted parasitics of the sign-off runs and
 the constraints of one mode, with the clocks propagated. At the top they link
 the top's netlist with the engine's and read the engine's parasitics once for
 each of ``u_engine0`` to ``u_engine3``, so that the whole block is timed flat.
-The other scripts are Python and read the final DEF or netlist.
+The other scripts are Python and read the final DEF or netlist. From release
+1.3 the top's final layout is its layout after the metal-only change
+(``build/canberra_fec/eco/7_eco``), so the scripts that read a DEF or netlist
+take that one for the top, and the engine's final one.
 
 ===================  ==========================================  ======================
 Script               Measure                                     Limit
@@ -31,6 +34,15 @@ Script               Measure                                     Limit
 ``utilization``      utilization, channels between engines       12 um a channel
 ``ir_share``         sum of both levels' static IR drop          2%
 ===================  ==========================================  ======================
+
+Two more checks of release 1.3 stand beside these in ``make signoff``.
+``scripts/eco/check_metal_only.py`` compares the top after its metal-only
+change with its base: the cells of both DEFs by name, master, place and
+orientation, the top's pins, every GDS layer below M1 by XOR, the engine's
+GDS and the top's abstract. ``scripts/records/spare_reach.py`` measures on
+each level's final DEF the distance from every register to the nearest
+spare group, at most 35 um in the engine and 60 um at the top, and at the
+top at least 80 spares within 50 um of the register block.
 
 The clock slew script covers the buffers, inverters and clock gates of the
 tree, any other cell that passes the clock on, and every register and macro
