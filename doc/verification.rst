@@ -425,7 +425,17 @@ its run with the expected message. On the top's final netlist of release
 1.2.1, which has no ALARM register, ``make top-main-bench-netlist`` passed
 the twelve runs of the top bench and failed the four alarm runs ("read of
 ALARM (0x028) completed with pslverr 1"), as expected of a netlist without
-the change.
+the change. On the top's netlist after the metal-only change of release 1.3,
+with the engine's final netlist, all sixteen runs passed in the four-state
+simulator, the twelve of the top bench and the four alarm runs of the main
+bench, in 1.4 s to 2.7 s each.
+
+Sign-off's gate-level check first failed on the main bench, in every run
+from its second random start: the engine's bank checks fired at the first
+clock edge, because the random start had cleared their arming flag while the
+engine's reset was still on its way through the top's synchronizer. The flag
+now starts set (specification, section RTL freeze), and the check passed all
+24 runs on the synthesized and the final netlist.
 
 Eight mutants of the alarm logic were made by hand in a copy of the register
 block, and the twelve runs caught each of them: a clear that wins over a set
