@@ -6,6 +6,7 @@ import json
 import os
 import sys
 import tempfile
+import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
@@ -31,15 +32,33 @@ def read_report(run, root):
     except ValueError as error:
         raise Failed("%s is no JSON: %s" % (report_path, error))
     layouts = [path for path in report.get("inputs", {}) if path.endswith(".def")]
-    if len(layouts) != 1:
-        raise Failed("%s names %d layouts among its inputs" % (report_path, len(layouts)))
-    layout = os.path.join(root, layouts[0])
-    if not os.path.exists(layout):
-        raise Failed("the layout %s of %s is gone" % (layouts[0], report_path))
-    if sha256(layout) != report["inputs"][layouts[0]]:
-        raise Failed("%s changed after the sign-off run %s" % (layouts[0], run))
-    report["layout"] = layouts[0]
+    if not layouts:
+        raise Failed("%s names no layout among its inputs" % report_path)
+    for name in layouts:
+        layout = os.path.join(root, name)
+        if not os.path.exists(layout):
+            raise Failed("the layout %s of %s is gone" % (name, report_path))
+        if sha256(layout) != report["inputs"][name]:
+            raise Failed("%s changed after the sign-off run %s" % (name, run))
+    report["layout"] = judged_layout(report, layouts, report_path, root)
     return report
+
+
+# Name the layout that the run judged. A run that also read a start layout, for a frozen check,
+# judged the one that its configuration gives as files.def.
+def judged_layout(report, layouts, report_path, root):
+    if len(layouts) == 1:
+        return layouts[0]
+    config = os.path.join(root, "signoff", "%s.toml" % report.get("name", ""))
+    if not os.path.exists(config):
+        raise Failed("%s names %d layouts, and no configuration %s tells which was judged"
+                     % (report_path, len(layouts), config))
+    with open(config, "rb") as handle:
+        judged = tomllib.load(handle).get("files", {}).get("def")
+    if judged not in layouts:
+        raise Failed("%s names the layouts %s, and not %s of %s"
+                     % (report_path, " ".join(layouts), judged, config))
+    return judged
 
 
 def check(run, corners, root):
@@ -73,11 +92,35 @@ def self_test():
         print("self-test case: the layout changed after the run")
         try:
             check(run, ["SS"], scratch)
+            print("self-test: the changed layout was not noticed")
+            return 1
         except Failed as error:
             print("cannot run, as it should: %s" % error)
-            return 0
-    print("self-test: the changed layout was not noticed")
-    return 1
+
+        # a run that read a start layout beside the judged one
+        os.makedirs(os.path.join(scratch, "signoff"))
+        with open(os.path.join(scratch, "signoff", "probe.toml"), "w") as handle:
+            handle.write('[files]\ndef = "eco.def"\n')
+        start = os.path.join(scratch, "final.def")
+        judged = os.path.join(scratch, "eco.def")
+        with open(judged, "w") as handle:
+            handle.write("DESIGN probe ;\nEND DESIGN\n")
+        with open(os.path.join(run, "report.json"), "w") as handle:
+            json.dump({"name": "probe", "inputs": {"final.def": sha256(start), "eco.def": sha256(judged)}}, handle)
+        print("self-test case: a run of a change with its start layout")
+        if read_report(run, scratch)["layout"] != "eco.def":
+            print("self-test: the start layout was taken for the judged one")
+            return 1
+        with open(start, "a") as handle:
+            handle.write("# moved\n")
+        print("self-test case: the start layout changed after the run")
+        try:
+            check(run, ["SS"], scratch)
+            print("self-test: the changed start layout was not noticed")
+            return 1
+        except Failed as error:
+            print("cannot run, as it should: %s" % error)
+    return 0
 
 
 def main():
