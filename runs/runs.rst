@@ -38,6 +38,10 @@ signoff-4   4698c28     sign-off     +57.6      0          +14.1   --        0  
 signoff-4   4698c28     sign-off     +35.6      0          +13.3   --        0      2,499.7 top     SIGNOFF PASS; 15,885 cells, 161.3 mW, skew 85.7 ps
 signoff-5   c6a6891     sign-off     +57.8      0          +14.1   --        0      5,203.8 engine  SIGNOFF PASS, --release PASS; 63.4 mW share run
 signoff-5   c6a6891     sign-off     +38.5      0          +14.3   --        0      2,618.3 top     SIGNOFF PASS; 16,536 cells, 269.3 mW, skew 80.6 ps
+signoff-6   e6e1261     sign-off     +46.9      0          +12.8   --        0      5,367.0 engine  SIGNOFF PASS; base of 1.3, 340 spares, 63.8 mW
+signoff-6   e6e1261     sign-off     +34.6      0          +14.5   --        0      2,458.7 top     SIGNOFF PASS; base of 1.3, 425 spares, 271.4 mW
+signoff-7   a119e6f     sign-off     +46.9      0          +12.8   --        0      5,367.0 engine  SIGNOFF PASS, --release PASS; 63.8 mW
+signoff-7   a119e6f     sign-off     +34.7      0          +14.5   --        0      2,458.7 top     SIGNOFF PASS after the ECO; frozen base
 ==========  ==========  ===========  =========  =========  ======  ========  =====  ==============  =========================================
 
 Records
@@ -68,3 +72,7 @@ Records
 * ``correlation-1.2.1.rst``: the flow's slack against sign-off's at the 20
   worst endpoints of each level, before and after the flow times on
   sign-off's extraction.
+* ``release-1.3.rst``: the base with spare cells and the metal-only ECO of
+  version 1.3, and its release runs.
+* ``correlation-1.3.rst``: the flow against sign-off on the release 1.3
+  layouts.
