@@ -357,9 +357,10 @@ figures come from the first whole sign-off runs in the Runs record.
        every register to its nearest group, spares within reach of the
        register block), ``make cell-kinds``, and sign-off's placement and
        structure checks on the base
-     - met on the base of release 1.3 (run signoff-6): 20 groups of 17 in
-       the engine and 25 at the top, registers at most 29.6 um and 52.7 um
-       from a group, 90 spares within 50 um of the register block
+     - met on the base of release 1.3 (run signoff-6, and ``make
+       spare-reach`` in run signoff-7 on the same layouts): 20 groups of 17
+       in the engine and 25 at the top, registers at most 29.6 um and
+       52.7 um from a group, 90 spares within 50 um of the register block
    * - R28
      - A change after release made on the base layout could move or change
        a cell, and so the base layers, without anything noticing.
@@ -370,5 +371,8 @@ figures come from the first whole sign-off runs in the Runs record.
      - ``make check-metal-only`` (cells, pins, every layer below M1 by XOR,
        the engine's GDS, the top's abstract), with its self-test, sign-off's
        frozen check against the base, and ``make equivalence-eco``
-     - see the release record of release 1.3
+     - met in release 1.3 (run signoff-7): 19 spares used, 0 differences
+       from the base in cells, pins, the 18 layers below M1, the engine's
+       GDS and the top's abstract; sign-off's frozen check 0 changes; the
+       ECO'd netlist proved equal to the release RTL
 

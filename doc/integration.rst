@@ -6,12 +6,12 @@ ASAP7 for 1.0 GHz under the long-life set-up. It holds four hardened copies
 of ``fec_engine`` under one top level with five SRAMs of its own, and you
 place it as one hard macro. These notes give what you need to place, power,
 clock, constrain and test it from its views alone. Unless a figure names
-another run or other parasitics, it was measured by ``make handoff`` from a
-clean checkout of commit c6a6891, the layout of release 1.2.1, with the
-parasitics that the layout flow extracted, which since that release equal
-sign-off's. Against release 1.2, ``pclk`` and ``presetn`` lie 0.672 um and
-the top chains, ``scan_en`` and ``test_mode`` 1.536 um further west on the
-south edge; the outline and every other pin are unchanged.
+another run or other parasitics, it was measured by ``make handoff`` on the
+build of the release 1.3 runs, a clean checkout of commit a119e6f with the
+project's scripts of a176877, with the parasitics that the layout flow
+extracted, which equal sign-off's. Against release 1.2.1 the 34 ``dec_`` pins
+on the east edge lie 0.096 um further south, and the outline and every other
+pin are unchanged.
 
 Changes in release 1.3
 ----------------------
@@ -92,23 +92,23 @@ nominal supply.
 ==============  ======  ======  ===============================================
 Level           VDD     VSS     Run
 ==============  ======  ======  ===============================================
-fec_engine      0.459%  0.388%  ``make signoff`` from a clean checkout at
-                                commit 4698c28, engine level
-canberra_fec    0.573%  0.519%  the same run, IR check of the top
-Both levels     1.032%  0.907%  sum of the two rows
-Left for the    0.968%  1.093%  2% less both levels
+fec_engine      0.579%  0.538%  ``make signoff`` of release 1.3 (run
+                                signoff-7), engine level
+canberra_fec    0.644%  0.719%  the same run, IR check of the top after the ECO
+Both levels     1.223%  1.257%  sum of the two rows
+Left for the    0.777%  0.743%  2% less both levels
 chip's grid
 ==============  ======  ======  ===============================================
 
 Each level is within its share, and the IR checks of both levels passed.
-The top's worst drops are 4.01 mV on VDD and 3.63 mV on VSS of 700 mV. The
-project's IR share script, which adds each level's worse rail, read 1.032%
-for both levels in the same run.
+The top's worst drops are 4.51 mV on VDD and 5.03 mV on VSS of 700 mV, both
+at ``u_engine0``. The project's IR share script, which adds each level's
+worse rail, read 1.298% for both levels in the same run.
 
 The drops are estimates. Each level's currents come from its power check, in
-which the SRAMs draw the power of their typical-only models, 30.4 of the
-engine's 36.5 mW in the engine's run (22.5 mW of it the fixed power that the
-limits give the SRAMs).
+which the SRAMs draw the power of their typical-only models, 47.5 of the
+engine's 63.8 mW in the engine's share run (22.5 mW of it the fixed power
+that the limits give the SRAMs).
 
 Clocks
 ------
@@ -137,24 +137,24 @@ is that of the flops' late arrivals, the skew that you see at the boundary.
 Port  Corner  Late insertion, min /  Boundary  Spread  Flow, boundary
               mean / max (ps)        (ps)      (ps)    / spread (ps)
 ====  ======  =====================  ========  ======  ==============
-clk   SS      490.8 / 505.5 / 514.6  456.8     23.8    456.8 / 23.8
-clk   FF      303.4 / 327.0 / 337.2  305.6     33.8    305.6 / 33.8
-pclk  SS      54.9 / 55.3 / 55.6     49.2      0.8     49.2 / 0.8
-pclk  FF      31.3 / 31.7 / 32.0     29.3      0.8     29.3 / 0.8
+clk   SS      472.7 / 479.7 / 493.7  433.4     21.0    433.4 / 21.0
+clk   FF      292.0 / 307.8 / 318.0  287.7     26.0    287.7 / 26.0
+pclk  SS      61.4 / 62.2 / 62.8     55.7      1.3     55.7 / 1.3
+pclk  FF      35.8 / 36.6 / 37.1     34.0      1.2     34.0 / 1.2
 ====  ======  =====================  ========  ======  ==============
 
 The functional and the shift mode give the same figures, since both clocks
-reach their sinks through the same tree in either mode. ``clk`` reaches 30,742
-sinks, of which 30,689 are flops, and ``pclk`` reaches 67 flops. The design
+reach their sinks through the same tree in either mode. ``clk`` reaches 30,847
+sinks, of which 30,794 are flops, and ``pclk`` reaches 67 flops. The design
 specification allows 590 ps at SS to every sink (section Budgets), and the
-largest is 514.6 ps. Since release 1.2.1 the flow extracts the routed layout
+largest is 493.7 ps. Since release 1.2.1 the flow extracts the routed layout
 as sign-off does, so the flow's figures equal sign-off's.
 
 The top's clock runs from the ``clk`` port along the horizontal channel to a
 hub at the crossing of the channels, which drives the four engines' ``clk``
 pins and one path to each band of the top's flops. Each engine's ``clk`` pin
-is reached from the top's ``clk`` port 209.2 ps to 210.1 ps late at SS
-(140.0 ps to 140.9 ps at FF), inside the 240 ps that the design
+is reached from the top's ``clk`` port 208.7 ps to 209.4 ps late at SS
+(139.5 ps to 140.2 ps at FF), inside the 240 ps that the design
 specification gives the top. Below its pin an engine adds the following, in
 the top as placed and on its own with its own timing view.
 
@@ -162,22 +162,22 @@ the top as placed and on its own with its own timing view.
 Engine clk pin     Corner  Late insertion, min /  Boundary  Spread  Flow, boundary
                            mean / max (ps)        (ps)      (ps)    / spread (ps)
 =================  ======  =====================  ========  ======  ==============
-in the top, worst  SS      287.7 / 296.4 / 304.5  287.0     16.7    287.0 / 16.7
-in the top, worst  FF      181.1 / 187.8 / 196.3  184.2     15.2    184.2 / 15.2
-alone              SS      291.8 / 300.5 / 308.6  270.7     16.7    270.7 / 16.7
-alone              FF      182.2 / 188.9 / 197.4  176.1     15.2    176.1 / 15.2
+in the top, worst  SS      264.1 / 270.6 / 282.3  263.4     18.2    263.4 / 18.2
+in the top, worst  FF      161.0 / 168.0 / 177.2  165.5     16.2    165.5 / 16.2
+alone              SS      268.1 / 274.6 / 286.3  247.2     18.2    247.2 / 18.2
+alone              FF      162.4 / 169.4 / 178.5  157.8     16.2    157.8 / 16.2
 =================  ======  =====================  ========  ======  ==============
 
 The worst engine in the top is ``u_engine0`` at both corners. The engine's
-deepest sink at SS is 308.6 ps below its pin on its own and 304.5 ps in the
-top, 21 ps inside the 330 ps that the design specification gives an engine,
-and the top reaches the engine pins 30 ps inside its 240 ps. The block's
-largest insertion of 514.6 ps stays within the 590 ps limit. The limit and
+deepest sink at SS is 286.3 ps below its pin on its own and 282.3 ps in the
+top, 44 ps inside the 330 ps that the design specification gives an engine,
+and the top reaches the engine pins 31 ps inside its 240 ps. The block's
+largest insertion of 493.7 ps stays within the 590 ps limit. The limit and
 both shares are kept in ``constraints/insertion_split.txt``, which the timing
 scripts and these notes read. The table of every run is
 ``build/handoff/insertion_signoff.tsv``, and ``build/handoff/insertion.tsv``
 holds the same runs with the flow's parasitics. These figures are those of
-release 1.2.1 (run signoff-5).
+release 1.3 (run signoff-7).
 
 Resets
 ------
@@ -326,22 +326,22 @@ and on M6 and M7 in the top. The excerpt below, from
 
     clock wire by layer of fec_engine from build/fec_engine/final/6_final.def
       nets    count         M2         M3         M4         M5         M6
-      trunk     108        9.3        8.8       28.0     2654.5     2752.1
-      leaf      295     1334.6     2963.7     3450.5     2877.6     1486.7
-      lengths in um; 403 clock nets traced, 403 nets marked USE CLOCK in the DEF
-      trunk wire 5406.6 um on M5-M6 and 46.1 um below M5, of which pin access may take 1.5 um a pin
-    PASS clock trunk layers fec_engine: 108 trunk nets, 0 misses, trunk layers M5-M6
-    clock wire by layer of canberra_fec from build/canberra_fec/final/6_final.def
+      trunk     171       13.3       12.3       38.0     3111.6     3367.2
+      leaf      378     1364.2     3256.2     3301.4     2983.2     1445.9
+      lengths in um; 549 clock nets traced, 549 nets marked USE CLOCK in the DEF
+      trunk wire 6478.8 um on M5-M6 and 63.6 um below M5, of which pin access may take 1.5 um a pin
+    PASS clock trunk layers fec_engine: 171 trunk nets, 0 misses, trunk layers M5-M6
+    clock wire by layer of canberra_fec from build/canberra_fec/eco/7_eco.def
       nets    count         M2         M3         M4         M5         M6         M7
-      trunk     109        6.5        5.6       14.7       16.2     1352.2     1476.4
-      leaf      136      414.2     1061.6     1307.7      959.0     1307.1     1265.6
-      lengths in um; 245 clock nets traced, 245 nets marked USE CLOCK in the DEF
-      trunk wire 2828.6 um on M6-M7 and 43.1 um below M6, of which pin access may take 1.5 um a pin
-    PASS clock trunk layers canberra_fec: 109 trunk nets, 0 misses, trunk layers M6-M7
+      trunk     143        8.0        8.3       22.2       26.9     1793.0     1777.5
+      leaf      184      511.9     1249.8     1352.6      928.7     1281.2     1118.0
+      lengths in um; 327 clock nets traced, 327 nets marked USE CLOCK in the DEF
+      trunk wire 3570.5 um on M6-M7 and 65.4 um below M6, of which pin access may take 1.5 um a pin
+    PASS clock trunk layers canberra_fec: 143 trunk nets, 0 misses, trunk layers M6-M7
     PASS clock wires of fec_engine, canberra_fec
 
-Both levels pass with no miss. The 46.1 um of engine trunk below M5 and the
-43.1 um of top trunk below M6 lie within the pin access that the check
+Both levels pass with no miss. The 63.6 um of engine trunk below M5 and the
+65.4 um of top trunk below M6 lie within the pin access that the check
 allows, 1.5 um a pin.
 
 Views
