@@ -14,6 +14,7 @@ include tb/bench.mk
 include tb/engine_main_bench.mk
 include tb/top_main_bench.mk
 include tb/regfile_gate.mk
+include tb/sram_gate.mk
 include tools/tools.mk
 include flow/flow.mk
 include flow/signoff_scripts.mk
@@ -37,7 +38,7 @@ signoff-ci:
 
 # Everything that CI runs
 ci: docs-check model-check vectors-check bench top-main-bench top-main-bench-inject engine-bench engine-main-bench regfile-gate-check \
-    regfile-gate-check-selftest flow-correlation-selftest signoff-ci ci-flow
+    regfile-gate-check-selftest sram-gate-check sram-gate-check-selftest flow-correlation-selftest signoff-ci ci-flow
 	@echo "ci: all checks ran"
 
 # Build the views, reports and read-backs that chip integration takes, and fail at the end if

@@ -54,6 +54,8 @@ Target                              What it does
 ``make engine-mutants``             the engine bench runs on each hand-made mutant
                                     of section Survivors, each of which some run
                                     must catch
+``make sram-gate-check``            the reorder SRAM with its clock gate against a
+                                    copy with the gate open (section Survivors)
 ``make mutant-proofs``              the proofs of section Survivors
 ``make mutant-proofs-selftest``     a change that reaches the ports for each proof
                                     harness, which the proof must refute
@@ -446,24 +448,37 @@ qualified by the shift start, and no reset (caught only by the table phase).
 Coverage and mutants
 --------------------
 
-The engine's figures come from ``signoff run signoff/fec_engine.toml --only
-design,bench,coverage,mutants`` on this revision. They count the main bench
-and the port-level bench together, and the main bench alone, which is what a
-release counts, gave the same figures. The top's figures come from
-``signoff run signoff/canberra_fec.toml --only coverage,mutants`` and ``--only
-bench,mutants`` on the revision before engine_clamp and the load rate rule,
-and were not made again.
+The figures come from the whole sign-off runs of release 1.3 (run
+signoff-7). They count each level's main bench and its extra bench
+together; the main bench alone, which is what a release counts, gave the
+same figures in the release runs (``--release``). At the top the main bench
+is ``canberra_fec_main_tb`` on the release RTL, with the alarm logic in the
+draw.
 
 ============================  ==========================  ==========================
 Figure                        fec_engine                  canberra_fec
 ============================  ==========================  ==========================
-Lines                         99.8% (572 of 573)          99.5% (1,072 of 1,077)
-Branches                      99.6% (283 of 284)          99.1% (528 of 533)
+Lines                         99.8% (574 of 575)          99.5% (1,095 of 1,100)
+Branches                      99.6% (283 of 284)          99.1% (542 of 547)
 Mutants, all                  27 of 30, 1 proved          27 of 30, 1 set aside
                               equivalent
 Mutants, control logic        19 of 20, 2 proved          18 of 20, 3 proved
                               equivalent                  equivalent
 ============================  ==========================  ==========================
+
+The top's draw holds one mutant of the alarm logic (SD's set stuck at 0),
+which the main bench catches; the draw and its survivors are otherwise
+those of release 1.2.1. By bench, at the top:
+
+===================================  ========  ========  ==============================
+Top bench                            All       Control   Run
+===================================  ========  ========  ==============================
+locked top bench as the main bench,  27 of 30  18 of 20  run signoff-6, on the base
+base RTL                                                 design
+main bench with the locked bench     27 of 30  18 of 20  run signoff-7
+as extra bench
+main bench alone                     27 of 30  18 of 20  release 1.3, ``--release``
+===================================  ========  ========  ==============================
 
 The engine's line and branch left uncovered is the default item of the edge
 ROM. Each bench alone catches the following in the engine's draw, whose 30
@@ -476,8 +491,8 @@ Bench alone                          All       Control   Run
 top bench, mutants in ``u_engine0``  25 of 30  17 of 20  release 1.2, ``--release``
 port-level engine bench              27 of 30  19 of 20  a copy of the configuration
                                                          with it as the main bench
-engine main bench                    27 of 30  19 of 20  this revision, as above, and
-                                                         release 1.2.1, ``--release``
+engine main bench                    27 of 30  19 of 20  releases 1.2.1 and 1.3,
+                                                         ``--release``
 ===================================  ========  ========  ==============================
 
 The uncovered lines of the top are a core reset met in the HOLD state of
@@ -606,6 +621,18 @@ This shows that the model in ``tb/macros`` ignores a write clock whose write
 enable is low. It is a simulation of that model, not a proof, and it says
 nothing of the macro's own behaviour or of the power that the open gate
 costs.
+
+The top's draw holds a survivor of the same kind, in releases 1.2.1 and 1.3
+alike: ``fec_sram_256x64.v:15``, the enable of the reorder SRAM's clock gate
+stuck at 1. The macro is then clocked in every cycle, while its chip enable
+still follows the reorder's enable, so only power changes, and sign-off's
+rule for idle RAM pins did not take it either. ``make sram-gate-check``
+simulates the reorder's SRAM wrapper beside a copy with that gate always
+open for 200,000 cycles of random accesses and compares their read data, as
+the register file gate check does. On this revision it made 66,662 reads
+with no difference, and its self-test, with the copy's gate closed, failed
+as intended. It is likewise a simulation of the model in ``tb/macros``, not
+a proof, and the mutant stays a survivor of sign-off's draw.
 
 Scan shift simulation
 ---------------------
