@@ -57,6 +57,15 @@ static IR drop, VDD       0.579%          0.719%          0.579%          0.719%
 mutants, all and control  27/30, 19/20    27/30, 18/20    27/30, 19/20    27/30, 18/20
 ========================  ==============  ==============  ==============  ==============
 
+In run signoff-6 sign-off's RTL check proved the base netlists equal to the
+RTL of release 1.2.1, the spares changing no function: at the top all 68
+outputs and 2,709 registers' next states by proof, and in the engine all 89
+outputs and 7,017 of 7,025 registers' next states, the rest resting on 64
+random runs of 20,000 cycles with no difference, as in release 1.2.1. The
+base engine's routed netlist was also proved equal to its RTL by the
+project's equivalence check (``make equivalence-fec_engine``, on the same
+layout in the spare cell build), which was not run on the top's base.
+
 The base's top ran the locked bench as its main bench, and the release's the
 new main bench, which repeats it and tests ALARM (record Verification,
 section Top main bench). The top's frozen check against the base read, in
