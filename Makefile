@@ -21,6 +21,23 @@ include flow/signoff_scripts.mk
 include scripts/records/records.mk
 include tools/handoff.mk
 
+# The speed grade's core period, in ns, from constraints/grade.tcl (the one place it is set).
+# The locked bench makefile sets 1 ns; the grade's period replaces it for every bench run.
+CORE_PERIOD_NS := $(shell awk '$$1 == "set" && $$2 == "core_period" {print $$3 / 1000.0}' $(ROOT)/constraints/grade.tcl)
+ifeq ($(CORE_PERIOD_NS),)
+$(error constraints/grade.tcl sets no core_period)
+endif
+BENCH_PERIOD_NS := $(CORE_PERIOD_NS)
+
+# Check that both design files give sign-off the grade's core period, and fail on a copy of
+# one that states another
+.PHONY: period-check period-check-selftest
+period-check:
+	cd $(ROOT) && python3 scripts/period_check.py --period-ns $(CORE_PERIOD_NS) design.json designs/fec_engine.json
+
+period-check-selftest:
+	cd $(ROOT) && python3 scripts/period_check.py --self-test --period-ns $(CORE_PERIOD_NS)
+
 # Render the documents, failing on any markup error
 docs-check:
 	python3 -c "import sys, docutils.core; \
@@ -37,7 +54,7 @@ signoff-ci:
 	done; exit $$status
 
 # Everything that CI runs
-ci: docs-check model-check vectors-check bench top-main-bench top-main-bench-inject engine-bench engine-main-bench regfile-gate-check \
+ci: docs-check period-check period-check-selftest model-check vectors-check bench top-main-bench top-main-bench-inject engine-bench engine-main-bench regfile-gate-check \
     regfile-gate-check-selftest sram-gate-check sram-gate-check-selftest flow-correlation-selftest signoff-ci ci-flow
 	@echo "ci: all checks ran"
 

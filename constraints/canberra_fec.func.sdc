@@ -2,8 +2,9 @@
 
 set constraints_dir [file dirname [info script]]
 
-# Core clock
-create_clock -name core_clk -period 1000 [get_ports clk]
+# Core clock, at the speed grade's period
+source [file join $constraints_dir grade.tcl]
+create_clock -name core_clk -period $core_period [get_ports clk]
 
 # APB clock, asynchronous to core_clk
 create_clock -name apb_clk -period 10000 [get_ports pclk]

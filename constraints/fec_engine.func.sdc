@@ -2,8 +2,9 @@
 
 set constraints_dir [file dirname [info script]]
 
-# Core clock
-create_clock -name core_clk -period 1000 [get_ports clk]
+# Core clock, at the speed grade's period
+source [file join $constraints_dir grade.tcl]
+create_clock -name core_clk -period $core_period [get_ports clk]
 
 # Hold scan off
 # Functional mode runs with scan_en low, which selects the data input of

@@ -28,10 +28,9 @@ ci-flow: synth-fec_engine equivalence-fec_engine early-fec_engine synth-canberra
     early-canberra_fec floorplan-fec_engine place-fec_engine check-floorplan-fec_engine check-floorplan-selftest \
     scan-sim-fec_engine
 
-# Scale the final layout pictures of both levels into doc/images for the documents, the top's
-# after its metal-only change
+# Scale the final layout pictures of both levels into doc/images for the documents
 .PHONY: doc-pictures
-doc_picture = $(if $(filter canberra_fec,$(1)),$(BUILD)/canberra_fec/eco/7_eco.png,$(BUILD)/$(1)/final/6_final.png)
+doc_picture = $(BUILD)/$(1)/final/6_final.png
 doc-pictures: $(foreach level,$(LEVELS),$(call doc_picture,$(level)))
 	@$(foreach level,$(LEVELS),convert $(call doc_picture,$(level)) -resize 880x -strip -colors 64 \
 	    PNG8:$(ROOT)/doc/images/$(level)_final.png && echo "wrote doc/images/$(level)_final.png" &&) true

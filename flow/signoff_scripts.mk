@@ -16,10 +16,9 @@ stage_place := 3_place
 stage_cts := 4_cts
 stage_route := 5_route
 stage_final := 6_final
-stage_eco := 7_eco
 stage_file = $(BUILD)/$(1)/$(SIGNOFF_STAGE)/$(stage_$(SIGNOFF_STAGE)).$(2)
-# The top is signed off after its metal-only change, so its final layout is the ECO's.
-signed_stage = $(if $(and $(filter canberra_fec,$(1)),$(filter final,$(SIGNOFF_STAGE))),eco,$(SIGNOFF_STAGE))
+# Both levels are signed off on their final layouts.
+signed_stage = $(SIGNOFF_STAGE)
 signed_file = $(BUILD)/$(1)/$(call signed_stage,$(1))/$(stage_$(call signed_stage,$(1))).$(2)
 corner_role = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
 timed_levels = $(if $(filter canberra_fec,$(1)),fec_engine canberra_fec,$(1))
@@ -83,14 +82,11 @@ endef
 # Rebuild both levels to GDS, sign them off, then run the project's own checks
 # SIGNOFF_FLAGS=--record writes each level's figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-# The top is signed off after its metal-only change, which the base-layer check and the proof
-# against the released RTL judge beside the sign-off command.
-signoff: final-fec_engine final-canberra_fec eco-canberra_fec eco-gds-canberra_fec eco-timing-canberra_fec \
-    synth-release-canberra_fec
+signoff: final-fec_engine final-canberra_fec
 	@cd $(ROOT) && status=0; \
 	    signoff run signoff/fec_engine.toml --out build/signoff/fec_engine_full $(SIGNOFF_FLAGS) || status=1; \
 	    signoff run signoff/canberra_fec.toml --out build/signoff/canberra_fec_full $(SIGNOFF_FLAGS) || status=1; \
-	    for target in signoff-scripts check-metal-only equivalence-eco spare-reach \
+	    for target in signoff-scripts spare-reach \
 	        scan-sim-fec_engine scan-sim-canberra_fec xcheck-fec_engine xcheck-canberra_fec; do \
 	        $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || status=1; \
 	    done; \

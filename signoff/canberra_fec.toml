@@ -1,17 +1,11 @@
 include = "signoff/canberra_fec.limits.toml"
 design = "design.json"
 
-# The top is signed off after its metal-only change on the base layout, against a synthesis of
-# the RTL that holds the change.
+# From release 1.4 on the top is signed off on its final layout, built from the released RTL.
 [files]
-synth = "build/canberra_fec/release_synth/synth.v"
-def = "build/canberra_fec/eco/7_eco.def"
-gds = "build/canberra_fec/eco/7_eco.gds"
-
-# The change may touch metal and vias alone: the base's cells, places, tree, pins and outline stay.
-[frozen]
-start = "build/canberra_fec/final/6_final.def"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+synth = "build/canberra_fec/synth/synth.v"
+def = "build/canberra_fec/final/6_final.def"
+gds = "build/canberra_fec/final/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -50,12 +44,12 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 # scan ports in functional mode keep the shift share, a fifth of the period
-# (0.2 ns on core_clk, 2 ns for scan_in[35]/scan_out[35] on apb_clk)
+# (0.1818 ns on core_clk at the grade's 909 ps, 2 ns for scan_in[35]/scan_out[35] on apb_clk)
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.2]
-output_ns = [0.0, 0.2]
+input_ns = [0.0, 0.18]
+output_ns = [0.0, 0.18]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

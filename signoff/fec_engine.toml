@@ -14,23 +14,23 @@ sdc = ["constraints/fec_engine.func.sdc"]
 name = "shift"
 sdc = ["constraints/fec_engine.shift.sdc"]
 
-# engine ports: half a period each way for setup; for hold 0 ps on the functional inputs, which
+# engine ports: at least 0.45 ns each way for setup (half the grade's 909 ps period); for hold 0 ps on the functional inputs, which
 # the top's measured arrivals leave 83 ps clear, and -40 ps on the scan inputs and every output,
 # at least 8 ps inside the top's measured arrivals and captures, as derived in
 # constraints/fec_engine.ports.tcl; the locked limits name no engine port
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [-0.04, 0.5]
+input_ns = [0.0, 0.45]
+output_ns = [-0.04, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [-0.04, 0.5]
-output_ns = [-0.04, 0.5]
+input_ns = [-0.04, 0.45]
+output_ns = [-0.04, 0.45]
 
 [[timing.port]]
 name = "*"

@@ -55,7 +55,9 @@ if {[llength $only_lef] || [llength $only_lib]} {
 }
 
 # time the wrapper against the view's arcs
-create_clock -name core_clk -period 1000 [get_ports clk]
+# at the speed grade's period (constraints/grade.tcl; run from the project's root)
+source constraints/grade.tcl
+create_clock -name core_clk -period $core_period [get_ports clk]
 if {[llength [get_ports -quiet pclk]]} {
     create_clock -name apb_clk -period 10000 [get_ports pclk]
     set_clock_groups -asynchronous -group core_clk -group apb_clk
