@@ -18,8 +18,8 @@ flow-correlation: $(foreach run,$(correlation_runs),$(CORRELATION_OUT)/$(run).rs
 
 correlation_name = $(patsubst %_SS,%,$(patsubst %_FF,%,$(1)))
 correlation_corner = $(lastword $(subst _, ,$(1)))
-# The top is signed off after its metal-only change, so its flow database is the ECO's.
-correlation_stage = $(if $(filter canberra_fec,$(1)),eco/7_eco,final/6_final)
+# Both levels are signed off on their final layouts.
+correlation_stage = final/6_final
 correlation_tsv = $(CORRELATION_BUILD)/signoff/$(call correlation_name,$(1))_full/timing/func/$(call correlation_corner,$(1))/sta.tsv
 
 define correlation_rules

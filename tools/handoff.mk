@@ -6,8 +6,8 @@ HANDOFF_MODES := func shift
 HANDOFF_SCRIPTS := $(ROOT)/scripts/handoff
 HANDOFF_READER := openroad -no_init -no_splash -threads 4 -exit
 HANDOFF_MEMORY_LEFS = $(wildcard $(PLATFORM_LEF)/fake*.lef)
-# The top hands off its layout after the metal-only change, the engine its final one.
-final_of = $(if $(filter canberra_fec,$(1)),$(BUILD)/canberra_fec/eco/7_eco,$(BUILD)/$(1)/final/6_final)
+# Each level hands off its final layout (release 1.3 handed off the top after its metal-only change).
+final_of = $(BUILD)/$(1)/final/6_final
 
 .PHONY: handoff-views handoff-readback handoff-insertion handoff-clock-wires handoff-scan-chains \
     handoff-pin-order pin-order handoff-selftest insertion-notes
@@ -56,9 +56,6 @@ $(HANDOFF)/canberra_fec.v: $(call final_of,canberra_fec).v
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The change's extraction serves every corner, as the final stage's does.
-$(BUILD)/canberra_fec/eco/7_eco_%.spef: $(BUILD)/canberra_fec/eco/7_eco.spef
-	cp $< $@
 define handoff_spef
 $(HANDOFF)/$(1)_$(2).spef: $(call final_of,$(1))_$(2).spef
 	@mkdir -p $$(@D)
@@ -95,7 +92,7 @@ $(HANDOFF)/readback/gds.txt: $(HANDOFF)/canberra_fec.gds $(HANDOFF)/canberra_fec
 # read the abstract and timing view back in a session that instantiates the block
 define handoff_readback
 $(HANDOFF)/readback/$(1)_$(2).txt: $(HANDOFF)/$(1).lef $(HANDOFF)/$(1)_$(2).lib $(HANDOFF_SCRIPTS)/wrapper.py \
-        $(HANDOFF_SCRIPTS)/read_views.tcl
+        $(HANDOFF_SCRIPTS)/read_views.tcl $(ROOT)/constraints/grade.tcl
 	@mkdir -p $$(@D)
 	cd $(ROOT) && python3 scripts/handoff/wrapper.py --lef $(HANDOFF)/$(1).lef --top $(1) --out $$(@D)/$(1)_wrapper.v
 	cd $(ROOT) && set -o pipefail && READ_TOP=$(1) READ_CORNER=$(2) READ_LEF=$(HANDOFF)/$(1).lef \

@@ -5,9 +5,7 @@ SCAN_TIMEOUT_S := 600
 
 .PHONY: scan-sim-fec_engine scan-sim-canberra_fec scan-sim-selftest-fec_engine scan-sim-selftest-canberra_fec
 
-# The top's chains 0 to 31 run through the routed engine netlist, eight in each engine. The top
-# shifts through its netlist after the metal-only change, which keeps the chains of its base.
-SCAN_NETLIST_canberra_fec := $(BUILD)/canberra_fec/eco/7_eco.v
+# The top's chains 0 to 31 run through the routed engine netlist, eight in each engine.
 scan-sim-fec_engine scan-sim-canberra_fec: scan-sim-%:
 	cd $(ROOT) && python3 scripts/scan/scan_sim.py --level $* --build $(BUILD) \
 		--simulator "$(SCAN_SIMULATOR)" --timeout $(SCAN_TIMEOUT_S) $(addprefix --netlist ,$(SCAN_NETLIST_$*))

@@ -6,12 +6,11 @@ SYNTH_THREADS ?= 8
 # black box must still be declared.
 SYNTH_RTL_fec_engine := $(sort $(wildcard $(ROOT)/rtl/fec_engine*.v) \
     $(addprefix $(ROOT)/rtl/,fec_clock_gate.v fec_sram_256x128.v fec_sram_64x256.v fec_regfile_64x64.v))
-# The top's layout is built from its base design, which the ECO of a later release changes in
-# metal only. The base keeps the RTL files of its release that the ECO changed (base/).
+# From release 1.4 on, the top's layout is built from the released RTL itself: the base design of
+# a later metal-only change is this RTL at the release's commit (specification, Spare cells).
 SYNTH_RTL_canberra_fec_release := $(sort $(wildcard $(ROOT)/rtl/*.v))
-SYNTH_RTL_canberra_fec := $(foreach file,$(SYNTH_RTL_canberra_fec_release),\
-    $(if $(wildcard $(ROOT)/base/$(notdir $(file))),$(ROOT)/base/$(notdir $(file)),$(file)))
-synth_constraints = $(sort $(wildcard $(ROOT)/constraints/$(1).*.sdc $(ROOT)/constraints/$(1).*.tcl) $(ROOT)/constraints/long_life.tcl)
+SYNTH_RTL_canberra_fec := $(SYNTH_RTL_canberra_fec_release)
+synth_constraints = $(sort $(wildcard $(ROOT)/constraints/$(1).*.sdc $(ROOT)/constraints/$(1).*.tcl) $(ROOT)/constraints/long_life.tcl $(ROOT)/constraints/grade.tcl)
 
 # The top reads the engine's slow timing view, so it waits for the engine's layout.
 ENGINE_SLOW_VIEW ?= $(BUILD)/fec_engine/views/fec_engine_SS.lib
