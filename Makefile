@@ -33,7 +33,7 @@ BENCH_PERIOD_NS := $(CORE_PERIOD_NS)
 # one that states another
 .PHONY: period-check period-check-selftest
 period-check:
-	cd $(ROOT) && python3 scripts/period_check.py --period-ns $(CORE_PERIOD_NS) design.json designs/fec_engine.json
+	cd $(ROOT) && python3 scripts/period_check.py --period-ns $(CORE_PERIOD_NS) design.json designs/fec_engine.json designs/fec_engine_topload.json
 
 period-check-selftest:
 	cd $(ROOT) && python3 scripts/period_check.py --self-test --period-ns $(CORE_PERIOD_NS)
@@ -54,7 +54,7 @@ signoff-ci:
 	done; exit $$status
 
 # Everything that CI runs
-ci: docs-check period-check period-check-selftest model-check vectors-check bench top-main-bench top-main-bench-inject engine-bench engine-main-bench regfile-gate-check \
+ci: docs-check period-check period-check-selftest power-top-workload-selftest model-check vectors-check bench top-main-bench top-main-bench-inject engine-bench engine-main-bench regfile-gate-check \
     regfile-gate-check-selftest sram-gate-check sram-gate-check-selftest flow-correlation-selftest signoff-ci ci-flow
 	@echo "ci: all checks ran"
 

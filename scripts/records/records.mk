@@ -110,3 +110,15 @@ port-budgets-selftest:
 	    else echo "self-test port budgets on the $$case build: exit $$status, expected 2"; exit 1; fi; \
 	done
 	@echo "port-budgets-selftest: every self-test ran as expected"
+
+# Measure the engine's power on the top's workload, with the top's bench and RTL around the
+# engine's final netlist at u_engine0, and print the run's figures
+.PHONY: power-top-workload power-top-workload-selftest
+POWER_TOP_WORKLOAD_OUT := build/signoff/fec_engine_topload
+power-top-workload:
+	cd $(ROOT) && signoff run signoff/fec_engine_topload.toml --only power --out $(POWER_TOP_WORKLOAD_OUT)
+	cd $(ROOT) && python3 $(RECORDS)/power_figures.py --report $(POWER_TOP_WORKLOAD_OUT)/report.json
+
+# Print a sample report, and fail on a report without a figure and on other broken ones
+power-top-workload-selftest:
+	cd $(ROOT) && python3 $(RECORDS)/power_figures.py --self-test $(RECORDS_OUT)/power_top_workload_selftest
