@@ -4,7 +4,8 @@ RECORDS := $(ROOT)/scripts/records
 RECORDS_OUT := $(BUILD)/records
 
 .PHONY: cell-kinds cell-kinds-selftest clock-split power-groups power-groups-selftest port-budgets \
-    port-budgets-SS port-budgets-FF port-budgets-selftest flow-correlation-selftest spare-reach spare-reach-selftest
+    port-budgets-SS port-budgets-FF port-budgets-selftest flow-correlation-selftest spare-reach spare-reach-selftest \
+    path-classes path-classes-selftest
 
 # Count the cells of each level and stage by kind, with their area, and split the hold and
 # repair buffers of the last stage by what they serve
@@ -122,3 +123,47 @@ power-top-workload:
 # Print a sample report, and fail on a report without a figure and on other broken ones
 power-top-workload-selftest:
 	cd $(ROOT) && python3 $(RECORDS)/power_figures.py --self-test $(RECORDS_OUT)/power_top_workload_selftest
+
+# Time the engine alone, the top with the engines' SS views and the top flat, at SS with the
+# functional constraints and the grade's period, from the sign-off runs' netlists and parasitics,
+# and tabulate the failing setup paths of each session by class
+PATH_CLASSES_TIMER ?= sta -no_init -no_splash -threads 4 -exit
+PATH_CLASSES_BUILD ?= $(BUILD)
+PATH_CLASSES_SOURCE ?= the sign-off runs in $(PATH_CLASSES_BUILD)
+PATH_CLASSES_OUT := $(RECORDS_OUT)/path_classes
+path_classes_engine_run = $(PATH_CLASSES_BUILD)/signoff/fec_engine_full
+path_classes_top_run = $(PATH_CLASSES_BUILD)/signoff/canberra_fec_full
+path_classes_engine_netlist = $(path_classes_engine_run)/layout/final.v
+path_classes_top_netlist = $(path_classes_top_run)/layout/final.v
+path_classes_engine_spef = $(path_classes_engine_run)/parasitics/SS.spef
+path_classes_top_spef = $(path_classes_top_run)/parasitics/SS.spef
+path_classes_flat_spef = . $(path_classes_top_spef) $(foreach engine,$(SCRIPT_ENGINES),$(engine) $(path_classes_engine_spef))
+path_classes_engine_script = $(path_classes_engine_run)/timing/func/SS/sta.tcl
+path_classes_top_script = $(path_classes_top_run)/timing/func/SS/sta.tcl
+path_classes_view = $(PATH_CLASSES_BUILD)/fec_engine/views/fec_engine_SS.lib
+# $(call path_class_session,SESSION,TOP,NETLISTS,PARASITICS,TIMING_SCRIPT,ENGINE_VIEW,ENGINES,OUT)
+path_class_session = cd $(ROOT) && set -o pipefail && rm -f $(8)/$(1).rpt && \
+    SIGNOFF_ROLE=slow SIGNOFF_MODE=func SIGNOFF_CORNER=SS PATHS_SESSION=$(1) PATHS_TOP=$(2) \
+    PATHS_NETLISTS="$(3)" PATHS_PARASITICS="$(4)" PATHS_TIMING_SCRIPT="$(5)" PATHS_ENGINE_VIEW="$(6)" \
+    PATHS_ENGINES="$(7)" PATHS_SDC=constraints/$(2).func.sdc PATHS_REPORT=$(8)/$(1).rpt \
+    timeout $(SIGNOFF_TIMEOUT) $(PATH_CLASSES_TIMER) $(RECORDS)/path_classes.tcl 2>&1 \
+    | tee $(8)/$(1).log | grep --line-buffered -e '^paths:' -e 'Error' -e 'ERROR'
+path-classes:
+	@mkdir -p $(PATH_CLASSES_OUT)
+	$(call path_class_session,engine,fec_engine,$(path_classes_engine_netlist),. $(path_classes_engine_spef),$(path_classes_engine_script),,,$(PATH_CLASSES_OUT))
+	$(call path_class_session,views,canberra_fec,$(path_classes_top_netlist),. $(path_classes_top_spef),$(path_classes_top_script),$(path_classes_view),$(SCRIPT_ENGINES),$(PATH_CLASSES_OUT))
+	$(call path_class_session,flat,canberra_fec,$(path_classes_engine_netlist) $(path_classes_top_netlist),$(path_classes_flat_spef),$(path_classes_top_script),,$(SCRIPT_ENGINES),$(PATH_CLASSES_OUT))
+	cd $(ROOT) && python3 $(RECORDS)/path_classes.py --engine $(PATH_CLASSES_OUT)/engine.rpt \
+	    --views $(PATH_CLASSES_OUT)/views.rpt --flat $(PATH_CLASSES_OUT)/flat.rpt \
+	    --source "$(PATH_CLASSES_SOURCE)" --out $(RECORDS_OUT)/path_classes.rst
+
+# Classify a probe report with a known and an unmatched path, and fail on each broken copy of it.
+# Then start a session on a build without sign-off runs and expect it to stop.
+path_classes_probe := $(RECORDS_OUT)/path_classes_selftest
+path-classes-selftest:
+	cd $(ROOT) && python3 $(RECORDS)/path_classes.py --self-test
+	@rm -rf $(path_classes_probe) && mkdir -p $(path_classes_probe)/empty
+	@( $(call path_class_session,engine,fec_engine,$(path_classes_probe)/empty/final.v,. $(path_classes_probe)/empty/SS.spef,$(path_classes_probe)/empty/sta.tcl,,,$(path_classes_probe)) ); status=$$?; \
+	    if [ $$status -eq 2 ]; then echo "self-test path classes on the empty build: exit 2 as expected"; \
+	    else echo "self-test path classes on the empty build: exit $$status, expected 2"; exit 1; fi
+	@echo "path-classes-selftest: every self-test ran as expected"
