@@ -677,6 +677,26 @@ faults are tested only through the functions that reach it. The spares'
 own faults cannot be tested, since their outputs are not observed. The cost
 of this choice is measured in the release record of release 1.3.
 
+A change list names the base's own cells and nets, and most of these names
+were made up by synthesis and the router. You therefore write the change
+from queries that find each name by its function in the base's routed
+netlist: the output or a pin of a register by its RTL name, the cell that
+drives a register's D pin, the one cell that reads given nets, a pin of such
+a cell, or the spares of a group with their masters. Buffers that the repairs
+added are looked through. ``make eco-lookup`` answers the change's query file
+on the base and fails on a query whose register, instance, pin or net the
+base lacks, on a query that more than one cell answers, and when the change
+list takes a base name that no query gives or leaves out an answer. Since
+the names belong to one base, the change list is written again from the
+answers for each new base. ``make eco-lookup-selftest`` runs the lookup on a
+small netlist with good queries and with five bad ones.
+
+``make eco-probe-ci`` runs the lookup, the change's stage, the base-layer
+check and their self-tests on a probe of four registers, a few gates and two
+spare groups, which the router lays out in seconds. These checks can
+therefore run where the top's layout is not built. The probe has no engine,
+so its base-layer check compares no engine GDS.
+
 RTL freeze
 ~~~~~~~~~~
 

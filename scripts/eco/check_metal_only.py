@@ -288,15 +288,21 @@ def main():
     parser.add_argument("--eco-def", required=True)
     parser.add_argument("--base-gds", required=True)
     parser.add_argument("--eco-gds", required=True)
-    parser.add_argument("--base-engine-gds", required=True)
-    parser.add_argument("--eco-engine-gds", required=True)
+    parser.add_argument("--base-engine-gds")
+    parser.add_argument("--eco-engine-gds")
     parser.add_argument("--engine", default="fec_engine")
+    parser.add_argument("--no-engine", action="store_true", help="the level holds no engine")
     parser.add_argument("--base-lef", required=True)
     parser.add_argument("--eco-lef", required=True)
     parser.add_argument("--properties", required=True, help="the kit's layer properties")
     parser.add_argument("--technology", required=True, help="the kit's technology file with the layer map")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
+    engine_files = [args.base_engine_gds, args.eco_engine_gds]
+    if args.no_engine and any(engine_files):
+        parser.error("--no-engine takes no engine GDS")
+    if not args.no_engine and not all(engine_files):
+        parser.error("--base-engine-gds and --eco-engine-gds are needed, or --no-engine")
 
     started = time.time()
     faults = []
@@ -306,7 +312,10 @@ def main():
         layer_faults, base, eco = compare_base_layers(args.base_gds, args.eco_gds, args.properties,
                                                       args.technology, args.threads)
         faults += layer_faults
-        faults += compare_engine(base, eco, args.engine, args.base_engine_gds, args.eco_engine_gds)
+        if args.no_engine:
+            progress("engine: none at this level, so no engine GDS compared")
+        else:
+            faults += compare_engine(base, eco, args.engine, args.base_engine_gds, args.eco_engine_gds)
         faults += compare_text(args.base_lef, args.eco_lef, "top abstract")
     except Exception as error:
         print("CANNOT RUN check_metal_only: %s" % error)
