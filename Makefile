@@ -15,6 +15,8 @@ include tb/engine_main_bench.mk
 include tb/top_main_bench.mk
 include tb/regfile_gate.mk
 include tb/sram_gate.mk
+include tb/grade_misses.mk
+include tb/norm_loop.mk
 include tools/tools.mk
 include flow/flow.mk
 include flow/signoff_scripts.mk
@@ -54,8 +56,8 @@ signoff-ci:
 	done; exit $$status
 
 # Everything that CI runs
-ci: docs-check period-check period-check-selftest power-top-workload-selftest model-check vectors-check bench top-main-bench top-main-bench-inject engine-bench engine-main-bench regfile-gate-check \
-    regfile-gate-check-selftest sram-gate-check sram-gate-check-selftest flow-correlation-selftest signoff-ci ci-flow
+ci: docs-check period-check period-check-selftest power-top-workload-selftest model-check vectors-check bench top-main-bench-met top-main-bench-inject-met grade-misses norm-loop-check norm-loop-check-selftest engine-bench engine-main-bench regfile-gate-check \
+    regfile-gate-check-selftest sram-gate-check sram-gate-check-selftest flow-correlation-selftest eco-probe-ci signoff-ci ci-flow
 	@echo "ci: all checks ran"
 
 # Build the views, reports and read-backs that chip integration takes, and fail at the end if
