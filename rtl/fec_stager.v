@@ -67,7 +67,7 @@ module fec_stager (
     wire store = accept & ~restart_hold;
     wire store0 = store & ~write_buffer;
     wire store1 = store & write_buffer;
-    assign chain_start = store & chain_first;
+    wire chain_store = store & chain_first;
 
     // Release a frame once every word is taken
     wire frame_sent = full[read_buffer] & ~|engine_left & ~|pending & ~|staged;
@@ -91,10 +91,25 @@ module fec_stager (
             write_count <= accept ? count_taken : write_count;
             write_buffer <= write_buffer ^ frame_end;
             full <= frame_end ? full_filled : full_kept;
-            if (chain_start)
+            if (chain_store)
                 chain_first <= 1'b0;
         end
     end
+
+    // Register the chain start for the monitor and the register block
+    // They sit across the die from llr_valid, whose path through the store logic to the
+    // register block's commit gate missed by 13 to 57 ps at 909 ps. A chain start one cycle
+    // later moves the monitor's shift-0 selection and the commit with it by that cycle alike.
+    reg chain_started;
+
+    always @(posedge clk) begin
+        if (!reset_n || restart_clear)
+            chain_started <= 1'b0;
+        else
+            chain_started <= chain_store;
+    end
+
+    assign chain_start = chain_started;
 
     // Register the accepted word
     wire word_clk;
