@@ -28,7 +28,7 @@ module fec_reorder (
 
     // Write pipeline
     reg        taken;
-    reg [1:0]  taken_engine;
+    reg [3:0]  taken_from;
     reg [7:0]  taken_address;
     reg [63:0] write_data;
 
@@ -52,7 +52,6 @@ module fec_reorder (
     // Take a granted word
     wire [3:0] take = out_valid & out_ready;
     wire taking = |take;
-    wire [1:0] take_engine = {take[3] | take[2], take[3] | take[1]};
     wire [3:0] column_last;
     wire [19:0] column_next;
     wire [31:0] column_address;
@@ -162,7 +161,7 @@ module fec_reorder (
     end
 
     always @(posedge clk) begin
-        taken_engine <= take_engine;
+        taken_from <= take;
         taken_address <= take_address;
     end
 
@@ -176,8 +175,14 @@ module fec_reorder (
         .gated_clk (write_clk)
     );
 
+    // Select by a one-hot AND-OR, so that each engine's select stays beside its capture register
+    // and the word crosses the die once. A binary select went out to the captures and back, and
+    // missed by 54 ps at 909 ps.
+    wire [63:0] taken_word = (captured[63:0] & {64{taken_from[0]}}) | (captured[127:64] & {64{taken_from[1]}})
+        | (captured[191:128] & {64{taken_from[2]}}) | (captured[255:192] & {64{taken_from[3]}});
+
     always @(posedge write_clk)
-        write_data <= captured[64 * taken_engine +: 64];
+        write_data <= taken_word;
 
     // Give the write its slot and fill the others with reads
     always @(posedge clk) begin
