@@ -25,6 +25,16 @@ set outside [at_mean_arrival core_clk]
 set boundary_hold 40
 set setup_share [expr {$period / 2.0}]
 
+# Setup budget of the stager bus, the decision bus and the scan ports
+# At 909 ps the top's own paths to these pins, across the die from the west band, the
+# bottom edge and to the reorder's capture gates, missed by up to 7.5 ps on half a period,
+# where the engine's own paths kept 55 to 108 ps. A share of 0.53 of the period moves
+# 27 ps from the engine to the top on each. The scan inputs of the north engines lie
+# 190 um from their bottom-edge pins and still kept only 2.8 ps at the top, so they take
+# 0.56.
+set wide_share [expr {$period * 0.53}]
+set scan_share [expr {$period * 0.56}]
+
 # Hold budget of the functional inputs
 # The top's input bus, loop and reset reach every engine pin at least 83 ps
 # (FF) and 121 ps (SS) after the mean clock arrival at the engine's
@@ -34,7 +44,7 @@ set setup_share [expr {$period / 2.0}]
 set input_hold 0
 
 # Input bus from the stager
-set_input_delay {*}$outside -max $setup_share [get_ports {in_data in_valid}]
+set_input_delay {*}$outside -max $wide_share [get_ports {in_data in_valid}]
 set_input_delay {*}$outside -min $input_hold [get_ports {in_data in_valid}]
 set_output_delay {*}$outside -max $setup_share [get_ports in_ready]
 set_output_delay {*}$outside -min -$boundary_hold [get_ports in_ready]
@@ -42,7 +52,7 @@ set_output_delay {*}$outside -min -$boundary_hold [get_ports in_ready]
 # Decision bus to the reorder
 set_input_delay {*}$outside -max $setup_share [get_ports out_ready]
 set_input_delay {*}$outside -min $input_hold [get_ports out_ready]
-set_output_delay {*}$outside -max $setup_share [get_ports {out_data out_valid}]
+set_output_delay {*}$outside -max $wide_share [get_ports {out_data out_valid}]
 set_output_delay {*}$outside -min -$boundary_hold [get_ports {out_data out_valid}]
 
 # Monitor loop
@@ -58,7 +68,7 @@ set_input_delay {*}$outside -max $setup_share [get_ports rst_n]
 set_input_delay {*}$outside -min $input_hold [get_ports rst_n]
 
 # Scan chain
-set_input_delay {*}$outside -max $setup_share [get_ports {scan_en scan_in}]
+set_input_delay {*}$outside -max $scan_share [get_ports {scan_en scan_in}]
 set_input_delay {*}$outside -min -$boundary_hold [get_ports {scan_en scan_in}]
 set_output_delay {*}$outside -max $setup_share [get_ports scan_out]
 set_output_delay {*}$outside -min -$boundary_hold [get_ports scan_out]

@@ -142,6 +142,17 @@ set spare_min_gap 12.0
 # Keep slack beyond the target. Given back, it cost the top 600 more cells, 363 of them hold
 # buffers, and 8 ps of flat skew.
 set give_back_slack 0
+# Price a percent of the period at 20 percent of cell area in repairs. At the default the setup
+# repair at 909 ps stopped 22.8 ps short with most of the core free, on wires across the die.
+set speed_price 20
+# Give long late nets up to twice the least width, with the next tracks free, from M4 up. The
+# last miss at 909 ps was a 270 um wire from llr_valid to the register block's clock gate, six
+# repeaters and 150 ps.
+set late_net_width 2
+# Repair at high effort. At normal effort the top's last misses moved by up to 100 ps between
+# layouts that differed in a few cells, on the paths from the core reset to llr_ready and
+# dec_valid, the scan inputs of the north engines and the reorder's select.
+set repair_effort high
 set place_density 0.60
 # Keep the timing-driven placement's buffers: the input bus crosses the die, and routed setup
 # was 60 ps worse without them.
@@ -154,7 +165,11 @@ set keep_resize_below_overflow 1.0
 # The scan flops SDFHx2 and SDFHx3 may take the place of SDFHx1 behind a long or heavy net: they
 # load the clock no more and cost less than the buffers that slew repair put behind SDFHx1.
 # SDFHx4 loads the clock a third more.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx4* SDFH*_ASAP7_75t_SL ICG* DFFHQx4* BUF*_ASAP7_75t_SL}
+# BUFx2 and BUFx3 stay out of the top's repairs: at 909 ps the placement's repair strung them 40 um
+# apart over the die, 16 at 36 to 40 ps each from a scan port to an engine, and later repairs did
+# not replace them.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx4* SDFH*_ASAP7_75t_SL ICG* DFFHQx4* BUF*_ASAP7_75t_SL
+    BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_L}
 
 # clock tree
 set clock_wire_layer M6

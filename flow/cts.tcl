@@ -183,7 +183,12 @@ report_stage "clock tree, before repair" $results/cts/4_1_tree.before.rpt
 
 # repair limits, setup and hold, then legalize
 repair_limits
-repair_timing -setup -setup_margin $setup_margin
+if {[info exists place_repair_moves]} {
+    repair_timing -setup -setup_margin $setup_margin -sequence [join $place_repair_moves ,]
+    repair_timing -setup -setup_margin $setup_margin -few_cells
+} else {
+    repair_timing -setup -setup_margin $setup_margin
+}
 repair_timing -hold -hold_margin [dict get $hold_margin $corner]
 detailed_placement
 global_connect

@@ -11,7 +11,14 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # legalize, repair setup with ideal clocks, legalize again
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+if {[info exists place_repair_moves]} {
+    repair_timing -setup -sequence [join $place_repair_moves ,]
+
+    # Mend only the failing paths that these moves leave, a few cells at a time.
+    repair_timing -setup -few_cells
+} else {
+    repair_timing -setup
+}
 detailed_placement
 global_connect
 

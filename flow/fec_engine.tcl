@@ -122,6 +122,12 @@ set place_density 0.60
 # Drop the buffers of the timing-driven placement's own repair. Kept, they were 13,559 cells
 # (22% of the area) on nets of one to three loads, and routed setup was 18 ps worse with them.
 set keep_resize_below_overflow 0.0
+# Repair setup at the placement and after the tree by sizing, pin swaps and threshold swaps, then
+# mend what is left a few cells at a time. Sizing met every end at 909 ps, and the whole-die
+# buffering step after it traded area against slack on paths that met, so close to a tie that one
+# spare group moved by a few sites swung the placed cells between 29,200 and 33,300, and the
+# cells after the tree between 31,700 and 36,000.
+set place_repair_moves {size swap vt_swap}
 # The weak cells (*xp*, *x1p*) stay barred, and with them the kit's HB delay cells. Allowed for
 # hold repair, which runs at FF, the delay cells drove edges of up to 287 ps at SS against the
 # 100 ps limit, 869 pins in all, wherever they stood in front of a long wire.
@@ -147,7 +153,8 @@ set tree_dont_use {BUFx2_ASAP7_75t_*}
 set port_buffer BUFx4_ASAP7_75t_R
 set constant_ports {scan_en}
 set slew_margin 20
-set setup_margin 10
+# The engine's setup target is 20 ps at sign-off; the repairs aim 5 ps beyond it.
+set setup_margin 25
 # Hold is repaired with 20 ps in hand at FF, as the routed wires took up to 26 ps from input
 # paths that met at the placement.
 set hold_margin {SS 10 FF 20}

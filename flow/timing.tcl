@@ -18,6 +18,7 @@ set ::clock_tree_built 1
 read_spef $::env(FLOW_SPEF)
 read_mode_sdc func $::env(FLOW_SDC_FUNC)
 set_propagated_clock [all_clocks]
+run_hook signoff_timing
 
 # report the tree, the slack and the limits
 set stem [file rootname $database]_$corner

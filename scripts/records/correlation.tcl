@@ -11,6 +11,7 @@ if {$method eq "extraction_first"} {
     read_spef $::env(CORRELATION_SPEF)
     read_mode_sdc func $::env(FLOW_SDC_FUNC)
     set_propagated_clock [all_clocks]
+    run_hook signoff_timing
 } elseif {$method eq "constraints_first"} {
     read_mode_sdc func $::env(FLOW_SDC_FUNC)
     set_propagated_clock [all_clocks]
