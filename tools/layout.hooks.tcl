@@ -2,9 +2,19 @@
 
 # Keep the reset gates in front of registers through repair, so that equivalence can pair them.
 # Where the level's settings ask for it, let placement and repair give the slack beyond their
-# target back for area and power.
+# target back for area and power, price a percent of the period in percent of cell area, give long
+# late nets wider wires with free tracks beside them, and set the repairs' effort.
 proc hook_repair {} {
     set_opt_config -keep_reset_gates 1
+    if {[info exists ::speed_price]} {
+        set_opt_config -area_per_period $::speed_price
+    }
+    if {[info exists ::late_net_width]} {
+        set_opt_config -wide_late_nets $::late_net_width
+    }
+    if {[info exists ::repair_effort]} {
+        set_effort $::repair_effort
+    }
     if {$::give_back_slack} {
         set_opt_config -spend_slack 1
     }
@@ -20,4 +30,11 @@ proc hook_clock_wires {} {
 proc hook_trunk_layers {} {
     set_net_routing -layers $::clock_trunk_layers [get_nets $::trunks]
     puts "trunk layers $::clock_trunk_layers on [llength $::trunks] clock nets"
+}
+
+# Time each input of a gate alone, as sign-off's timer does. The router times the inputs of a gate
+# that share one net as switching together by default, which read release 1.3's engine up to
+# 5.7 ps slower than sign-off (record Flow and sign-off correlation for release 1.4).
+proc hook_signoff_timing {} {
+    set_joint_inputs 0
 }
