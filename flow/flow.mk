@@ -44,3 +44,6 @@ doc-clock-picture: $(BUILD)/canberra_fec/final/6_final.def $(FLOW)/picture_clock
 	convert $(BUILD)/canberra_fec/final/6_final_clock.png -resize 880x -strip -colors 64 \
 	    PNG8:$(ROOT)/doc/images/canberra_fec_clock.png
 	@echo "wrote doc/images/canberra_fec_clock.png"
+
+# Repair probe of the engine
+include $(ROOT)/flow/repair_probe.mk
