@@ -13,6 +13,7 @@ include model/model.mk
 include tb/bench.mk
 include tb/engine_main_bench.mk
 include tb/top_main_bench.mk
+include tb/alarm_race.mk
 include tb/regfile_gate.mk
 include tb/sram_gate.mk
 include tb/grade_misses.mk
@@ -56,7 +57,7 @@ signoff-ci:
 	done; exit $$status
 
 # Everything that CI runs
-ci: docs-check period-check period-check-selftest power-top-workload-selftest model-check vectors-check bench top-main-bench-met top-main-bench-inject-met grade-misses norm-loop-check norm-loop-check-selftest engine-bench engine-main-bench regfile-gate-check \
+ci: docs-check period-check period-check-selftest power-top-workload-selftest model-check vectors-check bench top-main-bench-met top-main-bench-inject-met grade-misses alarm-race-check alarm-race-check-selftest norm-loop-check norm-loop-check-selftest engine-bench engine-main-bench regfile-gate-check \
     regfile-gate-check-selftest sram-gate-check sram-gate-check-selftest flow-correlation-selftest eco-probe-ci signoff-ci ci-flow
 	@echo "ci: all checks ran"
 
