@@ -10,7 +10,7 @@ Ports
 ==============  ====  =====  ======================================================
 Port            Dir   Width  Function
 ==============  ====  =====  ======================================================
-clk             in    1      core clock, 1.0 GHz
+clk             in    1      core clock, 1.1 GHz (909 ps)
 rst_n           in    1      core reset, active low, asynchronous input
 pclk            in    1      APB clock, 100 MHz, asynchronous to clk
 presetn         in    1      APB reset, active low, asynchronous input
@@ -37,6 +37,12 @@ scan_out        out   36     scan outputs, bit for bit with scan_in
 ``llr_``, ``dec_`` and ``apb_`` are timed against their own clock (``clk``
 for the first two, ``pclk`` for APB). ``scan_en`` and ``test_mode`` are 0 in
 functional operation.
+
+From release 1.4 the block is closed with ``clk`` at 909 ps, the 1.1 GHz
+grade, under the long-life set-up. It serves any period from 909 ps to
+1.0 ns, the specification's 1.0 GHz rating included. The port budgets stay
+as stated in time, not as shares of the period: ``llr_`` inputs arrive
+400 ps and ``dec_`` outputs are taken 450 ps after the clock.
 
 LLR input
 ---------

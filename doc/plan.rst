@@ -388,6 +388,10 @@ frame f, the 42 words of chain 0, then of chains 1, 2 and 3. The decision
 word of column j goes out as bits 31 to 0 first, then bits 63 to 32. When
 both frames are in use, retirement waits, and so does the next shift.
 
+Each engine's word is captured beside the engine and taken to the SRAM's
+write register through a one-hot AND-OR of the four captures, so that each
+select stays with its capture and the word crosses the die once.
+
 BER monitor
 ~~~~~~~~~~~
 
@@ -404,6 +408,12 @@ The loop from the engines' count registers to the parameters registered in
 all four engines takes seven cycles: engine output register, top input
 register, sum, compare, select, top output register, engine input register.
 The requirement allows nine.
+
+The stager registers the chain start before the monitor and the register
+block see it, since they sit across the die from ``llr_valid``. Shift 0's
+selection and a commit applied at a chain start therefore follow the
+chain's first stored word by one cycle more than a commit at a shift
+boundary, which changes no selected parameter.
 
 The monitor also keeps histograms in two ``fakeram7_256x32``, by
 read-modify-write with a bypass for back-to-back hits on one word.
@@ -486,7 +496,7 @@ Clocks, resets and test
 =============  ======  ===================================  =============
 Clock          Port    func                                 shift
 =============  ======  ===================================  =============
-``core_clk``   clk     1.0 ns                               10 ns
+``core_clk``   clk     0.909 ns (1.1 GHz grade)             10 ns
 ``apb_clk``    pclk    10 ns, asynchronous to core_clk      10 ns
 =============  ======  ===================================  =============
 
@@ -711,6 +721,22 @@ change of release 1.3 touches only the engine's assertions: their arming
 flag now starts set, because sign-off's gate-level run of the top's new main
 bench started it cleared from a random state and armed the checks before
 the engine's reset had acted. No synthesized netlist changed with it.
+
+Release 1.4, the 1.1 GHz grade, lifts the freeze for two changes at the
+top, each named with its path and slack in its commit. The stager registers
+its chain start, whose path from ``llr_valid`` to the register block's
+commit gate missed by 13 to 57 ps at 909 ps, and the reorder selects its
+write word one-hot, whose binary select went out to the captures and back
+and missed by 54 ps. Every locked bench run passes with both but the main
+bench's race phase, whose fixed offset window is listed as a miss of the
+grade. The compare-select on the two minima stays a one-cycle loop, and
+the normalization loop stays at seven cycles, checked in every main-bench
+run.
+
+From release 1.4 on, the base design of a later metal-only change is the
+RTL of the release's own commit. A new grade or release rebuilds every
+layer from its RTL, with the spare groups placed to the plan above, and a
+change list is written from queries on that base's netlist.
 
 The engine is about 1.6:1. Its nine macros stand as columns across its
 height in mirrored pairs (MY, logic, R0), so that every macro's pin edge
