@@ -57,7 +57,7 @@ signoff-ci:
 	done; exit $$status
 
 # Everything that CI runs
-ci: docs-check period-check period-check-selftest power-top-workload-selftest model-check vectors-check bench top-main-bench-met top-main-bench-inject-met grade-misses alarm-race-check alarm-race-check-selftest norm-loop-check norm-loop-check-selftest engine-bench engine-main-bench regfile-gate-check \
+ci: docs-check period-check period-check-selftest power-top-workload-selftest model-check vectors-check bench top-main-bench top-main-bench-inject-met grade-misses alarm-race-check alarm-race-check-selftest norm-loop-check norm-loop-check-selftest engine-bench engine-main-bench regfile-gate-check \
     regfile-gate-check-selftest sram-gate-check sram-gate-check-selftest flow-correlation-selftest eco-probe-ci signoff-ci ci-flow
 	@echo "ci: all checks ran"
 

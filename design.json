@@ -69,7 +69,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=bursts +seed=2 +alarm=race",
+      "+test=bursts +seed=2",
       "+test=noise +seed=3 +alarm=degrade",
       "+test=table +seed=4 +alarm=table",
       "+test=commit +seed=5",

@@ -9,8 +9,9 @@ Rows R1 to R13 come from the first reading of the plan, rows R14 to R18 from
 a second one, row R19 from the code script's first run on the plan's
 schedule, row R20 from the mutant runs of the sign-off, row R21 from the
 review of the first full pass, rows R22 and R23 from the recovery of
-release 1.2, rows R24 to R26 from the review of release 1.2, and rows R27
-and R28 from the change request of release 1.3.
+release 1.2, rows R24 to R26 from the review of release 1.2, rows R27
+and R28 from the change request of release 1.3, and rows R29 to R32 from
+the 1.1 GHz grade of release 1.4.
 
 A state of "met" was seen in ``make model-check``, ``make bench`` and ``make
 engine-bench`` on this revision, where the code script, the model tests, the
@@ -375,4 +376,55 @@ figures come from the first whole sign-off runs in the Runs record.
        from the base in cells, pins, the 18 layers below M1, the engine's
        GDS and the top's abstract; sign-off's frozen check 0 changes; the
        ECO'd netlist proved equal to the release RTL
+   * - R29
+     - At the 1.1 GHz grade's 909 ps, release 1.3's layouts fail setup: the
+       engine at 10 endpoints (worst -12.4 ps, APP write data and the sign
+       memory's collect registers) and the top at 14 (worst -56.7 ps,
+       ``llr_valid`` through the stager to the register block's commit
+       gate; the scan inputs of the north engines, the reorder's capture
+       gates and the monitor's sum), timed on release 1.3's sign-off
+       extraction.
+     - blocker
+     - Both levels are built again at 909 ps from one grade file, with the
+       stager's chain start registered, the reorder's select one-hot, the
+       engine's port budgets moved towards the top where the top missed,
+       and the top's repairs priced for speed at high effort (record of
+       release 1.4).
+     - ``make path-classes`` on the 1.3 build and on the 1.4 build, and
+       sign-off at 909 ps of both levels
+     - met in release 1.4 (record of release 1.4)
+   * - R30
+     - The engine's setup repair at the placement kept or took back a
+       whole-die buffering step of 2,400 to 5,200 buffers on a near tie, so
+       that one spare group moved by a few sites swung the engine from
+       29,200 to 33,300 placed cells, and in release 1.3 raised its clock
+       network power from 1.66 to 2.08 mW on the top's workload.
+     - major
+     - The engine repairs setup at the placement and after the tree by
+       sizing, pin swaps and threshold swaps, then mends what is left a few
+       cells at a time.
+     - ``make repair-probe`` (spare_g07 moved by five sites, cells outside
+       the spares within 2% and clock network power within 5%), with its
+       self-test
+     - met in release 1.4 (record of release 1.4)
+   * - R31
+     - The locked main bench's race phase scans offsets 9 to 30 clk cycles
+       for the shift start that meets an APB transfer timed in pclk edges.
+       At 909 ps the meeting lies about 30 cycles later, the phase stops,
+       and no bench run tests the alarm's same-cycle set and clear.
+     - major
+     - The race is tested by a bench of its own that finds the meeting at
+       any period from 0.8 to 1.1 ns; the locked run stays in as a listed
+       miss.
+     - ``make alarm-race-check`` with its self-test, ``make grade-misses``
+     - the new check met at 909 ps; the locked run open (pending list)
+   * - R32
+     - The flow timed the inputs of a gate that share one net as switching
+       together, which sign-off does not, and read release 1.3's engine up
+       to 5.7 ps slower than sign-off at ``u_loader.odd_pending[0]``.
+     - minor
+     - The flow's final timing and the correlation sessions time each input
+       alone; the repairs keep the flow's default as margin.
+     - ``make flow-correlation`` at the 20 worst endpoints of each level
+     - met in release 1.4 (record of release 1.4)
 

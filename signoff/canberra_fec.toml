@@ -103,6 +103,15 @@ plusargs = [
     "+test=histogram +seed=12",
 ]
 
+# The alarm's same-cycle set and clear at the grade's period. The main bench's race phase scans a
+# window of offsets fixed for 1.0 ns and finds no meeting at 909 ps, so it stands as a listed miss
+# of the grade (tb/pending) and runs in CI apart (make grade-misses); this bench finds the meeting
+# at any period from 0.8 to 1.1 ns.
+[[extra_bench]]
+top = "alarm_race_tb"
+files = ["tb/alarm_race_tb.sv", "tb/fec_port_assertions.sv"]
+plusargs = ["+seed=1"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

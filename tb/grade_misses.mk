@@ -1,21 +1,18 @@
 # Listed misses of the 1.1 GHz grade
 
-# The main bench's race phase cannot find its meeting offset at 909 ps (tb/pending). CI runs
-# the signed runs and injections that hold, and this target runs the listed ones, each of which
-# must still fail as listed, so that a row that no longer holds is seen and taken out.
+# The main bench's race phase cannot find its meeting offset at 909 ps (tb/pending), and the
+# signed bursts run leaves it out. CI runs the injections that hold, and this target runs the
+# listed run and injections, each of which must still fail as listed, so that a row that no
+# longer holds is seen and taken out.
 GRADE_MISS_RUNS := test=bursts,seed=2,alarm=race
 GRADE_MISS_RUN_MESSAGE := BENCH FAIL: race: no offset from 9 to 30 where the read turns
 GRADE_MISS_INJECTIONS := alarm_race alarm_rule
-TOP_MAIN_RUNS_MET = $(filter-out $(GRADE_MISS_RUNS),$(TOP_MAIN_RUNS))
 TOP_MAIN_INJECTIONS_MET = $(filter-out $(foreach name,$(GRADE_MISS_INJECTIONS),$(name):%),$(TOP_MAIN_INJECTIONS))
 TOP_MAIN_INJECTIONS_MISSED = $(filter $(foreach name,$(GRADE_MISS_INJECTIONS),$(name):%),$(TOP_MAIN_INJECTIONS))
 
-.PHONY: top-main-bench-met top-main-bench-inject-met grade-misses
+.PHONY: top-main-bench-inject-met grade-misses
 
-# Run the signed runs and the injections that the grade keeps
-top-main-bench-met:
-	$(MAKE) --no-print-directory top-main-bench TOP_MAIN_RUNS="$(TOP_MAIN_RUNS_MET)"
-
+# Run the injections that the grade keeps
 top-main-bench-inject-met:
 	$(MAKE) --no-print-directory top-main-bench-inject TOP_MAIN_INJECTIONS="$(TOP_MAIN_INJECTIONS_MET)"
 

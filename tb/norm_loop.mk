@@ -8,7 +8,7 @@ NORM_LOOP_BUILD := $(BUILD)/norm_loop
 NORM_LOOP_SOURCES := $(TOP_MAIN_SOURCES) $(ROOT)/tb/norm_loop_check.sv
 NORM_LOOP_BINARY := $(NORM_LOOP_BUILD)/check/verilator/bench
 NORM_LOOP_SELFTEST_BINARY := $(NORM_LOOP_BUILD)/selftest/verilator/bench
-NORM_LOOP_RUNS := $(TOP_MAIN_RUNS_MET)
+NORM_LOOP_RUNS := $(TOP_MAIN_RUNS)
 NORM_LOOP_SELFTEST_RUN := test=workload,seed=1
 NORM_LOOP_SELFTEST_LIMIT := 6
 
