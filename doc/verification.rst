@@ -66,7 +66,17 @@ Target                              What it does
                                     engine
 ``make xcheck-canberra_fec``        four-state reset check of the synthesized top,
                                     with the synthesized engine netlist
+``make alarm-race-check``           the alarm's same-cycle set and clear at the
+                                    grade's period, in a bench of its own
+``make norm-loop-check``            the top's main bench with the normalization
+                                    loop's length checked in every shift
+``make grade-misses``               the listed misses of the 1.1 GHz grade, each of
+                                    which must still fail as listed
+``make period-check``               the design files state the grade's period
 ==================================  ================================================
+
+Every bench run takes its ``clk`` period from ``constraints/grade.tcl``,
+909 ps from release 1.4, as sign-off does from the design files.
 
 ``scan-sim-selftest-LEVEL`` and ``xcheck-selftest-LEVEL`` run the two scripts
 on a damaged copy of the netlist and pass only when the damage is found.
@@ -712,6 +722,44 @@ inactive value in a copy of the netlist, the engine's ``reset`` register and
 the top's first core-reset synchronizer stage. Both left a control output
 unknown right after the release, and the check failed as intended.
 
+The 1.1 GHz grade
+-----------------
+
+At 909 ps the main bench's race phase no longer finds its meeting: the
+transfer, 30 ``pclk`` edges after its start, reaches the core about 30
+``clk`` cycles later than at 1.0 ns, where the meeting lay at offset 15, and
+the phase scans offsets 9 to 30 only. The phase stops with "no offset from 9
+to 30 where the read turns", and two injected faults of the race phase are
+not reached. All three stand in the pending list as misses of the grade,
+and ``make grade-misses`` runs them and fails if one no longer fails as
+listed. The window is fixed in the locked bench. A failing run stops
+sign-off's coverage and mutant checks, so the signed bursts run leaves the
+phase out, and the same-cycle rule is tested by ``alarm_race_tb``, an extra
+bench in sign-off and ``make alarm-race-check`` in CI.
+
+``alarm_race_tb`` drives the top at its ports with a degraded line, so that
+every shift after the warm-up lands on entry 7. Each trial holds back a
+frame's last word and releases it a chosen number of cycles before the
+cycle in which an APB transfer, launched from a ``pclk`` edge, reaches the
+core. The lead is counted in ``clk`` cycles, so the meeting does not move
+with the period, and the scan runs from offset 0 to 255 until a read of
+SHIFT_COUNT returns the old count. A write of 1 at the meeting must leave SD
+set and one a cycle earlier must clear it, for both parities of the shift
+start. A witness bound into the register block in the make runs counts the
+cycles with both a shift at entry 7 and a write of 1, and the bench fails
+without one. At 0.909 ns it met at offsets 25 and 24, one such cycle seen,
+in about 2 s; at 0.8, 1.0 and 1.1 ns it met as well. Its self-test builds
+the bench on a copy of the register block whose clear wins, which fails.
+
+``norm_loop_check`` is bound into the top in ``make norm-loop-check``. For
+each shift it takes the cycle in which the last of the four engines'
+``mon_valid`` is seen and the cycle in which ``norm_load`` has loaded in all
+four engines, and fails a span over nine cycles, counting both end
+registers, or a run that decodes with no span measured. All twelve runs
+gave 7 cycles in every shift: engine output register, top input register,
+sum, compare, select, top output register, engine input register. Its
+self-test sets the limit to 6 and must fail.
+
 What is not checked
 -------------------
 
@@ -738,3 +786,10 @@ What is not checked
 * The four-state reset check releases both resets together and watches only
   the control outputs and one read of ID and STATUS. Data outputs and the
   routed netlist are not part of it.
+* The locked main bench's race phase fails at 909 ps, as above. The race
+  bench's lead of 320 cycles suits the present path from a frame's last word
+  to its shift start, about 295 cycles; a path outside about 65 to 320
+  cycles would fail it with its message.
+* The normalization loop check reaches the engines' ``norm_load`` by name,
+  so it runs on the RTL only, and no run had a shift open during a reset or
+  restart.
