@@ -2,41 +2,55 @@ canberra-fec integration notes
 ==============================
 
 ``canberra_fec`` is the SC-LDPC window decoder of the transport DSP, built on
-ASAP7 for 1.0 GHz under the long-life set-up. It holds four hardened copies
-of ``fec_engine`` under one top level with five SRAMs of its own, and you
-place it as one hard macro. These notes give what you need to place, power,
-clock, constrain and test it from its views alone. Unless a figure names
-another run or other parasitics, it was measured by ``make handoff`` on the
-build of the release 1.3 runs, a clean checkout of commit a119e6f with the
-project's scripts of a176877, with the parasitics that the layout flow
-extracted, which equal sign-off's. Against release 1.2.1 the 34 ``dec_`` pins
-on the east edge lie 0.096 um further south, and the outline and every other
-pin are unchanged.
+ASAP7 for the 1.1 GHz grade, ``clk`` at 909 ps, under the long-life set-up.
+It holds four hardened copies of ``fec_engine`` under one top level with five
+SRAMs of its own, and you place it as one hard macro. These notes give what
+you need to place, power, clock, constrain and test it from its views alone.
+They describe release 1.4, whose layouts are those of commit 5df7c1d. Unless
+a figure names another run or other parasitics, it was measured by
+``make handoff`` and by the sign-off runs of both levels on a build whose
+layouts are identical to those of the release build of that commit, with the
+parasitics that the layout flow extracted, which equal sign-off's.
 
-Changes in release 1.3
+Changes in release 1.4
 ----------------------
 
-Release 1.3 adds the register ALARM at offset 0x028 (interface description,
-register map). Its bit 0, SD, reports a shift at table entry 7 until
-software writes 1 to it, and an access to 0x028 no longer ends with
-``apb_pslverr``. No port, pin, pin shape or other register changes, and the
-decoding is unchanged. The top carries it as a metal-only change on the
-layout of its base, which holds spare cells at both levels (specification,
-section Spare cells), so the outline, the abstract, the pins, the engines and
-every layer below M1 are those of the base. ``make check-metal-only``
-compares them, and the views below are written from the top's database after
-that change.
+Release 1.4 closes both levels with ``clk`` at 909 ps, the 1.1 GHz grade,
+under the same long-life set-up as before. The block serves any period from
+909 ps to 1.0 ns, so it also serves a chip that runs it at 1.0 GHz. The
+budgets of the LLR, decoded output and APB ports are stated in time and have
+not changed. Only the budgets that are a share of the core period follow it,
+those of the scan ports and the bound on the resets (see Port budgets and
+Resets).
 
-Both netlists hold the spare cells, named ``spare_gNN_<kind>_<k>``, with their
-inputs tied and their outputs open, 340 in each engine and 425 at the top.
+The outline is 0.054 um narrower than in release 1.3, and the east edge moves
+with it. The 34 ``dec_`` pins on the east edge move 0.384 um north. On the
+south edge the chain pins of ``u_engine0``, ``u_engine1`` and ``u_engine3``
+move 0.096 um west, ``pclk`` and ``presetn`` 2.208 um west, and the top's
+chain and test pins 1.152 um east. The west edge, every pin's layer and the
+supply stripes are unchanged.
+
+The top's RTL registers the chain start in the stager and selects the
+reorder's write word with a one-hot select. Neither a port nor a register of
+the register map changes, and the decoding is unchanged. The register ALARM of
+release 1.3 is now part of the RTL from which both layouts are built, and
+release 1.4 has no metal-only change. Its flop is an ordinary scan flop of the
+top, and the top's three core chains hold four flops more than in release 1.3
+(see Scan and test).
+
+The spare cells were placed again to the plan, 340 in each engine and 425 at
+the top, and none is used. Both netlists hold all of them, named
+``spare_gNN_<kind>_<k>``, with their inputs tied and their outputs open.
 Keep them through your own flows: a tool that removes unloaded cells would
-take the spares, and with them the metal-only path for later changes. The
-top's netlist uses 19 of its spares for ALARM.
+take the spares, and with them the metal-only path for later changes.
+
+The changes of release 1.3 are described in its own integration notes at
+commit a119e6f.
 
 Outline and edges
 -----------------
 
-The block is 581.904 um wide and 365.310 um high, with its origin at the
+The block is 581.850 um wide and 365.310 um high, with its origin at the
 south-west corner. Its signal pins sit on three edges, and the north edge
 has none. The edges below are those of the block placed unrotated (R0).
 
@@ -44,8 +58,8 @@ has none. The edges below are those of the block placed unrotated (R0).
 Edge   Pins  Layer  Span along the edge      Interfaces
 =====  ====  =====  =======================  ===================================
 West   132   M4     y 170.220 to 190.092 um  LLR input, ``clk``, ``rst_n``
-East   34    M4     y 173.772 to 176.940 um  decoded output
-South  157   M5     x 56.748 to 525.228 um   APB, ``pclk``, ``presetn``, scan,
+East   34    M4     y 174.060 to 177.228 um  decoded output
+South  157   M5     x 56.652 to 525.132 um   APB, ``pclk``, ``presetn``, scan,
                                              ``test_mode``
 North  0     --     --                       none
 =====  ====  =====  =======================  ===================================
@@ -55,15 +69,15 @@ The south edge holds its pins in six groups, from west to east as below.
 ====================  ============================  ======================
 Group                 Pins                          x along the south edge
 ====================  ============================  ======================
-``u_engine0`` chains  ``scan_in`` and ``scan_out``  56.748 to 58.188 um
+``u_engine0`` chains  ``scan_in`` and ``scan_out``  56.652 to 58.092 um
                       bits 0 to 7
 ``u_engine2`` chains  bits 16 to 23                 109.068 to 110.508 um
-APB                   ``apb_*``, ``pclk``,          254.124 to 263.436 um
+APB                   ``apb_*``, ``pclk``,          254.124 to 262.188 um
                       ``presetn``
-Top chains and test   bits 32 to 35, ``scan_en``,   320.364 to 321.228 um
+Top chains and test   bits 32 to 35, ``scan_en``,   321.900 to 322.764 um
                       ``test_mode``
-``u_engine3`` chains  bits 24 to 31                 481.836 to 483.276 um
-``u_engine1`` chains  bits 8 to 15                  523.788 to 525.228 um
+``u_engine3`` chains  bits 24 to 31                 481.740 to 483.180 um
+``u_engine1`` chains  bits 8 to 15                  523.692 to 525.132 um
 ====================  ============================  ======================
 
 Every pin, in order along its edge with its layer and centre, is listed in
@@ -92,23 +106,25 @@ nominal supply.
 ==============  ======  ======  ===============================================
 Level           VDD     VSS     Run
 ==============  ======  ======  ===============================================
-fec_engine      0.579%  0.538%  ``make signoff`` of release 1.3 (run
-                                signoff-7), engine level
-canberra_fec    0.644%  0.719%  the same run, IR check of the top after the ECO
-Both levels     1.223%  1.257%  sum of the two rows
-Left for the    0.777%  0.743%  2% less both levels
+fec_engine      0.621%  0.577%  IR check of sign-off run ``fec_engine_full`` on
+                                the release 1.4 layouts
+canberra_fec    0.688%  0.766%  IR check of sign-off run ``canberra_fec_full``
+                                on the top's final layout
+Both levels     1.309%  1.343%  sum of the two rows
+Left for the    0.691%  0.657%  2% less both levels
 chip's grid
 ==============  ======  ======  ===============================================
 
 Each level is within its share, and the IR checks of both levels passed.
-The top's worst drops are 4.51 mV on VDD and 5.03 mV on VSS of 700 mV, both
-at ``u_engine0``. The project's IR share script, which adds each level's
-worse rail, read 1.298% for both levels in the same run.
+The engine's worst drops are 4.35 mV on VDD and 4.04 mV on VSS, at two of its
+FIFO macros. The top's worst drops are 4.82 mV on VDD and 5.36 mV on VSS of
+700 mV, both at ``u_engine0``.
 
 The drops are estimates. Each level's currents come from its power check, in
-which the SRAMs draw the power of their typical-only models, 47.5 of the
-engine's 63.8 mW in the engine's share run (22.5 mW of it the fixed power
-that the limits give the SRAMs).
+which the SRAMs draw the power of their typical-only models, 49.8 of the
+engine's 68.1 mW in the engine's share run at 909 ps (22.5 mW of it the fixed
+power that the limits give the SRAMs). The top's power check counts each
+engine at that figure and gives 288.9 mW for the block, both at TT.
 
 Clocks
 ------
@@ -116,9 +132,12 @@ Clocks
 =============  ======  =========  ==========================  =====================
 Clock          Port    Edge       func                        shift
 =============  ======  =========  ==========================  =====================
-``core_clk``   clk     west       1.0 ns                      10 ns from the tester
+``core_clk``   clk     west       909 ps                      10 ns from the tester
 ``apb_clk``    pclk    south      10 ns, asynchronous to clk  10 ns from the tester
 =============  ======  =========  ==========================  =====================
+
+The block is timed with ``core_clk`` at 909 ps and serves any period from
+909 ps to 1.0 ns.
 
 Insertion was measured from each clock port to every flop and macro clock
 pin, flat across the four engines, at SS with the long-life late derate and
@@ -137,24 +156,25 @@ is that of the flops' late arrivals, the skew that you see at the boundary.
 Port  Corner  Late insertion, min /  Boundary  Spread  Flow, boundary
               mean / max (ps)        (ps)      (ps)    / spread (ps)
 ====  ======  =====================  ========  ======  ==============
-clk   SS      472.7 / 479.7 / 493.7  433.4     21.0    433.4 / 21.0
-clk   FF      292.0 / 307.8 / 318.0  287.7     26.0    287.7 / 26.0
-pclk  SS      61.4 / 62.2 / 62.8     55.7      1.3     55.7 / 1.3
-pclk  FF      35.8 / 36.6 / 37.1     34.0      1.2     34.0 / 1.2
+clk   SS      481.3 / 490.6 / 513.4  443.1     32.0    443.1 / 32.0
+clk   FF      295.8 / 312.4 / 332.4  292.0     36.5    292.0 / 36.5
+pclk  SS      58.0 / 58.4 / 58.8     52.1      0.8     52.1 / 0.8
+pclk  FF      33.4 / 33.7 / 33.9     31.2      0.6     31.2 / 0.6
 ====  ======  =====================  ========  ======  ==============
 
 The functional and the shift mode give the same figures, since both clocks
-reach their sinks through the same tree in either mode. ``clk`` reaches 30,847
-sinks, of which 30,794 are flops, and ``pclk`` reaches 67 flops. The design
+reach their sinks through the same tree in either mode. ``clk`` reaches 30,851
+sinks, of which 30,798 are flops, and ``pclk`` reaches 67 flops. The design
 specification allows 590 ps at SS to every sink (section Budgets), and the
-largest is 493.7 ps. Since release 1.2.1 the flow extracts the routed layout
-as sign-off does, so the flow's figures equal sign-off's.
+largest is 513.4 ps, at the spare flop ``spare_g06_flop_0`` of the top.
+Since release 1.2.1 the flow extracts the routed layout as sign-off does, so
+the flow's figures equal sign-off's.
 
 The top's clock runs from the ``clk`` port along the horizontal channel to a
 hub at the crossing of the channels, which drives the four engines' ``clk``
 pins and one path to each band of the top's flops. Each engine's ``clk`` pin
-is reached from the top's ``clk`` port 208.7 ps to 209.4 ps late at SS
-(139.5 ps to 140.2 ps at FF), inside the 240 ps that the design
+is reached from the top's ``clk`` port 225.8 ps to 227.3 ps late at SS
+(148.6 ps to 149.9 ps at FF), inside the 240 ps that the design
 specification gives the top. Below its pin an engine adds the following, in
 the top as placed and on its own with its own timing view.
 
@@ -162,22 +182,24 @@ the top as placed and on its own with its own timing view.
 Engine clk pin     Corner  Late insertion, min /  Boundary  Spread  Flow, boundary
                            mean / max (ps)        (ps)      (ps)    / spread (ps)
 =================  ======  =====================  ========  ======  ==============
-in the top, worst  SS      264.1 / 270.6 / 282.3  263.4     18.2    263.4 / 18.2
-in the top, worst  FF      161.0 / 168.0 / 177.2  165.5     16.2    165.5 / 16.2
-alone              SS      268.1 / 274.6 / 286.3  247.2     18.2    247.2 / 18.2
-alone              FF      162.4 / 169.4 / 178.5  157.8     16.2    157.8 / 16.2
+in the top, worst  SS      255.6 / 264.2 / 275.8  259.1     19.6    259.1 / 19.6
+in the top, worst  FF      153.9 / 163.2 / 175.0  161.4     21.1    161.4 / 21.1
+alone              SS      262.8 / 271.4 / 283.0  244.0     19.6    244.0 / 19.6
+alone              FF      156.5 / 165.9 / 177.6  154.4     21.1    154.4 / 21.1
 =================  ======  =====================  ========  ======  ==============
 
-The worst engine in the top is ``u_engine0`` at both corners. The engine's
-deepest sink at SS is 286.3 ps below its pin on its own and 282.3 ps in the
-top, 44 ps inside the 330 ps that the design specification gives an engine,
-and the top reaches the engine pins 31 ps inside its 240 ps. The block's
-largest insertion of 493.7 ps stays within the 590 ps limit. The limit and
-both shares are kept in ``constraints/insertion_split.txt``, which the timing
-scripts and these notes read. The table of every run is
+The worst engine in the top is ``u_engine2`` at SS and ``u_engine1`` at FF,
+and the four engines differ by at most 0.2 ps. The engine's deepest sink at
+SS is 283.0 ps below its pin on its own and 275.8 ps in the top, 47 ps inside
+the 330 ps that the design specification gives an engine, and the top reaches
+the engine pins 12.7 ps inside its 240 ps. The block's largest insertion of
+513.4 ps stays 76.6 ps within the 590 ps limit. The limit and both shares
+are kept in ``constraints/insertion_split.txt``, which the timing scripts and
+these notes read. The table of every run is
 ``build/handoff/insertion_signoff.tsv``, and ``build/handoff/insertion.tsv``
 holds the same runs with the flow's parasitics. These figures are those of
-release 1.3 (run signoff-7).
+release 1.4, from the parasitics of sign-off runs ``fec_engine_full`` and
+``canberra_fec_full``, and both tables hold the same figures.
 
 Resets
 ------
@@ -208,7 +230,7 @@ After ``rst_n`` rises, ``llr_ready`` rises within 8 cycles of clk, and an APB
 access completes normally once its setup phase begins 6 or more cycles of
 pclk after the rise. The full rules are in the canberra-fec interface,
 sections Resets and APB. Inside the block each reset's path from its pin to
-its synchronizer is bounded to one core period (1.0 ns in func, 10 ns in
+its synchronizer is bounded to one core period (909 ps in func, 10 ns in
 shift), and its hold is not timed, so drive both resets as asynchronous
 inputs.
 
@@ -229,18 +251,54 @@ Ports                          Clock       func, maximum       shift, maximum
 ``dec_data``, ``dec_valid``    core_clk    output 450 ps       output 450 ps
 ``apb_*`` inputs               apb_clk     input 5 ns          input 5 ns
 ``apb_*`` outputs              apb_clk     output 5 ns         output 5 ns
-``scan_in``, ``scan_out``      core_clk    200 ps each way     2 ns each way
+``scan_in``, ``scan_out``      core_clk    181.8 ps each way   2 ns each way
 bits 0 to 34
 ``scan_in``, ``scan_out``      apb_clk     2 ns each way       2 ns each way
 bit 35
-``scan_en``                    both        200 ps (core),      2 ns on each
+``scan_en``                    both        181.8 ps (core),    2 ns on each
                                            2 ns (APB)
-``rst_n``, ``presetn``         none        1.0 ns, no hold     10 ns, no hold
+``rst_n``, ``presetn``         none        909 ps, no hold     10 ns, no hold
 ``test_mode``                  none        held at 0           held at 1
 =============================  ==========  ==================  ==================
 
+The LLR, decoded output and APB budgets are given in time, and they are the
+same as at 1.0 ns. The scan budgets are a fifth of the clock's period and the
+reset bound is one core period, so these two follow the grade's 909 ps in
+func.
+
 The APB handshake between the two clocks crosses inside the block through
 synchronizers, and no path from your side crosses between them.
+
+The engine's own ports are budgeted in its constraints against the mean clock
+arrival at its registers, as below. At 909 ps the budgets of the stager bus,
+the decision bus and the scan inputs give the top's side 0.53 and 0.56 of the
+period, since the top's paths to these pins are the longer ones. The hold
+budgets are unchanged. The last column gives, from the flat timing of both
+sign-off runs, what the top needs at each group. For an output it is the
+time after the engine's mean clock arrival until which the top's captures
+need the old value, with the shared clock path credited, and for an input
+the earliest arrival of new data at the top's driver. Each lies within its
+hold budget.
+
+===========================  ======  ================  =======  ================
+Engine ports                 Dir     Setup, maximum    Minimum  Flat hold, SS /
+                                                                FF (ps)
+===========================  ======  ================  =======  ================
+``in_data``, ``in_valid``    input   0.53 of the       0        --
+                                     period, 481.8 ps
+``in_ready``                 output  half, 454.5 ps    -40 ps   -206.8 / -106.4
+``out_ready``                input   half, 454.5 ps    0        --
+``out_data``, ``out_valid``  output  0.53 of the       -40 ps   +28.8 / +14.1
+                                     period, 481.8 ps
+``norm_*``, ``cfg_*``        input   half, 454.5 ps    0        --
+``mon_*``                    output  half, 454.5 ps    -40 ps   +36.5 / +14.1
+``rst_n``                    input   half, 454.5 ps    0        --
+``scan_en``                  input   0.56 of the       -40 ps   +285.0 / +154.3
+                                     period, 509.0 ps
+``scan_in``                  input   0.56 of the       -40 ps   -7.6 / -2.3
+                                     period, 509.0 ps
+``scan_out``                 output  half, 454.5 ps    -40 ps   -84.7 / -36.7
+===========================  ======  ================  =======  ================
 
 Scan and test
 -------------
@@ -252,19 +310,18 @@ functional mode holds both at 0. ``test_mode`` also bypasses the reset
 synchronizers. ASAP7's scan flop has only an inverted output, so a chain may
 invert its data.
 
-The spare flops are on no chain, with SE, SI and D tied low, and so is the
-ALARM flop of release 1.3 (``spare_g04_flop_0`` at the top), which the ECO
-took from a spare. Its faults are tested only through the register's
-function, as a pattern of your own must do.
+The spare flops are on no chain, with SE, SI and D tied low. The ALARM flop,
+``u_regs.signal_degrade``, is built from the RTL in release 1.4 and sits on
+one of the top's core chains like every other functional flop.
 
-Each engine has eight chains of 876 or 877 flops, and the top has three
-chains of 879 flops in the core domain and one of 67 in the APB domain, 36
-port pairs in all. A pattern takes as many shift cycles as the longest
-chain, 879. ``make handoff-scan-chains`` writes the table below from the
-stitching reports of both levels. It follows each engine's ``scan_in[j]`` and
-``scan_out[j]`` through the top's final netlist to a port, and fails if a
-port pair is missing, if a chain comes back on another bit or if a chain of
-the engine's report reaches no port.
+Each engine has eight chains of 876 or 877 flops, and the top has three chains
+of 880 or 881 flops in the core domain and one of 67 in the APB domain, 36
+port pairs in all. A pattern takes as many shift cycles as the longest chain,
+881. ``make handoff-scan-chains`` writes the table below from the stitching
+reports of both levels. It follows each engine's ``scan_in[j]`` and
+``scan_out[j]`` through the top's final netlist to a port, and fails if a port
+pair is missing, if a chain comes back on another bit or if a chain of the
+engine's report reaches no port.
 
 ===========  ============  =====  ==================  =====
 Scan in      Scan out      Clock  Chain               Flops
@@ -301,9 +358,9 @@ scan_in[28]  scan_out[28]  clk    u_engine3, chain 4  877
 scan_in[29]  scan_out[29]  clk    u_engine3, chain 5  876
 scan_in[30]  scan_out[30]  clk    u_engine3, chain 6  877
 scan_in[31]  scan_out[31]  clk    u_engine3, chain 7  877
-scan_in[32]  scan_out[32]  clk    top, clk domain     879
-scan_in[33]  scan_out[33]  clk    top, clk domain     879
-scan_in[34]  scan_out[34]  clk    top, clk domain     879
+scan_in[32]  scan_out[32]  clk    top, clk domain     880
+scan_in[33]  scan_out[33]  clk    top, clk domain     880
+scan_in[34]  scan_out[34]  clk    top, clk domain     881
 scan_in[35]  scan_out[35]  pclk   top, pclk domain    67
 ===========  ============  =====  ==================  =====
 
@@ -326,29 +383,29 @@ and on M6 and M7 in the top. The excerpt below, from
 
     clock wire by layer of fec_engine from build/fec_engine/final/6_final.def
       nets    count         M2         M3         M4         M5         M6
-      trunk     171       13.3       12.3       38.0     3111.6     3367.2
-      leaf      378     1364.2     3256.2     3301.4     2983.2     1445.9
-      lengths in um; 549 clock nets traced, 549 nets marked USE CLOCK in the DEF
-      trunk wire 6478.8 um on M5-M6 and 63.6 um below M5, of which pin access may take 1.5 um a pin
-    PASS clock trunk layers fec_engine: 171 trunk nets, 0 misses, trunk layers M5-M6
-    clock wire by layer of canberra_fec from build/canberra_fec/eco/7_eco.def
+      trunk     165       12.3       11.6       36.1     3223.7     3239.3
+      leaf      356     1353.0     3147.8     3370.7     2598.9     1305.0
+      lengths in um; 521 clock nets traced, 521 nets marked USE CLOCK in the DEF
+      trunk wire 6463.0 um on M5-M6 and 59.9 um below M5, of which pin access may take 1.5 um a pin
+    PASS clock trunk layers fec_engine: 165 trunk nets, 0 misses, trunk layers M5-M6
+    clock wire by layer of canberra_fec from build/canberra_fec/final/6_final.def
       nets    count         M2         M3         M4         M5         M6         M7
-      trunk     143        8.0        8.3       22.2       26.9     1793.0     1777.5
-      leaf      184      511.9     1249.8     1352.6      928.7     1281.2     1118.0
-      lengths in um; 327 clock nets traced, 327 nets marked USE CLOCK in the DEF
-      trunk wire 3570.5 um on M6-M7 and 65.4 um below M6, of which pin access may take 1.5 um a pin
-    PASS clock trunk layers canberra_fec: 143 trunk nets, 0 misses, trunk layers M6-M7
+      trunk     162        9.5        8.8       24.3       29.2     2015.7     2007.3
+      leaf      172      439.5     1326.8     1407.2     1037.1     1232.0      872.3
+      lengths in um; 334 clock nets traced, 334 nets marked USE CLOCK in the DEF
+      trunk wire 4023.0 um on M6-M7 and 71.8 um below M6, of which pin access may take 1.5 um a pin
+    PASS clock trunk layers canberra_fec: 162 trunk nets, 0 misses, trunk layers M6-M7
     PASS clock wires of fec_engine, canberra_fec
 
-Both levels pass with no miss. The 63.6 um of engine trunk below M5 and the
-65.4 um of top trunk below M6 lie within the pin access that the check
+Both levels pass with no miss. The 59.9 um of engine trunk below M5 and the
+71.8 um of top trunk below M6 lie within the pin access that the check
 allows, 1.5 um a pin.
 
 Views
 -----
 
-``make handoff`` builds every view into ``build/handoff/`` from the
-engine's final database and the top's database after the metal-only change, reads each one back, and fails if any step fails.
+``make handoff`` builds every view into ``build/handoff/`` from the final
+databases of both levels, reads each one back, and fails if any step fails.
 Its parts can be run alone as ``make handoff-views``, ``handoff-readback``,
 ``handoff-insertion``, ``handoff-clock-wires``, ``handoff-scan-chains`` and
 ``handoff-pin-order``. ``make pin-order`` writes the pin order document
@@ -381,15 +438,15 @@ File                                  Content
 ====================================  ===============================================
 
 Each timing view is written in a session of its own with one corner loaded,
-from the functional constraints without their driving cells, so that no
-driving cell is counted into the arcs. The SRAMs have only a typical model,
+from the functional constraints at 909 ps without their driving cells, so that
+no driving cell is counted into the arcs. The SRAMs have only a typical model,
 derated by 0.90 early and 1.10 (1.177 with aging at SS) late, so every figure
 of a path through an SRAM, the views' SRAM arcs included, is an estimate. The
 router warns that the views leave out path exceptions with ``-through`` or
-``-to``, so a view may be tighter than the block. The views are written in
-the functional mode, which holds ``scan_en`` and ``test_mode`` at 0, so they
-carry no arcs for these two pins and none of the shift mode. Time the shift
-mode with the netlists, parasitics and shift constraints of both levels.
+``-to``, so a view may be tighter than the block. The views are written in the
+functional mode, which holds ``scan_en`` and ``test_mode`` at 0, so they carry
+no arcs for these two pins and none of the shift mode. Time the shift mode
+with the netlists, parasitics and shift constraints of both levels.
 
 The kit ships no layout for any of the five memories (``fakeram_256x128``,
 ``fakeram_256x64``, ``fakeram7_256x32``, ``fakeram7_64x256`` and
@@ -398,23 +455,23 @@ outline on 235/0 with its pin shapes and labels from its LEF on M4 (40/251
 and 40/2), and you replace it with the memory's own layout.
 
 Each view was read back in the tool that uses it. KLayout read the GDS with
-one top cell, ``canberra_fec``, 244 cells under it, the four engines placed
+one top cell, ``canberra_fec``, 285 cells under it, the four engines placed
 and a bounding box of 581.850 x 365.310 um, equal to the abstract's. OpenROAD
 read each abstract with its timing view and placed the block as a macro in a
-wrapper that drives and samples every pin through a flop. The 323 signal
-pins of the top and the 247 of the engine matched between LEF and Liberty.
-In the engine's view every pin but ``scan_en`` is on a timed path. In the
-top's view 24 pins are on none: the 22 APB inputs that the register map
-leaves unread (``apb_paddr[1:0]`` and ``apb_pwdata[31:12]``), ``scan_en`` and
-``test_mode``.
+wrapper that drives and samples every pin through a flop, with ``core_clk`` at
+909 ps. The 323 signal pins of the top and the 247 of the engine matched
+between LEF and Liberty. In the engine's view every pin but ``scan_en`` is on
+a timed path. In the top's view 24 pins are on none: the 22 APB inputs that
+the register map leaves unread (``apb_paddr[1:0]`` and ``apb_pwdata[31:12]``),
+``scan_en`` and ``test_mode``.
 
 ==============  ======  ==================  =================  ===============
 View            Corner  Pins, LEF/Liberty   Setup slack (ps)   Hold slack (ps)
 ==============  ======  ==================  =================  ===============
-canberra_fec    SS      323 / 323           235.7              122.2
-canberra_fec    FF      323 / 323           635.7              56.2
-fec_engine      SS      247 / 247           497.4              164.0
-fec_engine      FF      247 / 247           775.4              87.1
+canberra_fec    SS      323 / 323           227.5              118.2
+canberra_fec    FF      323 / 323           564.3              54.1
+fec_engine      SS      247 / 247           483.6              153.7
+fec_engine      FF      247 / 247           709.9              87.6
 ==============  ======  ==================  =================  ===============
 
 Open items

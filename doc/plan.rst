@@ -5,8 +5,9 @@ canberra-fec is a spatially coupled LDPC window decoder for a 100G coherent
 transport DSP. Four identical engines (``fec_engine``) each decode one coupled
 chain. The top level (``canberra_fec``) stages the LLR stream into them,
 reorders their decisions onto one output, and closes a normalization loop
-that is driven by a BER monitor. The block is built on ASAP7 at 1.0 GHz under
-the long-life set-up of the requirements. The engine is a hardened partition
+that is driven by a BER monitor. The block is built on ASAP7 for 1.0 GHz under
+the long-life set-up of the requirements, and closed from release 1.4 at
+1.1 GHz (909 ps), which serves the 1.0 GHz rating too. The engine is a hardened partition
 placed four times.
 
 Fixed names
@@ -812,15 +813,19 @@ Top port delays                             ``llr_`` and ``dec_`` inputs
                                             400 ps, outputs 450 ps; ``apb_``
                                             5 ns each way; ``scan_`` 2 ns in
                                             shift
-Engine ports                                registered on both sides; half a
-                                            period each way for setup; for
+Engine ports                                registered on both sides; for
+                                            setup half a period each way, 0.53
+                                            of it on the stager and decision
+                                            buses and 0.56 on the scan inputs,
+                                            from the top's measured misses; for
                                             hold 0 ps on the functional
                                             inputs and -40 ps on scan inputs
                                             and outputs, each inside the
                                             top's measured arrivals and
                                             captures at SS and FF
 Throughput                                  640 cycles per position and
-                                            engine; 8,400 Mb/s for the block
+                                            engine; 8,400 Mb/s for the block,
+                                            9,240 Mb/s at the 1.1 GHz grade
 ==========================================  ==================================
 
 The insertion split follows the clock trees of release 1.2 (run signoff-4).
