@@ -42,6 +42,12 @@ signoff-6   e6e1261     sign-off     +46.9      0          +12.8   --        0  
 signoff-6   e6e1261     sign-off     +34.6      0          +14.5   --        0      2,458.7 top     SIGNOFF PASS; base of 1.3, 425 spares, 271.4 mW
 signoff-7   a119e6f     sign-off     +46.9      0          +12.8   --        0      5,367.0 engine  SIGNOFF PASS, --release PASS; 63.8 mW
 signoff-7   a119e6f     sign-off     +34.7      0          +14.5   --        0      2,458.7 top     SIGNOFF PASS after the ECO; frozen base
+grade-1     3ce27b7     final        +55.8      0          +13.8   --        0      5,388.2 engine  first build at 909 ps, 36,545 cells
+grade-1     3ce27b7     final        -22.8      -135.9     +13.4   --        0      2,435.3 top     13 ends fail at 909 ps, see release-1.4
+grade-2     fc17ea7     final        +22.6      0          +17.5   --        0      5,305.9 engine  repair by sizing and swaps, 33,268 cells
+grade-2     fc17ea7     final        +19.5      0          +14.7   --        0      2,645.3 top     chain start registered, one-hot select
+signoff-8   5df7c1d     sign-off     +21.8      0          +17.5   --        0      5,305.9 engine  SIGNOFF PASS, --release PASS; 68.1 mW
+signoff-8   5df7c1d     sign-off     +21.8      0          +14.7   --        0      2,645.3 top     SIGNOFF PASS, --release PASS; 288.9 mW
 ==========  ==========  ===========  =========  =========  ======  ========  =====  ==============  =========================================
 
 Records
@@ -76,3 +82,5 @@ Records
   version 1.3, and its release runs.
 * ``correlation-1.3.rst``: the flow against sign-off on the release 1.3
   layouts.
+* ``release-1.4.rst``: the 1.1 GHz grade, its paths at 909 ps before and
+  after, the engine's repair probe, and its release runs.
