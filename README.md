@@ -40,7 +40,13 @@ levels from the RTL and gave SIGNOFF PASS for `fec_engine` and for
 `make handoff` passed, and `signoff run --release` passed at both levels on
 the same build, the lock judged. Both layouts are built from the RTL that
 holds the signal-degrade alarm, with the spare cells of release 1.3 placed
-again and none used. The figures below come from that run.
+again and none used. The figures below come from that run; the repair
+probe, the correlation, the engine's power on the top's workload and the
+cell counts were taken on a working build whose layouts equal the release
+build's to the last digit. Missed or open: the top's spare reach (one
+register 70.9 um from a group against 60 um), the cell targets, and the
+locked main bench's race phase, which cannot find its meeting at 909 ps and
+stands in the pending list with a race bench of its own in its place.
 
 | Target | Release 1.3 (signoff-7, 1.0 GHz) | Release 1.4 (signoff-8, 909 ps) |
 |---|---|---|
