@@ -11,8 +11,18 @@ if {![info exists ::env(FEC_SDC_VIEW)]} {
 set_load 5 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers
+# The mean is taken as a number at the loaded corner and added to each budget, against the clock's
+# ideal edge, as at the top: a reference pin at the register nearest the mean was timed from its
+# late arrival in sign-off and from its early one in the flow. Before the clock tree is built the
+# mean is 0.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival core_clk]
+set mean_arrival [mean_clock_arrival core_clk]
+proc input_budget {side delay ports} {
+    set_input_delay -clock core_clk $side [expr {$delay + $::mean_arrival}] $ports
+}
+proc output_budget {side delay ports} {
+    set_output_delay -clock core_clk $side [expr {$delay - $::mean_arrival}] $ports
+}
 
 # Hold budget of the scan inputs and outputs
 # Flat timing of release 1.2 puts the earliest scan_in 10.1 ps (SS) and
@@ -23,6 +33,14 @@ set outside [at_mean_arrival core_clk]
 # engine's clock tree and cost more cells than they saved (record Engine port
 # hold budgets for release 1.2.1).
 set boundary_hold 40
+
+# Hold budget of the decision bus and the monitor loop
+# Release 1.4's flat timing needs out_data held 28.8 ps (SS) and 14.1 ps (FF) after the
+# engines' mean clock arrival, and mon_* 36.5 ps and 14.1 ps, with the shared clock path
+# credited. The budget keeps at least 8 ps over each at its corner. At 40 ps the monitor kept
+# only 3.5 ps at SS, and at the fast corner the routed hold repair padded the decision bus
+# with up to four buffers, 44 ps each at SS, which then failed setup by 25.7 ps.
+set output_hold [expr {$corner_role eq "fast" ? 25 : 45}]
 set setup_share [expr {$period / 2.0}]
 
 # Setup budget of the stager bus, the decision bus and the scan ports
@@ -44,31 +62,31 @@ set scan_share [expr {$period * 0.56}]
 set input_hold 0
 
 # Input bus from the stager
-set_input_delay {*}$outside -max $wide_share [get_ports {in_data in_valid}]
-set_input_delay {*}$outside -min $input_hold [get_ports {in_data in_valid}]
-set_output_delay {*}$outside -max $setup_share [get_ports in_ready]
-set_output_delay {*}$outside -min -$boundary_hold [get_ports in_ready]
+input_budget -max $wide_share [get_ports {in_data in_valid}]
+input_budget -min $input_hold [get_ports {in_data in_valid}]
+output_budget -max $setup_share [get_ports in_ready]
+output_budget -min -$boundary_hold [get_ports in_ready]
 
 # Decision bus to the reorder
-set_input_delay {*}$outside -max $setup_share [get_ports out_ready]
-set_input_delay {*}$outside -min $input_hold [get_ports out_ready]
-set_output_delay {*}$outside -max $wide_share [get_ports {out_data out_valid}]
-set_output_delay {*}$outside -min -$boundary_hold [get_ports {out_data out_valid}]
+input_budget -max $setup_share [get_ports out_ready]
+input_budget -min $input_hold [get_ports out_ready]
+output_budget -max $wide_share [get_ports {out_data out_valid}]
+output_budget -min -$output_hold [get_ports {out_data out_valid}]
 
 # Monitor loop
 set loop_inputs [get_ports {norm_offset norm_scale norm_valid cfg_start cfg_restart}]
 set loop_outputs [get_ports {mon_unsat mon_corrected mon_valid mon_ready}]
-set_input_delay {*}$outside -max $setup_share $loop_inputs
-set_input_delay {*}$outside -min $input_hold $loop_inputs
-set_output_delay {*}$outside -max $setup_share $loop_outputs
-set_output_delay {*}$outside -min -$boundary_hold $loop_outputs
+input_budget -max $setup_share $loop_inputs
+input_budget -min $input_hold $loop_inputs
+output_budget -max $setup_share $loop_outputs
+output_budget -min -$output_hold $loop_outputs
 
 # Synchronized reset from the top
-set_input_delay {*}$outside -max $setup_share [get_ports rst_n]
-set_input_delay {*}$outside -min $input_hold [get_ports rst_n]
+input_budget -max $setup_share [get_ports rst_n]
+input_budget -min $input_hold [get_ports rst_n]
 
 # Scan chain
-set_input_delay {*}$outside -max $scan_share [get_ports {scan_en scan_in}]
-set_input_delay {*}$outside -min -$boundary_hold [get_ports {scan_en scan_in}]
-set_output_delay {*}$outside -max $setup_share [get_ports scan_out]
-set_output_delay {*}$outside -min -$boundary_hold [get_ports scan_out]
+input_budget -max $scan_share [get_ports {scan_en scan_in}]
+input_budget -min -$boundary_hold [get_ports {scan_en scan_in}]
+output_budget -max $setup_share [get_ports scan_out]
+output_budget -min -$boundary_hold [get_ports scan_out]

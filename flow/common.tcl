@@ -92,6 +92,16 @@ proc read_mode_sdc {mode sdc} {
     source $::platform/setRC.tcl
 }
 
+# Read the mode's SDC again once the wires are estimated. Its port budgets count from the
+# registers' mean clock arrival, which it takes as a number when it is read, and the platform's RC
+# that it sources replaces the clock wires' layer.
+proc read_mode_sdc_on_wires {mode sdc} {
+    read_mode_sdc $mode $sdc
+    set_propagated_clock [all_clocks]
+    set_wire_rc -clock -layer $::clock_wire_layer
+    run_hook clock_wires
+}
+
 # Write a stage's database and DEF.
 proc write_stage {stem} {
     file mkdir [file dirname $stem]

@@ -178,6 +178,7 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
 run_hook clock_wires
 estimate_parasitics -placement
+read_mode_sdc_on_wires func $::env(FLOW_SDC_FUNC)
 report_clock_tree $results/cts/4_1_tree.clock.rpt
 report_stage "clock tree, before repair" $results/cts/4_1_tree.before.rpt
 

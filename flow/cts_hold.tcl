@@ -12,6 +12,7 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
 run_hook clock_wires
 estimate_parasitics -placement
+read_mode_sdc_on_wires func $::env(FLOW_SDC_FUNC)
 report_stage "clock tree, before repair at $corner" $results/cts/4_cts.before.rpt
 
 # Repair hold alone: setup binds at the slow corner, which the routing stage repairs again.

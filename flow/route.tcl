@@ -16,6 +16,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_t
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 global_route -congestion_report_file $results/route/5_1_global.congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_mode_sdc_on_wires func $::env(FLOW_SDC_FUNC)
 report_clock_tree $results/route/5_1_global.clock.rpt
 report_stage "global route, before repair" $results/route/5_1_global.before.rpt
 
