@@ -106,7 +106,8 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 # about 20 cells finds about 90 spares within 50 um. The others stand along the engines' edges in
 # the four bands, where the registers of the stager, the reorder and the monitor gather, and in
 # the arms of the channels and beside their crossing, where a group fits between the engines'
-# clearances. Derive the points again if the engines or the APB pins move.
+# clearances. The group at 255 um in the west arm covers the monitor's input registers, which
+# stand there in the 909 ps layout. Derive the points again if the engines or the APB pins move.
 set spare_mix {
     {inv INVx2_ASAP7_75t_R 2 lo}
     {inv INVx4_ASAP7_75t_R 1 lo}
@@ -132,11 +133,15 @@ set spare_points {
     {45.0 100.0} {60.0 140.0} {60.0 200.0} {45.0 250.0}
     {280.0 326.0} {380.0 326.0} {480.0 326.0}
     {512.0 85.0} {540.0 120.0} {512.0 186.0} {540.0 250.0}
-    {299.2 130.0} {299.2 255.0} {190.0 187.4} {330.0 187.4} {410.0 187.4}
+    {299.2 130.0} {299.2 255.0} {190.0 187.4} {255.0 187.4} {330.0 187.4} {410.0 187.4}
 }
 set spare_search_reach 10.0
 set spare_macro_clearance 3.0
 set spare_min_gap 12.0
+# The groups go in after the global placement, which then does not depend on them. Put in before
+# it, one group more re-rolled the whole placement, and the 909 ps layouts lost their setup slack
+# (+3.0 ps in the flow, and -74 ps with the reset synchronizer guided).
+set spare_after_global 1
 
 # placement
 # Keep slack beyond the target. Given back, it cost the top 600 more cells, 363 of them hold
@@ -219,10 +224,9 @@ set hold_margin {SS 10 FF 20}
 # routing
 set routing_adjustment 0.25
 # Hold on the routes is repaired on sign-off's extraction, which the flow reads within 0.3 ps at
-# FF, with 5 ps in hand for the wires that the repair routes anew. Release 1.2's layouts kept
-# 14.1 ps (engine) and 13.3 ps (top) at sign-off with it. A margin of 10 ps added 478 cells to
-# each engine (698 against 220) and moved no sign-off figure to the target's side.
-set eco_hold_margin 5
+# FF, at the ends under 15 ps alone: the 10 ps target at sign-off with 5 ps in hand for the wires
+# that the repair routes anew. The ends above the margin get no padding.
+set eco_hold_margin 15
 set clock_slew_aim 55
 set channel_pins {clk rst_n cfg_* norm_* mon_*}
 set vt_swap_cells {BUF*_ASAP7_75t_SL SDFH*_ASAP7_75t_SL}

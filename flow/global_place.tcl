@@ -26,6 +26,16 @@ close $chain_file
 global_placement -density $place_density -timing_driven -routability_driven -incremental \
     -keep_resize_below_overflow $keep_resize_below_overflow
 
+# Put the spare groups in now, where the level sets spare_after_global: the placement above then
+# does not depend on where they stand, and the detailed placement moves the cells off them.
+if {[info exists spare_after_global] && $spare_after_global} {
+    source [file dirname [info script]]/stages.tcl
+    source [file dirname [info script]]/spare_groups.tcl
+    global_connect
+    puts "spares: [llength $groups] groups, $total cells after the global placement, flops clocked from $spare_clock_port"
+    write_report $results/place/3_1_spares.txt $report
+}
+
 # repair slew, load and fanout
 estimate_parasitics -placement
 repair_design
