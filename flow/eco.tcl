@@ -56,8 +56,10 @@ foreach entry $slow {
 puts "clock repeaters: $count"
 
 # Repair hold alone, since setup binds at the slow corner, where the routed database has slack
-# for a few buffers.
-repair_timing -hold -hold_margin $eco_hold_margin
+# for a few buffers. The hook keeps the repair to the ends under the margin.
+set routed_hold_options {}
+run_hook routed_hold
+repair_timing -hold -hold_margin $eco_hold_margin {*}$routed_hold_options
 detailed_placement
 global_connect
 global_route -end_incremental

@@ -162,10 +162,9 @@ set hold_margin {SS 10 FF 20}
 # routing
 set routing_adjustment 0.25
 # Hold on the routes is repaired on sign-off's extraction, which the flow reads within 0.3 ps at
-# FF, with 5 ps in hand for the wires that the repair routes anew. Release 1.2's layouts kept
-# 14.1 ps (engine) and 13.3 ps (top) at sign-off with it. A margin of 10 ps added 478 cells to
-# each engine (698 against 220) and moved no sign-off figure to the target's side.
-set eco_hold_margin 5
+# FF, at the ends under 15 ps alone: the 10 ps target at sign-off with 5 ps in hand for the wires
+# that the repair routes anew. The ends above the margin get no padding.
+set eco_hold_margin 15
 set clock_slew_aim 55
 
 # finish
