@@ -67,9 +67,16 @@ power-groups:
 power-groups-selftest:
 	cd $(ROOT) && python3 $(RECORDS)/power_groups.py --self-test
 
-# Tabulate a small sample of the flow and sign-off correlation, and fail on each broken copy of it
+# Tabulate a small sample of the flow and sign-off correlation, and fail on each broken copy of it.
+# Then read the sample's verdicts as flow-correlation does, and expect the one over the port limit
+# to stop the run.
+correlation_probe := $(RECORDS_OUT)/correlation_selftest
 flow-correlation-selftest:
-	cd $(ROOT) && python3 $(RECORDS)/correlation.py --self-test $(RECORDS_OUT)/correlation_selftest
+	cd $(ROOT) && python3 $(RECORDS)/correlation.py --self-test $(correlation_probe)
+	cd $(ROOT) && python3 $(RECORDS)/correlation.py --mode verdict $(correlation_probe)/within.verdict
+	@cd $(ROOT) && if python3 $(RECORDS)/correlation.py --mode verdict $(correlation_probe)/over.verdict; then \
+	    echo "flow-correlation-selftest: the port path over the limit passed"; exit 1; \
+	else echo "flow-correlation-selftest: the port path over the limit stopped the run as expected"; fi
 
 # Measure the engine ports' hold budgets flat at SS and FF, from the sign-off runs of both levels
 # (their netlists, parasitics and cell libraries) and the top's functional constraints, and
