@@ -12,9 +12,14 @@ correlation_runs := $(foreach level,$(LAYOUT_LEVELS),$(foreach corner,$(CORRELAT
 # Time the flow's final database at sign-off's 20 worst endpoints of each level and corner, once
 # as release 1.2's flow did (the router's extraction, read after the constraints) and once as the
 # flow does now (extraction by extract.tcl, read before them), and tabulate both against sign-off.
+# Sign-off's 10 worst input-port and 10 worst output-port paths are timed by the present method
+# alone, and the run fails when any of them is more than 5 ps from sign-off at either corner.
+CORRELATION_PORT_COUNT := 10
+CORRELATION_PORT_LIMIT := 5
 flow-correlation: $(foreach run,$(correlation_runs),$(CORRELATION_OUT)/$(run).rst)
 	cat $^ > $(CORRELATION_OUT)/correlation.rst
 	@echo "correlation: $(CORRELATION_OUT)/correlation.rst for $(CORRELATION_TITLE)"
+	python3 $(CORRELATION_SCRIPTS)/correlation.py --mode verdict $(^:.rst=.verdict)
 
 correlation_name = $(patsubst %_SS,%,$(patsubst %_FF,%,$(1)))
 correlation_corner = $(lastword $(subst _, ,$(1)))
@@ -28,7 +33,13 @@ $(CORRELATION_OUT)/$(1).endpoints: $(call correlation_tsv,$(1)) $(CORRELATION_SC
 	python3 $(CORRELATION_SCRIPTS)/correlation.py --mode endpoints --signoff $$< \
 	    --corner $(call correlation_corner,$(1)) --out $$@
 
-$(CORRELATION_OUT)/$(1).before.rpt $(CORRELATION_OUT)/$(1).after.rpt: $(CORRELATION_OUT)/$(1).endpoints \
+$(CORRELATION_OUT)/$(1).ports: $(call correlation_tsv,$(1)) $(CORRELATION_SCRIPTS)/correlation.py
+	@mkdir -p $(CORRELATION_OUT)
+	python3 $(CORRELATION_SCRIPTS)/correlation.py --mode ports --signoff $$< \
+	    --corner $(call correlation_corner,$(1)) --port-count $(CORRELATION_PORT_COUNT) --out $$@
+
+$(CORRELATION_OUT)/$(1).before.rpt $(CORRELATION_OUT)/$(1).after.rpt $(CORRELATION_OUT)/$(1).ports.rpt: \
+    $(CORRELATION_OUT)/$(1).endpoints $(CORRELATION_OUT)/$(1).ports \
     $(CORRELATION_OUT)/$(call correlation_name,$(1)).spef $(CORRELATION_SCRIPTS)/correlation.tcl
 	for method in constraints_first extraction_first; do \
 	    out=$(CORRELATION_OUT)/$(1).$$$$( [ $$$$method = constraints_first ] && echo before || echo after).rpt; \
@@ -39,19 +50,23 @@ $(CORRELATION_OUT)/$(1).before.rpt $(CORRELATION_OUT)/$(1).after.rpt: $(CORRELAT
 	        CORRELATION_DATABASE=$(CORRELATION_BUILD)/$(call correlation_name,$(1))/$(call correlation_stage,$(call correlation_name,$(1))).odb \
 	        CORRELATION_SPEF=$(CORRELATION_OUT)/$(call correlation_name,$(1)).spef \
 	        CORRELATION_METHOD=$$$$method CORRELATION_ENDPOINTS=$$< CORRELATION_OUT=$$$$out \
+	        CORRELATION_PORTS=$(CORRELATION_OUT)/$(1).ports CORRELATION_PORTS_OUT=$(CORRELATION_OUT)/$(1).ports.rpt \
 	        laypnr -exit $(CORRELATION_SCRIPTS)/correlation.tcl > $$$$out.log 2>&1 || exit 1; \
 	    grep "^correlation:" $$$$out.log; \
 	done
 
-$(CORRELATION_OUT)/$(1).rst: $(CORRELATION_OUT)/$(1).before.rpt
+# The verdict of the port paths is kept beside each section, so the run fails again on a rerun.
+$(CORRELATION_OUT)/$(1).rst: $(CORRELATION_OUT)/$(1).before.rpt $(CORRELATION_OUT)/$(1).ports.rpt
 	python3 $(CORRELATION_SCRIPTS)/correlation.py --mode section --signoff $(call correlation_tsv,$(1)) \
 	    --corner $(call correlation_corner,$(1)) --before $(CORRELATION_OUT)/$(1).before.rpt \
-	    --after $(CORRELATION_OUT)/$(1).after.rpt --level $(call correlation_name,$(1)) \
+	    --after $(CORRELATION_OUT)/$(1).after.rpt --ports $(CORRELATION_OUT)/$(1).ports.rpt \
+	    --port-count $(CORRELATION_PORT_COUNT) --port-limit $(CORRELATION_PORT_LIMIT) \
+	    --verdict $(CORRELATION_OUT)/$(1).verdict --level $(call correlation_name,$(1)) \
 	    --title "$(call correlation_name,$(1)), $(call correlation_corner,$(1))" --out $$@
 endef
 $(foreach run,$(correlation_runs),$(eval $(call correlation_rules,$(run))))
 
-# the present method's parasitics of each final layout
+# Extract the present method's parasitics of each final layout
 define correlation_extraction
 $(CORRELATION_OUT)/$(1).spef: $(CORRELATION_BUILD)/$(1)/$(call correlation_stage,$(1)).def $(FLOW)/extract.tcl
 	@mkdir -p $(CORRELATION_OUT)

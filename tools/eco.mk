@@ -202,7 +202,7 @@ endef
 # probe base, as the stages write one
 $(ECO_PROBE)/floorplan/2_scan.odb: $(ECO_PROBE_FLOW)/probe.v $(ECO_PROBE_FLOW)/floorplan.tcl $(call layout_common,$(ECO_PROBE_LEVEL))
 	$(call run_eco_probe,flow/eco_probe/floorplan.tcl,floorplan)
-$(ECO_PROBE)/floorplan/2_spares.odb: $(ECO_PROBE)/floorplan/2_scan.odb $(FLOW)/spares.tcl $(FLOW)/stages.tcl
+$(ECO_PROBE)/floorplan/2_spares.odb: $(ECO_PROBE)/floorplan/2_scan.odb $(FLOW)/spares.tcl $(FLOW)/spare_groups.tcl $(FLOW)/stages.tcl
 	$(call run_eco_probe,flow/spares.tcl,spares)
 $(ECO_PROBE)/final/6_final.odb: $(ECO_PROBE)/floorplan/2_spares.odb $(ECO_PROBE_FLOW)/layout.tcl $(FLOW)/stages.tcl
 	$(call run_eco_probe,flow/eco_probe/layout.tcl,layout)

@@ -26,6 +26,14 @@ proc hook_clock_wires {} {
     set_extraction_rules_file -flow $::platform/rcx_patterns.rules
 }
 
+# Leave the routed ends that meet the hold margin as they are. By default the router pads ends
+# that meet hold narrowly, and on the routed engine at 909 ps it put up to four buffers, 44 ps
+# each at SS, on input and output port paths that the fast corner's repair cannot time at SS:
+# setup there fell from +24.4 ps to +0.2 ps.
+proc hook_routed_hold {} {
+    set ::routed_hold_options -hold_missed_only
+}
+
 # Hold the trunk nets on the trunk layers through routing.
 proc hook_trunk_layers {} {
     set_net_routing -layers $::clock_trunk_layers [get_nets $::trunks]
