@@ -47,3 +47,6 @@ doc-clock-picture: $(BUILD)/canberra_fec/final/6_final.def $(FLOW)/picture_clock
 
 # Repair probe of the engine
 include $(ROOT)/flow/repair_probe.mk
+
+# Top probe of the placement's stability
+include $(ROOT)/flow/top_probe.mk
