@@ -34,13 +34,11 @@ proc output_budget {side delay ports} {
 # hold budgets for release 1.2.1).
 set boundary_hold 40
 
-# Hold budget of the decision bus and the monitor loop
-# Release 1.4's flat timing needs out_data held 28.8 ps (SS) and 14.1 ps (FF) after the
-# engines' mean clock arrival, and mon_* 36.5 ps and 14.1 ps, with the shared clock path
-# credited. The budget keeps at least 8 ps over each at its corner. At 40 ps the monitor kept
-# only 3.5 ps at SS, and at the fast corner the routed hold repair padded the decision bus
-# with up to four buffers, 44 ps each at SS, which then failed setup by 25.7 ps.
-set output_hold [expr {$corner_role eq "fast" ? 25 : 45}]
+# Hold budget of the monitor loop
+# Release 1.4's flat timing needs mon_* held 36.5 ps (SS) and 14.1 ps (FF) after the engines'
+# mean clock arrival, with the shared clock path credited, which 40 ps covered by only 3.5 ps
+# at SS. They are held 45 ps. The decision bus needs 28.8 ps and 14.1 ps, and keeps 40 ps.
+set monitor_hold 45
 set setup_share [expr {$period / 2.0}]
 
 # Setup budget of the stager bus, the decision bus and the scan ports
@@ -71,7 +69,7 @@ output_budget -min -$boundary_hold [get_ports in_ready]
 input_budget -max $setup_share [get_ports out_ready]
 input_budget -min $input_hold [get_ports out_ready]
 output_budget -max $wide_share [get_ports {out_data out_valid}]
-output_budget -min -$output_hold [get_ports {out_data out_valid}]
+output_budget -min -$boundary_hold [get_ports {out_data out_valid}]
 
 # Monitor loop
 set loop_inputs [get_ports {norm_offset norm_scale norm_valid cfg_start cfg_restart}]
@@ -79,7 +77,7 @@ set loop_outputs [get_ports {mon_unsat mon_corrected mon_valid mon_ready}]
 input_budget -max $setup_share $loop_inputs
 input_budget -min $input_hold $loop_inputs
 output_budget -max $setup_share $loop_outputs
-output_budget -min -$output_hold $loop_outputs
+output_budget -min -$monitor_hold $loop_outputs
 
 # Synchronized reset from the top
 input_budget -max $setup_share [get_ports rst_n]
