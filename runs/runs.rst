@@ -48,6 +48,14 @@ grade-2     fc17ea7     final        +22.6      0          +17.5   --        0  
 grade-2     fc17ea7     final        +19.5      0          +14.7   --        0      2,645.3 top     chain start registered, one-hot select
 signoff-8   5df7c1d     sign-off     +21.8      0          +17.5   --        0      5,305.9 engine  SIGNOFF PASS, --release PASS; 68.1 mW
 signoff-8   5df7c1d     sign-off     +21.8      0          +14.7   --        0      2,645.3 top     SIGNOFF PASS, --release PASS; 288.9 mW
+reroll-1    5df7c1d     final        +3.0       0          +13.6   --        0      2,534.7 top     one group more before placement re-rolls it
+ports-1     67f384a     sign-off     +29.5      0          --      --        --     -- top          5df7c1d's layout, budgets from the mean
+spares-1    60f605a     final        +21.7      0          +15.1   --        0      2,478.7 top     groups after global placement, 26 groups
+guide-1     60f605a     final        +20.4      0          +13.9   --        0      2,671.7 top     synchronizer guided: 742 cells more, left out
+grade-3     6dada30     final        +52.0      0          +15.1   --        0      5,295.9 engine  budgets from the mean, routed hold unpadded
+grade-3     6dada30     final        +19.8      0          +15.4   --        0      2,547.3 top     top probe passes on this layout
+signoff-9   94ec7c4     sign-off     +51.9      0          +15.1   --        0      5,295.9 engine  SIGNOFF PASS, --release PASS; 68.2 mW
+signoff-9   94ec7c4     sign-off     +19.8      0          +15.4   --        0      2,547.3 top     SIGNOFF PASS, --release PASS; spare reach met
 ==========  ==========  ===========  =========  =========  ======  ========  =====  ==============  =========================================
 
 Records
@@ -84,3 +92,6 @@ Records
   layouts.
 * ``release-1.4.rst``: the 1.1 GHz grade, its paths at 909 ps before and
   after, the engine's repair probe, and its release runs.
+* ``release-1.4.1.rst``: the port budgets read from the mean, the top's
+  spare groups after global placement with its probe, the spare reach, and
+  the release runs of version 1.4.1.
