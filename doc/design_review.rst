@@ -10,8 +10,8 @@ a second one, row R19 from the code script's first run on the plan's
 schedule, row R20 from the mutant runs of the sign-off, row R21 from the
 review of the first full pass, rows R22 and R23 from the recovery of
 release 1.2, rows R24 to R26 from the review of release 1.2, rows R27
-and R28 from the change request of release 1.3, and rows R29 to R32 from
-the 1.1 GHz grade of release 1.4.
+and R28 from the change request of release 1.3, rows R29 to R32 from
+the 1.1 GHz grade of release 1.4, and rows R33 and R34 from release 1.4.1.
 
 A state of "met" was seen in ``make model-check``, ``make bench`` and ``make
 engine-bench`` on this revision, where the code script, the model tests, the
@@ -427,4 +427,38 @@ figures come from the first whole sign-off runs in the Runs record.
        alone; the repairs keep the flow's default as margin.
      - ``make flow-correlation`` at the 20 worst endpoints of each level
      - met in release 1.4 (record of release 1.4)
-
+   * - R33
+     - The top placed its spare groups as fixed cells before global
+       placement, so one group more re-rolled the whole placement. With a
+       group added in the west arm of the horizontal channel, release 1.4's
+       top kept +3.0 ps at ``llr_ready`` in the flow instead of +22.6 ps:
+       the core reset synchronizer's last register moved 105 um east along
+       the south band, away from the ports its reset reaches.
+     - major
+     - The top places its groups after global placement, which then does
+       not depend on them, and the port budgets no longer read the input
+       and output paths 46 ps and 10 ps more pessimistic than the budget.
+     - ``make top-probe`` (one group moved by five sites, one group added,
+       each built to the final timing: setup at SS and hold at FF at least
+       +10 ps, cells outside the spares within 2%), with its self-test
+     - met in release 1.4.1 (record of release 1.4.1): spare_g16 moved by
+       five sites kept +20.2 ps and +15.7 ps with -0.84% cells, one group
+       added +20.5 ps and +15.4 ps with +1.68%; the main build +19.8 ps and
+       +15.4 ps
+   * - R34
+     - The port budgets named a reference pin at the register nearest the
+       mean clock arrival. Sign-off's timer counted an output's budget from
+       that register's late arrival and the flow's from its early one, so
+       the top's outputs read 56 ps apart at SS (``dec_valid`` +75.6 ps in
+       sign-off, +19.5 ps in the flow, +29.5 ps against the mean), a gap
+       that the 20 worst endpoints did not show. Sign-off's reading was the
+       lenient one, by 46 ps at SS, in every earlier release; release 1.4's
+       outputs still meet the budget read from the mean.
+     - major
+     - The constraints add the mean arrival, taken as a number at the
+       loaded corner, to each budget against the clock's ideal edge, so
+       that every timer reads the budget alike.
+     - ``make flow-correlation``, now also at the 10 worst input-port and
+       output-port paths of each level within 5 ps, with its self-test
+     - met in release 1.4.1 (record of release 1.4.1); on release 1.4's
+       layouts the extended check fails at every output-port path at SS

@@ -6,46 +6,47 @@ ASAP7 for the 1.1 GHz grade, ``clk`` at 909 ps, under the long-life set-up.
 It holds four hardened copies of ``fec_engine`` under one top level with five
 SRAMs of its own, and you place it as one hard macro. These notes give what
 you need to place, power, clock, constrain and test it from its views alone.
-They describe release 1.4, whose layouts are those of commit 5df7c1d. Unless
+They describe release 1.4.1, whose layouts are those of commit 6dada30. Unless
 a figure names another run or other parasitics, it was measured by
 ``make handoff`` and by the sign-off runs of both levels on a build whose
 layouts are identical to those of the release build of that commit, with the
 parasitics that the layout flow extracted, which equal sign-off's.
 
-Changes in release 1.4
-----------------------
+Changes in release 1.4.1
+------------------------
 
-Release 1.4 closes both levels with ``clk`` at 909 ps, the 1.1 GHz grade,
-under the same long-life set-up as before. The block serves any period from
-909 ps to 1.0 ns, so it also serves a chip that runs it at 1.0 GHz. The
-budgets of the LLR, decoded output and APB ports are stated in time and have
-not changed. Only the budgets that are a share of the core period follow it,
-those of the scan ports and the bound on the resets (see Port budgets and
-Resets).
+Release 1.4.1 keeps the 1.1 GHz grade of release 1.4, ``clk`` at 909 ps, and
+its RTL. The block serves any period from 909 ps to 1.0 ns, so it also serves
+a chip that runs it at 1.0 GHz.
 
-The outline is 0.054 um narrower than in release 1.3, and the east edge moves
-with it. The 34 ``dec_`` pins on the east edge move 0.384 um north. On the
-south edge the chain pins of ``u_engine0``, ``u_engine1`` and ``u_engine3``
-move 0.096 um west, ``pclk`` and ``presetn`` 2.208 um west, and the top's
-chain and test pins 1.152 um east. The west edge, every pin's layer and the
-supply stripes are unchanged.
+The port budgets keep their values, but are now counted from the mean clock
+arrival at the block's registers as a number, added to each budget against
+the clock's ideal edge (see Port budgets). Before, the constraints named the
+register nearest the mean as a reference pin, and sign-off's timer counted an
+output's budget from that register's late arrival: in every earlier release
+the top's outputs were judged 46 ps too leniently at SS, and its inputs
+46 ps too strictly. Release 1.4's outputs still met their budget read from
+the mean (``dec_valid`` at +29.5 ps). If your flow reads the block's resolved
+constraints, take them from this release: each budget there carries the
+block's own mean arrival at its corner.
 
-The top's RTL registers the chain start in the stager and selects the
-reorder's write word with a one-hot select. Neither a port nor a register of
-the register map changes, and the decoding is unchanged. The register ALARM of
-release 1.3 is now part of the RTL from which both layouts are built, and
-release 1.4 has no metal-only change. Its flop is an ordinary scan flop of the
-top, and the top's three core chains hold four flops more than in release 1.3
-(see Scan and test).
+The engine holds its ``mon_*`` outputs 45 ps after its mean clock arrival,
+5 ps more than before, so that the budget keeps at least 6 ps over what the
+top's flat timing needs at both corners.
 
-The spare cells were placed again to the plan, 340 in each engine and 425 at
-the top, and none is used. Both netlists hold all of them, named
-``spare_gNN_<kind>_<k>``, with their inputs tied and their outputs open.
-Keep them through your own flows: a tool that removes unloaded cells would
-take the spares, and with them the metal-only path for later changes.
+The top's spare groups are placed after the global placement, 26 groups and
+442 spares, one more than before, in the west arm of the horizontal channel.
+Both layouts are built again, and no spare is used. On the south edge
+``pclk`` and ``presetn`` move 0.192 um west and the top's chain and test
+pins 1.824 um west, and the 34 ``dec_`` pins on the east edge move 0.288 um
+south. The outline, the west edge, every pin's layer and the supply stripes
+are unchanged. Both netlists hold all spares, named ``spare_gNN_<kind>_<k>``,
+with their inputs tied and their outputs open. Keep them through your own
+flows: a tool that removes unloaded cells would take the spares, and with
+them the metal-only path for later changes.
 
-The changes of release 1.3 are described in its own integration notes at
-commit a119e6f.
+The changes of release 1.4 are described in its own integration notes at
+commit 5df7c1d.
 
 Outline and edges
 -----------------
@@ -58,7 +59,7 @@ has none. The edges below are those of the block placed unrotated (R0).
 Edge   Pins  Layer  Span along the edge      Interfaces
 =====  ====  =====  =======================  ===================================
 West   132   M4     y 170.220 to 190.092 um  LLR input, ``clk``, ``rst_n``
-East   34    M4     y 174.060 to 177.228 um  decoded output
+East   34    M4     y 173.772 to 176.940 um  decoded output
 South  157   M5     x 56.652 to 525.132 um   APB, ``pclk``, ``presetn``, scan,
                                              ``test_mode``
 North  0     --     --                       none
@@ -72,9 +73,9 @@ Group                 Pins                          x along the south edge
 ``u_engine0`` chains  ``scan_in`` and ``scan_out``  56.652 to 58.092 um
                       bits 0 to 7
 ``u_engine2`` chains  bits 16 to 23                 109.068 to 110.508 um
-APB                   ``apb_*``, ``pclk``,          254.124 to 262.188 um
+APB                   ``apb_*``, ``pclk``,          254.124 to 261.996 um
                       ``presetn``
-Top chains and test   bits 32 to 35, ``scan_en``,   321.900 to 322.764 um
+Top chains and test   bits 32 to 35, ``scan_en``,   320.076 to 320.940 um
                       ``test_mode``
 ``u_engine3`` chains  bits 24 to 31                 481.740 to 483.180 um
 ``u_engine1`` chains  bits 8 to 15                  523.692 to 525.132 um
@@ -107,24 +108,24 @@ nominal supply.
 Level           VDD     VSS     Run
 ==============  ======  ======  ===============================================
 fec_engine      0.621%  0.577%  IR check of sign-off run ``fec_engine_full`` on
-                                the release 1.4 layouts
-canberra_fec    0.688%  0.766%  IR check of sign-off run ``canberra_fec_full``
+                                the release 1.4.1 layouts
+canberra_fec    0.690%  0.767%  IR check of sign-off run ``canberra_fec_full``
                                 on the top's final layout
-Both levels     1.309%  1.343%  sum of the two rows
-Left for the    0.691%  0.657%  2% less both levels
+Both levels     1.311%  1.344%  sum of the two rows
+Left for the    0.689%  0.656%  2% less both levels
 chip's grid
 ==============  ======  ======  ===============================================
 
 Each level is within its share, and the IR checks of both levels passed.
 The engine's worst drops are 4.35 mV on VDD and 4.04 mV on VSS, at two of its
-FIFO macros. The top's worst drops are 4.82 mV on VDD and 5.36 mV on VSS of
+FIFO macros. The top's worst drops are 4.83 mV on VDD and 5.37 mV on VSS of
 700 mV, both at ``u_engine0``.
 
 The drops are estimates. Each level's currents come from its power check, in
 which the SRAMs draw the power of their typical-only models, 49.8 of the
-engine's 68.1 mW in the engine's share run at 909 ps (22.5 mW of it the fixed
+engine's 68.2 mW in the engine's share run at 909 ps (22.5 mW of it the fixed
 power that the limits give the SRAMs). The top's power check counts each
-engine at that figure and gives 288.9 mW for the block, both at TT.
+engine at that figure and gives 289.5 mW for the block, both at TT.
 
 Clocks
 ------
@@ -156,25 +157,25 @@ is that of the flops' late arrivals, the skew that you see at the boundary.
 Port  Corner  Late insertion, min /  Boundary  Spread  Flow, boundary
               mean / max (ps)        (ps)      (ps)    / spread (ps)
 ====  ======  =====================  ========  ======  ==============
-clk   SS      481.3 / 490.6 / 513.4  443.1     32.0    443.1 / 32.0
-clk   FF      295.8 / 312.4 / 332.4  292.0     36.5    292.0 / 36.5
-pclk  SS      58.0 / 58.4 / 58.8     52.1      0.8     52.1 / 0.8
-pclk  FF      33.4 / 33.7 / 33.9     31.2      0.6     31.2 / 0.6
+clk   SS      479.1 / 493.2 / 505.6  445.6     26.5    445.6 / 26.5
+clk   FF      297.3 / 314.1 / 326.5  293.6     29.1    293.6 / 29.1
+pclk  SS      56.0 / 56.6 / 57.1     50.4      1.1     50.4 / 1.1
+pclk  FF      32.1 / 32.7 / 33.3     30.3      1.1     30.3 / 1.1
 ====  ======  =====================  ========  ======  ==============
 
 The functional and the shift mode give the same figures, since both clocks
-reach their sinks through the same tree in either mode. ``clk`` reaches 30,851
-sinks, of which 30,798 are flops, and ``pclk`` reaches 67 flops. The design
+reach their sinks through the same tree in either mode. ``clk`` reaches 30,852
+sinks, of which 30,799 are flops, and ``pclk`` reaches 67 flops. The design
 specification allows 590 ps at SS to every sink (section Budgets), and the
-largest is 513.4 ps, at the spare flop ``spare_g06_flop_0`` of the top.
+largest is 505.6 ps, at ``u_sign_memory.word[78]`` in ``u_engine2``.
 Since release 1.2.1 the flow extracts the routed layout as sign-off does, so
 the flow's figures equal sign-off's.
 
 The top's clock runs from the ``clk`` port along the horizontal channel to a
 hub at the crossing of the channels, which drives the four engines' ``clk``
 pins and one path to each band of the top's flops. Each engine's ``clk`` pin
-is reached from the top's ``clk`` port 225.8 ps to 227.3 ps late at SS
-(148.6 ps to 149.9 ps at FF), inside the 240 ps that the design
+is reached from the top's ``clk`` port 227.2 ps to 228.5 ps late at SS
+(149.6 ps to 150.8 ps at FF), inside the 240 ps that the design
 specification gives the top. Below its pin an engine adds the following, in
 the top as placed and on its own with its own timing view.
 
@@ -182,23 +183,23 @@ the top as placed and on its own with its own timing view.
 Engine clk pin     Corner  Late insertion, min /  Boundary  Spread  Flow, boundary
                            mean / max (ps)        (ps)      (ps)    / spread (ps)
 =================  ======  =====================  ========  ======  ==============
-in the top, worst  SS      255.6 / 264.2 / 275.8  259.1     19.6    259.1 / 19.6
-in the top, worst  FF      153.9 / 163.2 / 175.0  161.4     21.1    161.4 / 21.1
-alone              SS      262.8 / 271.4 / 283.0  244.0     19.6    244.0 / 19.6
-alone              FF      156.5 / 165.9 / 177.6  154.4     21.1    154.4 / 21.1
+in the top, worst  SS      257.1 / 266.0 / 277.1  260.8     20.0    260.8 / 20.0
+in the top, worst  FF      155.4 / 164.4 / 175.7  162.7     20.4    162.7 / 20.4
+alone              SS      264.0 / 272.9 / 284.0  245.3     20.0    245.3 / 20.0
+alone              FF      157.7 / 166.8 / 178.1  155.4     20.4    155.4 / 20.4
 =================  ======  =====================  ========  ======  ==============
 
-The worst engine in the top is ``u_engine2`` at SS and ``u_engine1`` at FF,
-and the four engines differ by at most 0.2 ps. The engine's deepest sink at
-SS is 283.0 ps below its pin on its own and 275.8 ps in the top, 47 ps inside
-the 330 ps that the design specification gives an engine, and the top reaches
-the engine pins 12.7 ps inside its 240 ps. The block's largest insertion of
-513.4 ps stays 76.6 ps within the 590 ps limit. The limit and both shares
-are kept in ``constraints/insertion_split.txt``, which the timing scripts and
-these notes read. The table of every run is
+The worst engine in the top is ``u_engine2`` at both corners, and below
+their pins the four engines differ by at most 0.3 ps at SS. The engine's
+deepest sink at SS is 284.0 ps below its pin on its own and 277.1 ps in the
+top, 46 ps inside the 330 ps that the design specification gives an engine,
+and the top reaches the engine pins 11.5 ps inside its 240 ps. The block's
+largest insertion of 505.6 ps stays 84.4 ps within the 590 ps limit. The
+limit and both shares are kept in ``constraints/insertion_split.txt``, which
+the timing scripts and these notes read. The table of every run is
 ``build/handoff/insertion_signoff.tsv``, and ``build/handoff/insertion.tsv``
 holds the same runs with the flow's parasitics. These figures are those of
-release 1.4, from the parasitics of sign-off runs ``fec_engine_full`` and
+release 1.4.1, from the parasitics of sign-off runs ``fec_engine_full`` and
 ``canberra_fec_full``, and both tables hold the same figures.
 
 Resets
@@ -238,9 +239,13 @@ Port budgets
 ------------
 
 Budgets are external delays against the port's clock, counted from the mean
-clock arrival at the block's flops, the boundary figure above. Every input is
-driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF. The minimum
-delay is 0 for every port in both modes.
+clock arrival at the block's flops, the boundary figure above. The
+constraints take that mean as a number at each corner and add it to every
+budget against the clock's ideal edge, so an input's data counts from the
+mean and an output settles the budget ahead of the next edge's mean. The
+resolved constraints of the hand-off carry the sums, at the mean of their own
+corner. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives
+5 fF. The minimum delay is 0 for every port in both modes.
 
 =============================  ==========  ==================  ==================
 Ports                          Clock       func, maximum       shift, maximum
@@ -272,8 +277,9 @@ synchronizers, and no path from your side crosses between them.
 The engine's own ports are budgeted in its constraints against the mean clock
 arrival at its registers, as below. At 909 ps the budgets of the stager bus,
 the decision bus and the scan inputs give the top's side 0.53 and 0.56 of the
-period, since the top's paths to these pins are the longer ones. The hold
-budgets are unchanged. The last column gives, from the flat timing of both
+period, since the top's paths to these pins are the longer ones. From
+release 1.4.1 ``mon_*`` is held 45 ps, and the other hold budgets are
+unchanged. The last column gives, from the flat timing of both
 sign-off runs, what the top needs at each group. For an output it is the
 time after the engine's mean clock arrival until which the top's captures
 need the old value, with the shared clock path credited, and for an input
@@ -286,18 +292,18 @@ Engine ports                 Dir     Setup, maximum    Minimum  Flat hold, SS /
 ===========================  ======  ================  =======  ================
 ``in_data``, ``in_valid``    input   0.53 of the       0        --
                                      period, 481.8 ps
-``in_ready``                 output  half, 454.5 ps    -40 ps   -206.8 / -106.4
+``in_ready``                 output  half, 454.5 ps    -40 ps   -196.8 / -105.8
 ``out_ready``                input   half, 454.5 ps    0        --
-``out_data``, ``out_valid``  output  0.53 of the       -40 ps   +28.8 / +14.1
+``out_data``, ``out_valid``  output  0.53 of the       -40 ps   +23.2 / +10.5
                                      period, 481.8 ps
 ``norm_*``, ``cfg_*``        input   half, 454.5 ps    0        --
-``mon_*``                    output  half, 454.5 ps    -40 ps   +36.5 / +14.1
+``mon_*``                    output  half, 454.5 ps    -45 ps   +29.8 / +11.1
 ``rst_n``                    input   half, 454.5 ps    0        --
-``scan_en``                  input   0.56 of the       -40 ps   +285.0 / +154.3
+``scan_en``                  input   0.56 of the       -40 ps   +392.8 / +198.8
                                      period, 509.0 ps
-``scan_in``                  input   0.56 of the       -40 ps   -7.6 / -2.3
+``scan_in``                  input   0.56 of the       -40 ps   +79.8 / +41.2
                                      period, 509.0 ps
-``scan_out``                 output  half, 454.5 ps    -40 ps   -84.7 / -36.7
+``scan_out``                 output  half, 454.5 ps    -40 ps   -69.2 / -32.4
 ===========================  ======  ================  =======  ================
 
 Scan and test
@@ -383,22 +389,22 @@ and on M6 and M7 in the top. The excerpt below, from
 
     clock wire by layer of fec_engine from build/fec_engine/final/6_final.def
       nets    count         M2         M3         M4         M5         M6
-      trunk     165       12.3       11.6       36.1     3223.7     3239.3
-      leaf      356     1353.0     3147.8     3370.7     2598.9     1305.0
+      trunk     165       12.3       11.9       35.5     3226.0     3247.8
+      leaf      356     1407.2     3316.8     3567.0     2668.7     1491.6
       lengths in um; 521 clock nets traced, 521 nets marked USE CLOCK in the DEF
-      trunk wire 6463.0 um on M5-M6 and 59.9 um below M5, of which pin access may take 1.5 um a pin
+      trunk wire 6473.8 um on M5-M6 and 59.6 um below M5, of which pin access may take 1.5 um a pin
     PASS clock trunk layers fec_engine: 165 trunk nets, 0 misses, trunk layers M5-M6
     clock wire by layer of canberra_fec from build/canberra_fec/final/6_final.def
       nets    count         M2         M3         M4         M5         M6         M7
-      trunk     162        9.5        8.8       24.3       29.2     2015.7     2007.3
-      leaf      172      439.5     1326.8     1407.2     1037.1     1232.0      872.3
-      lengths in um; 334 clock nets traced, 334 nets marked USE CLOCK in the DEF
-      trunk wire 4023.0 um on M6-M7 and 71.8 um below M6, of which pin access may take 1.5 um a pin
-    PASS clock trunk layers canberra_fec: 162 trunk nets, 0 misses, trunk layers M6-M7
+      trunk     157        8.9        8.7       22.5       26.6     1929.3     1839.4
+      leaf      186      495.4     1147.4     1133.2      878.2     1051.9     1015.3
+      lengths in um; 343 clock nets traced, 343 nets marked USE CLOCK in the DEF
+      trunk wire 3768.7 um on M6-M7 and 66.6 um below M6, of which pin access may take 1.5 um a pin
+    PASS clock trunk layers canberra_fec: 157 trunk nets, 0 misses, trunk layers M6-M7
     PASS clock wires of fec_engine, canberra_fec
 
-Both levels pass with no miss. The 59.9 um of engine trunk below M5 and the
-71.8 um of top trunk below M6 lie within the pin access that the check
+Both levels pass with no miss. The 59.6 um of engine trunk below M5 and the
+66.6 um of top trunk below M6 lie within the pin access that the check
 allows, 1.5 um a pin.
 
 Views
@@ -468,10 +474,10 @@ the register map leaves unread (``apb_paddr[1:0]`` and ``apb_pwdata[31:12]``),
 ==============  ======  ==================  =================  ===============
 View            Corner  Pins, LEF/Liberty   Setup slack (ps)   Hold slack (ps)
 ==============  ======  ==================  =================  ===============
-canberra_fec    SS      323 / 323           227.5              118.2
-canberra_fec    FF      323 / 323           564.3              54.1
-fec_engine      SS      247 / 247           483.6              153.7
-fec_engine      FF      247 / 247           709.9              87.6
+canberra_fec    SS      323 / 323           231.0              116.5
+canberra_fec    FF      323 / 323           572.4              53.5
+fec_engine      SS      247 / 247           484.4              156.4
+fec_engine      FF      247 / 247           701.4              78.9
 ==============  ======  ==================  =================  ===============
 
 Open items
@@ -480,14 +486,22 @@ Open items
 =====================  ======================================================
 Item                   State
 =====================  ======================================================
-Flat skew              closed in release 1.1: 94.1 ps at SS against 100 ps
-                       (54.9 ps at FF) in ``make signoff`` from a clean
-                       checkout at commit 8250a73, on sign-off's
-                       parasitics. The designs tried are in the run record
-                       Clock distributions of the top.
-Whole sign-off         ``make signoff`` from a clean checkout at commit
-                       8250a73 gave SIGNOFF PASS for both levels with every
-                       project script passing, and both levels passed their
-                       ``--release`` runs.
+Whole sign-off         closed in release 1.4.1: ``make signoff`` from a clean
+                       checkout gave SIGNOFF PASS for both levels with every
+                       project script passing, the top's spare reach
+                       included, and both levels passed their ``--release``
+                       runs (run signoff-9).
+Port budgets           closed in release 1.4.1: counted from the mean clock
+                       arrival as a number, so that the flow and sign-off
+                       read them alike. Earlier releases were judged 46 ps
+                       too leniently at the top's outputs at SS.
+Spare reach            closed in release 1.4.1: every register of the top
+                       within 47.9 um of a group, of the engine within
+                       29.4 um.
+Cell counts            open: 32,649 cells per engine and 15,253 at the top
+                       outside the spares, against targets of 32,000 and
+                       15,000.
+Main bench race phase  open: the locked bench's race phase finds no meeting
+                       at 909 ps; a race bench of its own tests the rule.
 Memories               placeholders in the GDS and typical-only timing
 =====================  ======================================================

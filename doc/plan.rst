@@ -626,9 +626,13 @@ Spare cells
 ~~~~~~~~~~~
 
 From release 1.3 both levels carry spare cells, so that a change after
-tape-out can be made in metal alone. They stand in fixed groups that a stage
-after the scan swap places before the logic placement, on legal row sites
-clear of taps, hard blockages and each macro's halo by a further 3 um. No
+tape-out can be made in metal alone. They stand in fixed groups on legal row
+sites clear of taps, hard blockages and each macro's halo by a further 3 um.
+The engine places its groups after the scan swap, before the logic
+placement. From release 1.4.1 the top places them after the timing-driven
+global placement and before the detailed placement, which moves the cells
+off them, so that a group moved or added changes the top's placement only
+around it. No
 later stage resizes, buffers, moves or removes a spare, since every spare
 and each tie net is held with dont_touch. The spares are named
 ``spare_gNN_<kind>_<k>`` and the tie nets ``spare_gNN_tie_lo`` and
@@ -664,15 +668,17 @@ SRAM, and five along each of the north and south strips. At the top seven
 stand beside the register block (``u_regs`` and ``u_apb``), over the APB
 pins and up the south arm of the vertical channel, and the others along the
 engines' edges in the four bands, in the arms of the channels and beside
-their crossing. A change of about 20 cells in the register block then uses
-no more than a quarter of the spares within 50 um of it.
+their crossing. From release 1.4.1 one more stands in the west arm of the
+horizontal channel, where the monitor's input registers lie. A change of
+about 20 cells in the register block then uses no more than a quarter of the
+spares within 50 um of it.
 
 ============  ======  =====  =============  ===============================
 Level         Groups  Cells  Share of the   Register to nearest group
                              placed cells
 ============  ======  =====  =============  ===============================
 fec_engine    20      340    1.0%           at most 35 um
-canberra_fec  25      425    2.6%           at most 60 um, and at least 80
+canberra_fec  26      442    2.8%           at most 60 um, and at least 80
                                             spares within 50 um of the
                                             register block
 ============  ======  =====  =============  ===============================
@@ -812,15 +818,19 @@ Clock trunks above the last buffer level    M5 and M6 in an engine, M6 and
 Top port delays                             ``llr_`` and ``dec_`` inputs
                                             400 ps, outputs 450 ps; ``apb_``
                                             5 ns each way; ``scan_`` 2 ns in
-                                            shift
+                                            shift; each counted from the
+                                            mean clock arrival at the
+                                            block's registers
 Engine ports                                registered on both sides; for
                                             setup half a period each way, 0.53
                                             of it on the stager and decision
                                             buses and 0.56 on the scan inputs,
                                             from the top's measured misses; for
                                             hold 0 ps on the functional
-                                            inputs and -40 ps on scan inputs
-                                            and outputs, each inside the
+                                            inputs, -45 ps on ``mon_*`` and
+                                            -40 ps on the other outputs and
+                                            the scan inputs, each at least
+                                            6 ps inside the
                                             top's measured arrivals and
                                             captures at SS and FF
 Throughput                                  640 cycles per position and

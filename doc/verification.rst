@@ -760,6 +760,20 @@ gave 7 cycles in every shift: engine output register, top input register,
 sum, compare, select, top output register, engine input register. Its
 self-test sets the limit to 6 and must fail.
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 changes no RTL, no bench and no check of function. Its
+constraints count the port budgets from the mean clock arrival as a number,
+and its layouts are built again. Sign-off's benches, coverage, mutants and
+gate-level runs on the new netlists (run signoff-9) gave the figures of
+release 1.4: the top's main bench at 624.38 cycles per position and 9,472
+Mb/s, 99.5% of lines and 99.1% of branches at the top and 99.8% and 99.6% in
+the engine, 27 of 30 and 18 of 20 mutants at the top and 27 of 30 and 19 of
+20 in the engine, and 24 of 24 gate-level runs at each level. The pending
+list is unchanged, and ``make grade-misses`` still sees its three rows fail
+as listed.
+
 What is not checked
 -------------------
 

@@ -2,8 +2,9 @@
 
 canberra-fec is a spatially coupled LDPC window decoder with BER-driven
 normalization for a 100G coherent transport DSP, built on ASAP7 under a
-long-life timing set-up, closed at 1.1 GHz (909 ps) from release 1.4 and
-rated for 1.0 GHz. Four identical engines (`fec_engine`, a hardened
+long-life timing set-up. The block is closed at 1.1 GHz, a 909 ps clock,
+which serves the specification's rating of 1.0 GHz with 91 ps of the period
+to spare. Four identical engines (`fec_engine`, a hardened
 partition placed four times) each decode one coupled chain of a (3,24)
 protograph code with lifting 64 and coupling memory 2, running one layered
 offset-scaled min-sum iteration per shift over a window of four positions.
@@ -30,50 +31,52 @@ top's clock nets alone, coloured by layer, in
 
 ## Status
 
-Release 1.4 is the 1.1 GHz grade: the layouts of commit 5df7c1d, built with
-`core_clk` at 909 ps, the period that `constraints/grade.tcl` sets for every
-stage, the benches and sign-off's power run (runs/release-1.4.rst). From a
-clean checkout of 5df7c1d with an empty build folder and the locked limits
-beside it, `make signoff SIGNOFF_FLAGS=--record` (run signoff-8) built both
-levels from the RTL and gave SIGNOFF PASS for `fec_engine` and for
-`canberra_fec`; every project script passed but the top's spare reach.
-`make handoff` passed, and `signoff run --release` passed at both levels on
-the same build, the lock judged. Both layouts are built from the RTL that
-holds the signal-degrade alarm, with the spare cells of release 1.3 placed
-again and none used. The figures below come from that run; the repair
-probe, the correlation, the engine's power on the top's workload and the
-cell counts were taken on a working build whose layouts equal the release
-build's to the last digit. Missed or open: the top's spare reach (one
-register 70.9 um from a group against 60 um), the cell targets, and the
-locked main bench's race phase, which cannot find its meeting at 909 ps and
-stands in the pending list with a race bench of its own in its place.
+Release 1.4.1 is the 1.1 GHz grade with `make signoff` passing whole: the
+layouts of commit 6dada30, released at commit 94ec7c4, which adds their pin
+order document (runs/release-1.4.1.rst). From a clean checkout, beside the
+locked limits, `make signoff SIGNOFF_FLAGS=--record` (run signoff-9) gave
+SIGNOFF PASS for `fec_engine` and `canberra_fec` with every project script
+passing, the top's spare reach included, and exited 0. `make handoff` passed,
+and `signoff run --release` passed at both levels on the same build, the lock
+judged. The port budgets of both levels now count from the mean clock arrival
+as the interface states them: the constraints of every earlier release made
+sign-off read the top's outputs 46 ps too leniently at SS. The top places its
+spare groups after global placement, and `make top-probe` shows its timing
+holding with a group moved and with one added. The figures below come from
+run signoff-9; the probes, the correlation and the cell counts were taken on
+the same layouts. Open: the cell targets, the locked main bench's race phase
+at 909 ps (a listed miss with a race bench of its own in its place), and R11
+and R12.
 
-| Target | Release 1.3 (signoff-7, 1.0 GHz) | Release 1.4 (signoff-8, 909 ps) |
+| Target | Release 1.4 (signoff-8, 909 ps) | Release 1.4.1 (signoff-9, 909 ps) |
 |---|---|---|
-| Throughput of the block, at least 9,240 Mb/s at 1.1 GHz | 8,610.1 Mb/s | 9,472 Mb/s (top bench `workload`) |
-| Cycles per position and engine, at most 640 | 624.38 | 624.38 in the top; 621.64 at the engine's share |
-| Setup at SS, at least +20 ps engine and +10 ps top | +46.9 and +34.7 ps | +21.8 and +21.8 ps |
-| Hold at FF, at least +10 ps at both levels | +12.8 and +14.5 ps | +17.5 and +14.7 ps |
-| Flat setup and hold, SS and FF, func and shift, not negative | +36.1 and +12.8 ps | +19.5 and +14.7 ps |
-| Flat skew at SS, at most 95 ps | 76.2 ps | 88.9 ps (56.3 ps at FF) |
-| Insertion at most 590 ps, engine 330, top 240 | 493.7 (282.3, 209.4) ps | 513.4 (275.8, 227.3) ps |
-| Engine power on the share run, at most 70.4 mW (64.0 at 1.0 GHz) | 63.84 mW | 68.07 mW |
-| Block power on the share run, at most 299.2 mW (272.0) | 271.43 mW | 288.85 mW |
-| Engine power on the top's workload, at most 40.4 mW (36.8) | 36.81 mW (missed) | 37.38 mW |
-| Leakage, engine and top | 1.203 and 0.677 mW | 1.219 and 0.689 mW |
+| Throughput of the block, at least 9,240 Mb/s at 1.1 GHz | 9,472 Mb/s | 9,472 Mb/s (top bench `workload`) |
+| Cycles per position and engine, at most 640 | 624.38 in the top; 621.64 at the engine's share | 624.38 in the top; 621.64 at the engine's share |
+| Setup at SS, at least +20 ps engine and +10 ps top | +21.8 and +21.8 ps (outputs read 46 ps leniently) | +51.9 and +19.8 ps |
+| Hold at FF, at least +10 ps at both levels | +17.5 and +14.7 ps | +15.1 and +15.4 ps |
+| Flat setup and hold, SS and FF, func and shift, not negative | +19.5 and +14.7 ps | +17.3 and +15.1 ps |
+| Flat skew at SS, at most 95 ps | 88.9 ps (56.3 ps at FF) | 80.9 ps (49.1 ps at FF) |
+| Insertion at most 590 ps, engine 330, top 240 | 513.4 (275.8, 227.3) ps | 505.6 (277.1, 228.5) ps |
+| Engine power on the share run, at most 70.4 mW | 68.07 mW | 68.16 mW |
+| Block power on the share run, at most 299.2 mW | 288.85 mW | 289.53 mW |
+| Engine power on the top's workload, at most 40.4 mW | 37.38 mW | 37.40 mW |
+| Leakage, engine and top | 1.219 and 0.689 mW | 1.213 and 0.685 mW |
 | Clock transition at most 60 ps | met | met at every tree pin, corner and mode |
-| SLVT at most 25% of cells | 3.20% and 4.16% | 8.55% and 6.14% |
-| Clock trunks on M5-M6 (engine), M6-M7 (top) | 171 and 143, no miss | 165 and 162, no miss |
-| Static IR drop 0.8% engine, 1.2% top, 2% together | 0.579%, 0.719%, 1.298% | 0.621%, 0.766%, 1.387% |
+| SLVT at most 25% of cells | 8.55% and 6.14% | 6.88% and 5.94% |
+| Clock trunks on M5-M6 (engine), M6-M7 (top) | 165 and 162, no miss | 165 and 157, no miss |
+| Static IR drop 0.8% engine, 1.2% top, 2% together | 0.621%, 0.766%, 1.387% | 0.621%, 0.767%, 1.388% |
 | Scan shift of all 36 chains | pass | pass |
-| Spare reach: engine 35 um, top 60 um, 80 spares by the register block | 29.6 and 52.7 um, 90 | 29.4 um; top 70.9 um (missed); 135 |
-| Flow and sign-off within about 5 ps at the 20 worst endpoints | 5.7 ps | 0.8 ps at SS, 0.1 ps at FF |
-| Engine repair stable: a spare group moved, cells within 2%, clock power within 5% | -- | -0.20% and +0.24% cells, +0.45% clock power |
-| Placed cells per engine, outside the spares (32,000) | 34,612 | 32,928 (33,268 in all), open |
-| Placed cells of the top's own, outside the spares (15,000) | 16,036 | 15,179 (15,604 in all), open |
-| Placed cells of the block, outside the spares (143,000) | 154,484 | 146,891, open |
+| Spare reach: engine 35 um, top 60 um, 80 spares by the register block | 29.4 um; top 70.9 um (missed); 135 | 29.4 and 47.9 um, 90 |
+| Flow and sign-off within about 5 ps at the 20 worst endpoints | 0.8 ps at SS, 0.1 ps at FF | 0.1 ps at SS, 0.6 ps at FF |
+| Flow and sign-off within about 5 ps at the 10 worst input-port and output-port paths | outputs 56.3 ps apart at SS (top) | 0.2 ps at SS, 0.1 ps at FF |
+| Engine repair stable: a spare group moved, cells within 2%, clock power within 5% | -0.20% and +0.24% cells, +0.45% clock power | -0.20% and +0.43% cells, +0.44% clock power |
+| Top stable: a group moved and one added, +10 ps setup and hold, cells within 2% | -- | +20.2/+15.7 ps and +20.5/+15.4 ps, cells -0.84% and +1.68% |
+| `mon_*` hold budget at least 6 ps over the measured need at SS and FF | 3.5 ps at SS | 15.2 ps at SS, 33.9 ps at FF |
+| Placed cells per engine, outside the spares (32,000) | 32,928 | 32,649, open (best at 909 ps; 32,033 in release 1.2 at 1.0 GHz) |
+| Placed cells of the top's own, outside the spares (15,000) | 15,179 | 15,253, open (best 15,179 in release 1.4) |
+| Placed cells of the block, outside the spares (143,000) | 146,891 | 145,849, open (best at 909 ps; 144,017 in release 1.2) |
 | Mutants, top and engine (27/30 and 18/20, 27/30 and 19/20) | as bound | 27/30 and 18/20, 27/30 and 19/20 |
-| Standard-cell area and utilization, engine and top | 5,367.0 and 2,458.7 um2 | 5,305.9 and 2,645.3 um2, 60.55% and 52.70% |
+| Standard-cell area and utilization, engine and top | 5,305.9 and 2,645.3 um2, 60.55% and 52.70% | 5,295.9 and 2,547.3 um2, 60.51% and 52.66% |
 
 The sign-off figures are those of `signoff run` in `make signoff`; the flat
 figures are the project's scripts on sign-off's parasitics in the same run.
@@ -81,35 +84,42 @@ The SRAMs have typical-only models, so every figure through an SRAM, power
 included, is an estimate. The engine's power on the top's workload comes
 from `make power-top-workload`, a configuration of the engine whose bench is
 the top's. The power bounds are release 1.3's energy per decoded bit at
-1.1 GHz.
+1.1 GHz. The cell targets are limited in both levels by slew and fanout
+repair (5,690 cells in the engine, 5,583 at the top) and hold buffers (2,099
+and 1,590), on top of 23,559 and 6,214 cells from synthesis (`make
+cell-kinds`).
 
 What is closed and what is open:
 
 | Item | State |
 |---|---|
-| Specification, interface, review table (R1 to R32) | written; R11 and R12 open; R29 (the grade), R30 (the engine's repair) and R32 (correlation) met in release 1.4; R31 (the race phase at 909 ps) met by the race bench, the locked run open |
+| Specification, interface, review table (R1 to R34) | written; R11 and R12 open; R33 (the top's placement stability) and R34 (the port budgets' reading) met in release 1.4.1; R31 (the race phase at 909 ps) met by the race bench, the locked run open |
 | Reference model, code script, vectors | `make model-check` and `make vectors-check` pass |
-| RTL of both levels at full size, LANES = 32 | frozen at c32753b; lifted for release 1.3's ALARM register (301c306) and for two changes of the grade at the top (14ebe94, 97b11b2) |
+| RTL of both levels at full size, LANES = 32 | frozen at c32753b; lifted for release 1.3's ALARM register (301c306) and for two changes of the grade at the top (14ebe94, 97b11b2); unchanged in release 1.4.1 |
 | Benches, coverage, mutants | top bench, port-level engine bench, engine main bench and top main bench locked; the main bench's race phase fails at 909 ps and is a listed miss (tb/pending), the race bench of its own stands in for it; top 27 of 30 and 18 of 20 mutants, 99.5% of lines, 99.1% of branches |
-| Sign-off of fec_engine at 909 ps | SIGNOFF PASS (signoff-8) and `--release` PASS |
-| Sign-off of canberra_fec at 909 ps | SIGNOFF PASS (signoff-8) and `--release` PASS |
-| Project's own scripts | all pass but the top's spare reach (70.9 um against 60 um) |
-| Spare reach at the top | open: one monitor register 70.9 um from a group |
-| Cell targets (32,000, 15,000, 143,000 outside the spares) | open: 32,928, 15,179 and 146,891 |
+| Sign-off of fec_engine at 909 ps | SIGNOFF PASS (signoff-9) and `--release` PASS |
+| Sign-off of canberra_fec at 909 ps | SIGNOFF PASS (signoff-9) and `--release` PASS |
+| Project's own scripts | all pass in `make signoff`, which exits 0 |
+| Port budgets, flow against sign-off | closed: both levels count from the mean as a number, and `make flow-correlation` compares the port paths |
+| Top's placement stability | closed: spare groups after global placement, `make top-probe` passes |
+| Cell targets (32,000, 15,000, 143,000 outside the spares) | open: 32,649, 15,253 and 145,849 |
 | Channels carry only the clock, monitor loop and power (R12) | open, as in release 1.1 |
 | Metal-only ECO path | the ECO stage, the metal-only check, the lookup and their self-tests run on a probe in CI (`make eco-probe-ci`); release 1.3's change list applies to its own base |
 | Hand-off views | `make handoff` builds and reads back the views of both levels at 909 ps |
 
 ## Release
 
-Version 1.4 is the layout of commit 5df7c1d, the 1.1 GHz grade. From one
-clean checkout with an empty build folder and the locked limits beside it,
-`make signoff SIGNOFF_FLAGS=--record` (run signoff-8), `make handoff` and
-`signoff run --release` at both levels ran on the same build
-(runs/release-1.4.rst). The commits after 5df7c1d change documents and
+Version 1.4.1 is the layout of commit 6dada30, released at commit 94ec7c4
+(the same with its pin order document). From one clean checkout beside the
+locked limits, `make signoff SIGNOFF_FLAGS=--record` (run signoff-9), `make
+handoff` and `signoff run --release` at both levels ran on the same build
+(runs/release-1.4.1.rst). The commits after 94ec7c4 change documents and
 records only.
 
-Version 1.3 (layout of commit a119e6f with the scripts of a176877,
+Version 1.4 (commit 5df7c1d, runs/release-1.4.rst) was the first build at
+the 1.1 GHz grade; it passed sign-off and `--release` at both levels, with
+the top's spare reach missed (70.9 um against 60 um) and the cell targets
+open. Version 1.3 (layout of commit a119e6f with the scripts of a176877,
 runs/release-1.3.rst) added spare cells and the ALARM register as a
 metal-only ECO at 1.0 GHz; it passed `make signoff` and `--release` at both
 levels with the engine's power on the top's workload missed by 0.01 mW and
@@ -121,8 +131,11 @@ runs/release-1.2.rst) passed `make signoff` at both levels and failed
 runs/release-1.1.rst) signed off both levels, `--release` included, with
 every target of that release met. Version 1.0 (commit 3991ff6,
 runs/release-1.0.rst) signed off both levels with the flat skew open at
-112.7 ps. All ran at 1.0 GHz and stay buildable from their commits, release
-1.3 with its base design and change list.
+112.7 ps. Versions 1.0 to 1.3 ran at 1.0 GHz, and 1.4 and 1.4.1 at 909 ps.
+Every version stays buildable from its commit, release 1.3 with its base
+design and change list. Every release before 1.4.1 was signed off with the
+port budgets read from a reference register, which sign-off read 46 ps too
+leniently at the top's outputs at SS.
 
 ## Building and testing
 
@@ -155,7 +168,8 @@ to its own base, `ECO_BASE_BUILD=...`), `make spare-reach`,
 (through GDS), `make signoff-scripts`, `make repair-probe`, `make path-classes`,
 `make power-top-workload`, `make scan-sim-LEVEL`, `make xcheck-LEVEL`, `make cell-kinds`,
 `make mutant-proofs`, `make regfile-gate-check`, `make sram-gate-check`, `make power-groups`,
-`make engine-main-bench`, `make flow-correlation`, `make port-budgets`, `make handoff`,
+`make engine-main-bench`, `make flow-correlation`, `make port-budgets`, `make top-probe`,
+`make top-probe-selftest`, `make handoff`,
 `make insertion-notes`, `make clock-split`, `make doc-pictures`, `make doc-clock-picture`, and
 `make signoff`, which rebuilds both levels to GDS and runs the sign-off
 command and the project's own scripts (`SIGNOFF_FLAGS=--record` writes the
