@@ -45,7 +45,7 @@ $(CORRELATION_OUT)/$(1).before.rpt $(CORRELATION_OUT)/$(1).after.rpt $(CORRELATI
 	    out=$(CORRELATION_OUT)/$(1).$$$$( [ $$$$method = constraints_first ] && echo before || echo after).rpt; \
 	    cd $(ROOT) && FLOW_LEVEL=$(call correlation_name,$(1)) FLOW_RESULTS=$(CORRELATION_OUT)/scratch_$(1) \
 	        FLOW_THREADS=$(LAYOUT_THREADS) FLOW_CORNER=$(call correlation_corner,$(1)) FLOW_SCRIPTS=$(FLOW) FLOW_HOOKS=$(ROOT)/tools/layout.hooks.tcl \
-	        FLOW_SDC_FUNC=$(ROOT)/constraints/$(call correlation_name,$(1)).func.sdc \
+	        FLOW_SDC_FUNC=$(call level_sdc,$(call correlation_name,$(1)),func) \
 	        FLOW_ENGINE_VIEWS=$(CORRELATION_BUILD)/fec_engine/views \
 	        CORRELATION_DATABASE=$(CORRELATION_BUILD)/$(call correlation_name,$(1))/$(call correlation_stage,$(call correlation_name,$(1))).odb \
 	        CORRELATION_SPEF=$(CORRELATION_OUT)/$(call correlation_name,$(1)).spef \

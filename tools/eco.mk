@@ -71,7 +71,7 @@ eco-change-selftest:
 	    list=$(ECO)/change_selftest/bad_$$index.eco; log=$(ECO)/change_selftest/bad_$$index.log; \
 	    { echo "$$lines" | tr ';' '\n'; cat $(ECO_CHANGES); } > $$list; \
 	    cd $(ROOT) && FLOW_LEVEL=$(ECO_LEVEL) FLOW_RESULTS=$(ECO)/change_selftest FLOW_THREADS=$(LAYOUT_THREADS) \
-	        FLOW_SDC_FUNC=$(ROOT)/constraints/$(ECO_LEVEL).func.sdc FLOW_HOOKS=$(ROOT)/tools/layout.hooks.tcl \
+	        FLOW_SDC_FUNC=$(call level_sdc,$(ECO_LEVEL),func) FLOW_HOOKS=$(ROOT)/tools/layout.hooks.tcl \
 	        $(eco_layout) FLOW_ECO_BASE=$(ECO_BASE).odb FLOW_ECO_CHANGES=$$list \
 	        laypnr -exit flow/eco_change.tcl > $$log 2>&1; result=$$?; \
 	    if [ $$result -ne 0 ] && grep -q -- "$$message" $$log; then \

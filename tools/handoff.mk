@@ -28,7 +28,7 @@ handoff-scan-chains: $(HANDOFF)/scan_chains.rst
 
 # top timing views, one corner a session, and the raw abstract from the slow one
 $(HANDOFF)/canberra_fec_%.lib: $(call final_of,canberra_fec).odb $(call final_of,canberra_fec)_%.spef \
-        $(ENGINE_VIEWS)/fec_engine_%.lib $(FLOW)/handoff_views.tcl $(ROOT)/constraints/canberra_fec.view.sdc \
+        $(ENGINE_VIEWS)/fec_engine_%.lib $(FLOW)/handoff_views.tcl $(call level_sdc,canberra_fec,view) \
         $(call layout_sdc,canberra_fec) $(call layout_common,canberra_fec)
 	$(call run_layout,canberra_fec,handoff_views,FLOW_CORNER=$* FLOW_HANDOFF=$(HANDOFF) \
 	    FLOW_VIEW_SOURCE=$(call final_of,canberra_fec).odb FLOW_VIEW_PARASITICS=$(call final_of,canberra_fec)_$*.spef,_$*)
@@ -67,7 +67,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(ca
 define handoff_sdc
 $(HANDOFF)/$(1).$(2).$(3).sdc: $(call final_of,$(1)).odb $(call final_of,$(1))_$(3).spef $(FLOW)/handoff_sdc.tcl \
         $(call layout_sdc,$(1)) $(call layout_common,$(1)) $(call layout_views,$(1))
-	$$(call run_layout,$(1),handoff_sdc,FLOW_CORNER=$(3) FLOW_MODE=$(2) FLOW_MODE_SDC=$(ROOT)/constraints/$(1).$(2).sdc \
+	$$(call run_layout,$(1),handoff_sdc,FLOW_CORNER=$(3) FLOW_MODE=$(2) FLOW_MODE_SDC=$(call level_sdc,$(1),$(2)) \
 	    FLOW_HANDOFF=$(HANDOFF) FLOW_VIEW_SOURCE=$(call final_of,$(1)).odb \
 	    FLOW_VIEW_PARASITICS=$(call final_of,$(1))_$(3).spef,_$(2)_$(3))
 	@test -s $$@
@@ -132,13 +132,13 @@ $(HANDOFF)/$(insertion_folder_$(4))/$(1)_$(2)_$(3).tsv: $(if $(filter extracted,
             $(foreach level,$(call timed_levels,$(1)),$(HANDOFF)/insertion_signoff/$(level)_$(3).fresh)) \
         $(call handoff_netlists,$(1),$(4)) $(call insertion_spef_$(4),$(1),$(3)) \
         $(call insertion_spef_$(4),fec_engine,$(3)) $(HANDOFF_SCRIPTS)/insertion.tcl $(SCRIPTS)/timing_setup.tcl \
-        $(ROOT)/constraints/insertion_split.txt $(call layout_sdc,$(1))
+        $(INSERTION_SPLIT_FILE) $(call layout_sdc,$(1))
 	@mkdir -p $$(@D)
 	@echo "insertion of $(1), mode $(2), corner $(3), $(4) parasitics"
 	cd $(ROOT) && set -o pipefail && SIGNOFF_MODE=$(2) SIGNOFF_CORNER=$(3) SIGNOFF_ROLE=$(call corner_role,$(3)) \
 	    CHECK_TOP=$(1) CHECK_NETLISTS="$(call handoff_netlists,$(1),$(4))" \
 	    CHECK_PARASITICS="$(call handoff_parasitics,$(1),$(3),$(4))" \
-	    CHECK_PARASITIC_KIND=$(4) CHECK_SDC=constraints/$(1).$(2).sdc CHECK_OUT=$$(@D)/$(1)_$(2)_$(3) \
+	    CHECK_PARASITIC_KIND=$(4) CHECK_SDC=$(call level_sdc_rel,$(1),$(2)) INSERTION_SPLIT=$(INSERTION_SPLIT_FILE) CHECK_OUT=$$(@D)/$(1)_$(2)_$(3) \
 	    CHECK_ENGINES="$(if $(filter canberra_fec,$(1)),$(SCRIPT_ENGINES))" INSERTION_TABLE=$$@.new \
 	    timeout $(SIGNOFF_TIMEOUT) $(SIGNOFF_TIMER) scripts/handoff/insertion.tcl 2>&1 \
 	    | tee $$(@D)/$(1)_$(2)_$(3).log | grep --line-buffered -e '^check:' -e 'Error' -e 'ERROR'
@@ -156,10 +156,10 @@ $(HANDOFF)/insertion.tsv $(HANDOFF)/insertion_signoff.tsv:
 
 # Write the two clock tables of the integration notes and the figures that their text quotes
 $(HANDOFF)/insertion_notes.rst: $(HANDOFF)/insertion_signoff.tsv $(HANDOFF)/insertion.tsv \
-        $(HANDOFF_SCRIPTS)/insertion_notes.py $(ROOT)/constraints/insertion_split.txt
+        $(HANDOFF_SCRIPTS)/insertion_notes.py $(INSERTION_SPLIT_FILE)
 	cd $(ROOT) && python3 scripts/handoff/insertion_notes.py --signoff $< --signoff-logs $(HANDOFF)/insertion_signoff \
 	    --flow $(HANDOFF)/insertion.tsv --flow-logs $(HANDOFF)/insertion --modes $(HANDOFF_MODES) \
-	    --corners $(HANDOFF_CORNERS) --engines $(SCRIPT_ENGINES) --out $@
+	    --corners $(HANDOFF_CORNERS) --engines $(SCRIPT_ENGINES) --split $(INSERTION_SPLIT_FILE) --out $@
 insertion-notes: $(HANDOFF)/insertion_notes.rst
 
 # Report the clock wire by layer of both levels from the final DEFs. The report stays when the

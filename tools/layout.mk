@@ -10,10 +10,10 @@ PLATFORM_LEF := $(PLATFORM)/lef
 LAYOUT_CORNERS := SS FF TT
 LAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 
-layout_common = $(FLOW)/common.tcl $(FLOW)/$(1).tcl $(ROOT)/tools/layout.hooks.tcl
+layout_common = $(FLOW)/common.tcl $(FLOW)/$(1).tcl $(call variant_settings,$(1)) $(ROOT)/tools/layout.hooks.tcl
 layout_other = $(filter-out $(1),$(LAYOUT_LEVELS))
-layout_sdc = $(filter-out $(foreach other,$(call layout_other,$(1)),$(ROOT)/constraints/$(other).%) \
-    $(ROOT)/constraints/%.view.sdc,$(sort $(wildcard $(ROOT)/constraints/*.sdc $(ROOT)/constraints/*.tcl)))
+layout_sdc = $(filter-out $(CONSTRAINTS)/%.view.sdc,$(sort $(wildcard $(CONSTRAINTS)/$(1)$(VARIANT_SUFFIX).*.sdc \
+    $(CONSTRAINTS)/$(1)$(VARIANT_SUFFIX).*.tcl) $(CONSTRAINTS)/grade.tcl $(CONSTRAINTS)/long_life.tcl))
 layout_blocks = $(if $(filter canberra_fec,$(1)),$(ENGINE_VIEWS)/fec_engine.lef $(ENGINE_VIEWS)/fec_engine_SS.lib)
 ENGINE_CLOCK_REPORT := $(BUILD)/fec_engine/final/6_final_%CORNER%.clock.rpt
 layout_views = $(if $(filter canberra_fec,$(1)),$(ENGINE_VIEWS)/fec_engine.lef \
@@ -28,8 +28,8 @@ define run_layout
 	cd $(ROOT) && set -o pipefail && \
 	    FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_THREADS=$(LAYOUT_THREADS) \
 	    FLOW_NETLIST=$(BUILD)/$(1)/synth/synth.v \
-	    FLOW_SDC_FUNC=$(ROOT)/constraints/$(1).func.sdc \
-	    FLOW_SDC_VIEW=$(ROOT)/constraints/$(1).view.sdc \
+	    FLOW_SDC_FUNC=$(call level_sdc,$(1),func) \
+	    FLOW_SDC_VIEW=$(call level_sdc,$(1),view) FLOW_VARIANT=$(VARIANT) \
 	    FLOW_ENGINE_VIEWS=$(ENGINE_VIEWS) FLOW_ENGINE_CLOCK_REPORT=$(ENGINE_CLOCK_REPORT) FLOW_HOOKS=$(ROOT)/tools/layout.hooks.tcl $(3) \
 	    laypnr -exit flow/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2)$(4).log
 endef
@@ -215,7 +215,7 @@ $(BUILD)/%/final/6_final.png: $(BUILD)/%/final/6_final.def $(FLOW)/picture.tcl
 # engine views from the final database, one corner a session
 $(ENGINE_VIEWS)/%.sha256: $(BUILD)/fec_engine/final/6_final.odb $(BUILD)/fec_engine/final/6_final_%.spef FORCE
 	$(call content_stamp,$@,$(call layout_common,fec_engine) $(FLOW)/views.tcl $(call layout_sdc,fec_engine) \
-	    $(ROOT)/constraints/fec_engine.view.sdc \
+	    $(call level_sdc,fec_engine,view) \
 	    $(filter-out FORCE,$^),$(LAYOUT_VERSION))
 $(ENGINE_VIEWS)/fec_engine_%.lib: $(ENGINE_VIEWS)/%.sha256
 	$(call run_layout,fec_engine,views,FLOW_CORNER=$* FLOW_VIEW_SOURCE=$(BUILD)/fec_engine/final/6_final.odb \

@@ -4,6 +4,11 @@
 lassign $argv level out_dir threads rtl_files engine_lib
 set platform_lib $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set constraints_dir [file join [file dirname [info script]] .. constraints]
+# A design variant names its own constraints, by a suffix, and its further macros.
+set sdc_suffix ""
+if {[info exists ::env(SYNTH_SDC_SUFFIX)]} {
+    set sdc_suffix $::env(SYNTH_SDC_SUFFIX)
+}
 set start_ms [clock milliseconds]
 file mkdir $out_dir
 
@@ -24,6 +29,9 @@ switch -- $level {
     default {
         error "synth.tcl: unknown level $level"
     }
+}
+if {[info exists ::env(SYNTH_EXTRA_MACROS)]} {
+    lappend macro_names {*}$::env(SYNTH_EXTRA_MACROS)
 }
 set macro_libs {}
 foreach name $macro_names {
@@ -83,7 +91,7 @@ foreach box $black_boxes {
     lappend read_words -blackbox $box
 }
 read_rtl {*}$read_words {*}$rtl_files
-read_sdc -read_dir /opt/signoff [file join $constraints_dir $level.func.sdc]
+read_sdc -read_dir /opt/signoff [file join $constraints_dir $level$sdc_suffix.func.sdc]
 
 # Keep the instantiated clock gates
 # An enable that synthesis proves constant would otherwise lose its gate.
