@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 ROOT  := $(abspath .)
-BUILD := $(ROOT)/build
+include $(ROOT)/flow/variant.mk
 LEVELS := fec_engine canberra_fec
 
 .PHONY: all ci docs-check signoff-ci handoff clean
@@ -36,7 +36,8 @@ BENCH_PERIOD_NS := $(CORE_PERIOD_NS)
 # one that states another
 .PHONY: period-check period-check-selftest
 period-check:
-	cd $(ROOT) && python3 scripts/period_check.py --period-ns $(CORE_PERIOD_NS) design.json designs/fec_engine.json designs/fec_engine_topload.json
+	cd $(ROOT) && python3 scripts/period_check.py --period-ns $(CORE_PERIOD_NS) design.json designs/fec_engine.json designs/fec_engine_topload.json \
+	    design-wide.json designs/fec_engine-wide.json designs/fec_engine_topload-wide.json
 
 period-check-selftest:
 	cd $(ROOT) && python3 scripts/period_check.py --self-test --period-ns $(CORE_PERIOD_NS)
@@ -52,8 +53,8 @@ settings_overrides={'report_level': 2, 'halt_level': 2}) or print('rendered', f)
 signoff-ci:
 	@status=0; for level in $(LEVELS); do \
 	    echo "== signoff $$level: lock, design, bench, coverage, mutants"; \
-	    signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
-	        --out build/signoff/ci_$$level || status=1; \
+	    signoff run signoff/$$level.toml $(SIGNOFF_VARS) --only lock,design,bench,coverage,mutants \
+	        --out $(BUILD_REL)/signoff/ci_$$level || status=1; \
 	done; exit $$status
 
 # Everything that CI runs

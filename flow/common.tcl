@@ -6,6 +6,10 @@ set results $::env(FLOW_RESULTS)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(FLOW_THREADS)
 source [file dirname [info script]]/$level.tcl
+# A design variant's settings follow the level's and replace those that it changes.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source [file dirname [info script]]/$level-$::env(FLOW_VARIANT).tcl
+}
 
 # read technology and cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -54,7 +54,7 @@ define prepare_timing
 	    spef=$(SCRIPTS_OUT)/parasitics/$${level}_$(SIGNOFF_STAGE).spef; \
 	    test -f $$def || { echo "missing $$def"; exit 2; }; \
 	    if [ ! $$spef -nt $$def ]; then mkdir -p $(SCRIPTS_OUT)/parasitics && \
-	        CHECK_DEF=$$def CHECK_SPEF=$$spef CHECK_SDC=constraints/$$level.func.sdc \
+	        CHECK_DEF=$$def CHECK_SPEF=$$spef CHECK_SDC=constraints/$$level$(VARIANT_SUFFIX).func.sdc \
 	        CHECK_BLOCK_LEFS="$$([ $$level = canberra_fec ] && echo $(BUILD)/fec_engine/views/fec_engine.lef)" \
 	        CHECK_BLOCK_LIBS="$$([ $$level = canberra_fec ] && echo $(BUILD)/fec_engine/views/fec_engine_SS.lib)" \
 	        timeout $(SIGNOFF_TIMEOUT) openroad -no_init -no_splash -threads 4 -exit $(SCRIPTS)/estimate_parasitics.tcl > $$spef.log 2>&1 \
@@ -70,8 +70,9 @@ define run_timing
 	$(call prepare_timing,$(2),$(4))
 	@cd $(ROOT) && set -o pipefail && SIGNOFF_MODE=$(3) SIGNOFF_CORNER=$(4) SIGNOFF_ROLE=$(call corner_role,$(4)) \
 	    CHECK_TOP=$(2) CHECK_NETLISTS="$(call netlists,$(2))" CHECK_PARASITICS="$(call parasitics,$(2),$(4))" \
-	    CHECK_PARASITIC_KIND=$(SIGNOFF_PARASITICS) CHECK_SDC=constraints/$(2).$(3).sdc \
+	    CHECK_PARASITIC_KIND=$(SIGNOFF_PARASITICS) CHECK_SDC=$(call level_sdc_rel,$(2),$(3)) \
 	    CHECK_OUT=$(SCRIPTS_OUT)/$(1)/$(2) CHECK_ENGINES="$(if $(filter canberra_fec,$(2)),$(SCRIPT_ENGINES))" \
+	    INSERTION_SPLIT=$(INSERTION_SPLIT_FILE) \
 	    timeout $(SIGNOFF_TIMEOUT) $(SIGNOFF_TIMER) $(SCRIPTS)/$(1).tcl 2>&1 \
 	    | tee $(SCRIPTS_OUT)/$(1)/$(2)/$(3)_$(4).log | grep --line-buffered -e '^check:' -e 'Error' -e 'ERROR'
 endef
@@ -84,8 +85,8 @@ endef
 SIGNOFF_FLAGS ?=
 signoff: final-fec_engine final-canberra_fec
 	@cd $(ROOT) && status=0; \
-	    signoff run signoff/fec_engine.toml --out build/signoff/fec_engine_full $(SIGNOFF_FLAGS) || status=1; \
-	    signoff run signoff/canberra_fec.toml --out build/signoff/canberra_fec_full $(SIGNOFF_FLAGS) || status=1; \
+	    signoff run signoff/fec_engine.toml $(SIGNOFF_VARS) --out $(BUILD_REL)/signoff/fec_engine_full $(SIGNOFF_FLAGS) || status=1; \
+	    signoff run signoff/canberra_fec.toml $(SIGNOFF_VARS) --out $(BUILD_REL)/signoff/canberra_fec_full $(SIGNOFF_FLAGS) || status=1; \
 	    for target in signoff-scripts spare-reach \
 	        scan-sim-fec_engine scan-sim-canberra_fec xcheck-fec_engine xcheck-canberra_fec; do \
 	        $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || status=1; \

@@ -1,19 +1,27 @@
 include = "signoff/canberra_fec.limits.toml"
-design = "design.json"
+# The base by default; the wide-bank derivative with -D variant=-wide -D build=build/wide
+# (make VARIANT=wide), judged by the same locked limits under the
+# name canberra_fec-wide
+name = "canberra_fec$variant"
+design = "design$variant.json"
+
+[vars]
+variant = ""
+build = "build"
 
 # From release 1.4 on the top is signed off on its final layout, built from the released RTL.
 [files]
-synth = "build/canberra_fec/synth/synth.v"
-def = "build/canberra_fec/final/6_final.def"
-gds = "build/canberra_fec/final/6_final.gds"
+synth = "$build/canberra_fec/synth/synth.v"
+def = "$build/canberra_fec/final/6_final.def"
+gds = "$build/canberra_fec/final/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/canberra_fec.func.sdc"]
+sdc = ["constraints/canberra_fec$variant.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/canberra_fec.shift.sdc"]
+sdc = ["constraints/canberra_fec$variant.shift.sdc"]
 
 # Needed: the SDC times every port in both modes (check_setup is clean only so), and the
 # sdc check fails any port with a delay, driver or load that no [[timing.port]] covers.
@@ -61,9 +69,11 @@ load_ff = 5.0
 
 [[macro]]
 name = "fec_engine"
-lef = "build/fec_engine/views/fec_engine.lef"
-gds = "build/fec_engine/final/6_final.gds"
-lib = { slow = "build/fec_engine/views/fec_engine_SS.lib", typical = "build/fec_engine/views/fec_engine_TT.lib", fast = "build/fec_engine/views/fec_engine_FF.lib" }
+lef = "$build/fec_engine/views/fec_engine.lef"
+gds = "$build/fec_engine/final/6_final.gds"
+lib = { slow = "$build/fec_engine/views/fec_engine_SS.lib", typical = "$build/fec_engine/views/fec_engine_TT.lib", fast = "$build/fec_engine/views/fec_engine_FF.lib" }
+# the engine's whole run of make signoff, on this GDS and RTL
+report = "$build/signoff/fec_engine_full/report.json"
 # (a typical view too if [power] needs it; until the views exist the early run takes the
 #  engine as a black box with its RTL's ports, and leaves out its paths)
 
@@ -83,6 +93,10 @@ model = ["tb/macros/fakeram7_64x256.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
+# the derivative's bank memory
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/wide/fakeram7_256x256.v"]
 
 # the top bench of release 1.2.1, whose runs the main bench repeats before its alarm phases
 [[extra_bench]]

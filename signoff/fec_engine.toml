@@ -1,18 +1,25 @@
 include = "signoff/fec_engine.limits.toml"
-design = "designs/fec_engine.json"
+# The base by default; the wide-bank derivative with -D variant=-wide -D build=build/wide
+# (make VARIANT=wide), judged by the same locked limits under the name fec_engine-wide
+name = "fec_engine$variant"
+design = "designs/fec_engine$variant.json"
+
+[vars]
+variant = ""
+build = "build"
 
 [files]
-synth = "build/fec_engine/synth/synth.v"
-def = "build/fec_engine/final/6_final.def"      # path as the layout flow writes it
-gds = "build/fec_engine/final/6_final.gds"
+synth = "$build/fec_engine/synth/synth.v"
+def = "$build/fec_engine/final/6_final.def"      # path as the layout flow writes it
+gds = "$build/fec_engine/final/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/fec_engine.func.sdc"]
+sdc = ["constraints/fec_engine$variant.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/fec_engine.shift.sdc"]
+sdc = ["constraints/fec_engine$variant.shift.sdc"]
 
 # engine ports: at least 0.45 ns each way for setup (half the grade's 909 ps period); for hold 0 ps on the functional inputs, which
 # the top's measured arrivals leave 83 ps clear, and -40 ps on the scan inputs and every output,
@@ -55,6 +62,10 @@ model = ["tb/macros/fakeram7_64x256.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
+# the derivative's bank memory
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/wide/fakeram7_256x256.v"]
 
 # The power run offers input and grants output at one engine's share of the top's stream, a word
 # every 6 cycles and a grant every 4, as the top's workload gives u_engine0. The run with input in

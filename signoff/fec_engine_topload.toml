@@ -1,19 +1,26 @@
 # Engine power on the top's workload
 include = "signoff/fec_engine.limits.toml"
-design = "designs/fec_engine_topload.json"
+# The base by default; the wide-bank derivative with -D variant=-wide -D build=build/wide
+# (make VARIANT=wide)
+name = "fec_engine_topload$variant"
+design = "designs/fec_engine_topload$variant.json"
+
+[vars]
+variant = ""
+build = "build"
 
 [files]
-synth = "build/fec_engine/synth/synth.v"
-def = "build/fec_engine/final/6_final.def"
-gds = "build/fec_engine/final/6_final.gds"
+synth = "$build/fec_engine/synth/synth.v"
+def = "$build/fec_engine/final/6_final.def"
+gds = "$build/fec_engine/final/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/fec_engine.func.sdc"]
+sdc = ["constraints/fec_engine$variant.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/fec_engine.shift.sdc"]
+sdc = ["constraints/fec_engine$variant.shift.sdc"]
 
 # engine ports, as in the engine's own configuration
 [[timing.port]]
@@ -54,6 +61,10 @@ model = ["tb/macros/fakeram7_64x256.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
+# the derivative's bank memory
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/wide/fakeram7_256x256.v"]
 
 # the top's own memories, which the top's bench simulates
 [[macro]]

@@ -89,7 +89,7 @@ PORT_BUDGETS_SOURCE ?= the sign-off runs in $(PORT_BUDGETS_BUILD)
 PORT_BUDGETS_OUT := $(RECORDS_OUT)/port_budgets
 port_budget_session = cd $(ROOT) && set -o pipefail && BUDGET_CORNER=$(1) BUDGET_ENGINES="$(SCRIPT_ENGINES)" \
     BUDGET_TOP_RUN=$(2)/signoff/canberra_fec_full BUDGET_ENGINE_RUN=$(2)/signoff/fec_engine_full \
-    BUDGET_SDC=constraints/canberra_fec.func.sdc BUDGET_TABLE=$(3)/$(1).tsv \
+    BUDGET_SDC=$(call level_sdc_rel,canberra_fec,func) BUDGET_TABLE=$(3)/$(1).tsv \
     timeout $(SIGNOFF_TIMEOUT) $(PORT_BUDGETS_TIMER) $(RECORDS)/port_budgets.tcl 2>&1 \
     | tee $(3)/$(1).log | grep --line-buffered -e '^budget:' -e 'Error' -e 'ERROR'
 port-budgets-SS port-budgets-FF: port-budgets-%:
@@ -122,9 +122,9 @@ port-budgets-selftest:
 # Measure the engine's power on the top's workload, with the top's bench and RTL around the
 # engine's final netlist at u_engine0, and print the run's figures
 .PHONY: power-top-workload power-top-workload-selftest
-POWER_TOP_WORKLOAD_OUT := build/signoff/fec_engine_topload
+POWER_TOP_WORKLOAD_OUT := $(BUILD_REL)/signoff/fec_engine_topload
 power-top-workload:
-	cd $(ROOT) && signoff run signoff/fec_engine_topload.toml --only power --out $(POWER_TOP_WORKLOAD_OUT)
+	cd $(ROOT) && signoff run signoff/fec_engine_topload.toml $(SIGNOFF_VARS) --only power --out $(POWER_TOP_WORKLOAD_OUT)
 	cd $(ROOT) && python3 $(RECORDS)/power_figures.py --report $(POWER_TOP_WORKLOAD_OUT)/report.json
 
 # Print a sample report, and fail on a report without a figure and on other broken ones
@@ -152,7 +152,7 @@ path_classes_view = $(PATH_CLASSES_BUILD)/fec_engine/views/fec_engine_SS.lib
 path_class_session = cd $(ROOT) && set -o pipefail && rm -f $(8)/$(1).rpt && \
     SIGNOFF_ROLE=slow SIGNOFF_MODE=func SIGNOFF_CORNER=SS PATHS_SESSION=$(1) PATHS_TOP=$(2) \
     PATHS_NETLISTS="$(3)" PATHS_PARASITICS="$(4)" PATHS_TIMING_SCRIPT="$(5)" PATHS_ENGINE_VIEW="$(6)" \
-    PATHS_ENGINES="$(7)" PATHS_SDC=constraints/$(2).func.sdc PATHS_REPORT=$(8)/$(1).rpt \
+    PATHS_ENGINES="$(7)" PATHS_SDC=$(call level_sdc_rel,$(2),func) PATHS_REPORT=$(8)/$(1).rpt \
     timeout $(SIGNOFF_TIMEOUT) $(PATH_CLASSES_TIMER) $(RECORDS)/path_classes.tcl 2>&1 \
     | tee $(8)/$(1).log | grep --line-buffered -e '^paths:' -e 'Error' -e 'ERROR'
 path-classes:

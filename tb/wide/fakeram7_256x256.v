@@ -1,0 +1,24 @@
+// fakeram7_256x256 behavioural model, written for the wide-bank derivative in the form of the
+// other macro models of the benches
+
+module fakeram7_256x256 (
+    output reg [255:0] rd_out,
+    input      [7:0] addr_in,
+    input                we_in,
+    input      [255:0] wd_in,
+    input                clk,
+    input                ce_in
+);
+
+    reg [255:0] memory [0:255];
+
+    // read old data, write whole word
+    always @(posedge clk) begin
+        if (ce_in) begin
+            rd_out <= memory[addr_in];
+            if (we_in)
+                memory[addr_in] <= wd_in;
+        end
+    end
+
+endmodule
