@@ -3,31 +3,41 @@
 
 set macro_masters {fakeram7_256x256 fakeram_256x128 fakeram7_64x256 fakeregfile_64x64}
 
+# Cut the rows one more row short of the SRAMs' feet and heads than the halo. With the rows cut
+# at the halo, the rail on the halo's edge under the 54 um of FIFO and bank 0 had no via up, since
+# the SRAM grid ends the straps there.
+set row_halo_y [expr {5 * 0.27}]
+
 # Columns from west to east. Each bank is one 256x256 whose 512 data pins face the lane column
 # on one 74 um edge: bank 0 mirrored with its pins east, bank 1 as drawn with its pins west, so
 # that both banks meet the 32 lanes, their rotator and their APP update in one column between
-# them. The FIFO register files keep the west column with their logic, and the minima and the
-# message signs keep the control column east of bank 1, as in the base.
+# them. The minima and the message signs keep the control column east of bank 1, as in the base.
+# The FIFO register files keep the west edge, with a column only as wide as their pins' cells:
+# at the base's weight it held 38 um2 of cells in 1,080 um2, while the lane column overflowed
+# into the strips under bank 1 and the control column under the minima SRAM, where global
+# routing was short of tracks.
 set columns {
-    {logic fifo_lanes 1.0}
+    {logic fifo_lanes 0.35}
     {macro R0 fakeregfile_64x64 {u_fifo0 u_fifo1 u_fifo2}}
     {macro MY fakeram7_256x256 {u_app0}}
-    {logic lanes 3.0}
+    {logic lanes 3.4}
     {macro R0 fakeram7_256x256 {u_app1}}
     {macro MY fakeram7_64x256 {u_minima}}
-    {logic control 1.2}
+    {logic control 1.45}
     {macro R0 fakeram_256x128 {u_sign}}
 }
 
-# Spare groups: two up the middle of the FIFO and control columns, four in the lane column, which
-# is twice as wide as each of the base's two, one below and one above the minima SRAM, and five
-# along each of the north and south strips. Set from the columns of the derivative's floorplan
-# (fifo_lanes 2.2 to 15.1 um, lanes 58.8 to 97.1 um, control 165.8 to 181.1 um, the minima SRAM
-# at x 132.5 to 165.8 um, y 39.9 to 86.7 um, the banks at y 21.4 to 105.4 um); derive them again
-# if the columns move.
+# Spare groups: two in the control column, four in the lane column,
+# which is twice as wide as each of the base's two, one below and one above the minima SRAM, and
+# six along each of the north and south strips, whose west ends stand in for the FIFO column,
+# too narrow for a group beside the FIFO's hold strip. Set from the columns of the derivative's
+# floorplan (fifo_lanes 2.2 to 6.7 um, lanes 50.5 to 94.6 um, control 163.3 to 182.1 um, the
+# minima SRAM at x 130.0 to 163.3 um and y 40.2 to 87.0 um, the banks at y 21.6 to 105.6 um);
+# derive them again if the columns move.
 set spare_points {
-    {8.6 42.0} {8.6 85.0} {69.0 42.0} {69.0 85.0} {87.0 42.0} {87.0 85.0} {173.4 42.0} {173.4 85.0}
-    {149.1 30.0} {149.1 96.0}
-    {20.0 115.0} {60.0 115.0} {100.0 115.0} {140.0 115.0} {180.0 115.0}
-    {20.0 12.0} {60.0 12.0} {100.0 12.0} {140.0 12.0} {180.0 12.0}
+    {62.0 42.0} {62.0 85.0} {83.0 42.0} {83.0 85.0} {172.7 42.0} {172.7 85.0}
+    {146.7 30.0} {146.7 96.0}
+    {10.0 115.0} {35.0 115.0} {60.0 115.0} {100.0 115.0} {140.0 115.0} {180.0 115.0}
+    {10.0 12.0} {35.0 12.0} {60.0 12.0} {100.0 12.0} {140.0 12.0} {180.0 12.0}
 }
+

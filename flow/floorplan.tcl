@@ -65,8 +65,11 @@ foreach pass {trial final} {
     source [file dirname [info script]]/$level.macros.tcl
 
     # cut rows and place taps
+    if {![info exists row_halo_y]} {
+        set row_halo_y $edge_halo
+    }
     tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-        -halo_width_x $edge_halo -halo_width_y $edge_halo
+        -halo_width_x $edge_halo -halo_width_y $row_halo_y
     set taps [lsearch -all -inline -exact [lmap inst [$block getInsts] {[$inst getMaster] getName}] $tap_master]
     set tap_area [expr {[llength $taps] * double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
     puts [format "%s taps %d, %.1f um2" $pass [llength $taps] $tap_area]
