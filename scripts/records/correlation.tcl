@@ -56,34 +56,56 @@ puts "correlation: $reported endpoints at $corner by $method into $::env(CORRELA
 
 # Time sign-off's worst port paths by the present method only
 if {$method eq "extraction_first"} {
-    # Count the port paths the design has, up to the number asked
     set handle [open $::env(CORRELATION_PORTS)]
-    set paths [lassign [split [string trim [read $handle]] \n] header]
+    set lines [lassign [split [string trim [read $handle]] \n] header]
     close $handle
     if {![regexp {^count\t(\d+)$} $header -> count]} {
         error "$::env(CORRELATION_PORTS) begins without a count"
     }
+
+    # Count the port paths of each clock the design has, up to the number asked
     set ports_file $::env(CORRELATION_PORTS_OUT)
-    set inputs 0
-    foreach end [sta::find_timing_paths -path_delay $side -from [all_inputs -no_clocks] -group_path_count 1000] {
-        if {![[$end pin] is_top_level_port]} {
-            incr inputs
+    set out [open $ports_file w]
+    set paths {}
+    foreach line $lines {
+        set fields [split $line \t]
+        switch -- [lindex $fields 0] {
+            ports {
+                lassign [lrange $fields 1 end] group clock names
+                set ports [get_ports -quiet [lmap name [split $names " "] {string map {[ \\[ ] \\]} $name}]]
+                if {[llength $ports] == 0} {
+                    error "no $group port of $clock found in the design"
+                }
+                if {$group eq "input"} {
+                    set found 0
+                    foreach end [sta::find_timing_paths -path_delay $side -from $ports -group_path_count 1000] {
+                        if {![[$end pin] is_top_level_port]} {
+                            incr found
+                        }
+                    }
+                } else {
+                    set found [llength [sta::find_timing_paths -path_delay $side -to $ports -group_path_count 1000]]
+                }
+                puts $out "design\t$group\t$clock\t[expr {min($found, $count)}]"
+            }
+            path {
+                lappend paths [lrange $fields 1 end]
+            }
+            default {
+                error "$::env(CORRELATION_PORTS): unparsed line: $line"
+            }
         }
     }
-    set outputs [llength [sta::find_timing_paths -path_delay $side -to [all_outputs] -group_path_count 1000]]
-    set out [open $ports_file w]
-    puts $out "design input [expr {min($inputs, $count)}]"
-    puts $out "design output [expr {min($outputs, $count)}]"
     close $out
 
     # Report each port path from its start point to its end point
     set reported 0
     foreach path $paths {
-        lassign [split $path \t] group start end
+        lassign $path group clock start end
         set from [find_point $start]
         set to [find_point $end]
         set out [open $ports_file a]
-        puts $out "path\t$group\t$start\t$end"
+        puts $out "path\t$group\t$clock\t$start\t$end"
         close $out
         # Sign-off names a register's output pin as the start, which -from does not take, so the
         # path is asked through it.

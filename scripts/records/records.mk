@@ -77,6 +77,9 @@ flow-correlation-selftest:
 	@cd $(ROOT) && if python3 $(RECORDS)/correlation.py --mode verdict $(correlation_probe)/over.verdict; then \
 	    echo "flow-correlation-selftest: the port path over the limit passed"; exit 1; \
 	else echo "flow-correlation-selftest: the port path over the limit stopped the run as expected"; fi
+	@cd $(ROOT) && if python3 $(RECORDS)/correlation.py --mode verdict $(correlation_probe)/missing.verdict; then \
+	    echo "flow-correlation-selftest: a clock without port paths passed"; exit 1; \
+	else echo "flow-correlation-selftest: a clock without port paths stopped the run as expected"; fi
 
 # Measure the engine ports' hold budgets flat at SS and FF, from the sign-off runs of both levels
 # (their netlists, parasitics and cell libraries) and the top's functional constraints, and
@@ -174,3 +177,64 @@ path-classes-selftest:
 	    if [ $$status -eq 2 ]; then echo "self-test path classes on the empty build: exit 2 as expected"; \
 	    else echo "self-test path classes on the empty build: exit $$status, expected 2"; exit 1; fi
 	@echo "path-classes-selftest: every self-test ran as expected"
+
+# Time the core reset synchronizer's registers that gate llr_ready and dec_valid, flat at SS for
+# setup and at FF for hold, from the sign-off runs of both levels and the top's functional
+# constraints, and place them on the top's final DEF
+.PHONY: reset-sync-report reset-sync-report-SS reset-sync-report-FF reset-sync-report-selftest
+RESET_SYNC_TIMER ?= sta -no_init -no_splash -threads 4 -exit
+RESET_SYNC_BUILD ?= $(BUILD)
+RESET_SYNC_SOURCE ?= the sign-off runs in $(RESET_SYNC_BUILD)
+RESET_SYNC_OUT ?= $(RECORDS_OUT)/reset_sync
+RESET_SYNC_REGISTERS ?= u_core_reset.distribution u_core_reset.stage2
+RESET_SYNC_PORTS ?= llr_ready dec_valid
+RESET_SYNC_LEFS := $(foreach threshold,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(threshold)_1x_220121a.lef)
+reset_sync_def = $(1)/canberra_fec/final/6_final.def
+# $(call reset_sync_session,CORNER,BUILD,OUT,REGISTERS,SDC)
+reset_sync_session = cd $(ROOT) && set -o pipefail && RESET_SYNC_CORNER=$(1) RESET_SYNC_ENGINES="$(SCRIPT_ENGINES)" \
+    RESET_SYNC_TOP_RUN=$(2)/signoff/canberra_fec_full RESET_SYNC_ENGINE_RUN=$(2)/signoff/fec_engine_full \
+    RESET_SYNC_SDC=$(5) RESET_SYNC_REGISTERS="$(4)" RESET_SYNC_PORTS="$(RESET_SYNC_PORTS)" \
+    RESET_SYNC_TABLE=$(3)/$(1).tsv timeout $(SIGNOFF_TIMEOUT) $(RESET_SYNC_TIMER) $(RECORDS)/reset_sync.tcl 2>&1 \
+    | tee $(3)/$(1).log | grep --line-buffered -e '^reset sync:' -e 'Error' -e 'ERROR'
+# $(call reset_sync_merge,OUT,DEF)
+reset_sync_merge = cd $(ROOT) && python3 $(RECORDS)/reset_sync.py --ss $(1)/SS.tsv --ff $(1)/FF.tsv --def $(2) \
+    $(foreach lef,$(RESET_SYNC_LEFS),--lef $(lef)) --registers "$(RESET_SYNC_REGISTERS)" --ports "$(RESET_SYNC_PORTS)" \
+    --source "$(RESET_SYNC_SOURCE)" --out $(1)
+reset-sync-report-SS reset-sync-report-FF: reset-sync-report-%:
+	@mkdir -p $(RESET_SYNC_OUT)
+	@rm -f $(RESET_SYNC_OUT)/$*.tsv
+	$(call reset_sync_session,$*,$(RESET_SYNC_BUILD),$(RESET_SYNC_OUT),$(RESET_SYNC_REGISTERS),$(call level_sdc_rel,canberra_fec,func))
+reset-sync-report: reset-sync-report-SS reset-sync-report-FF
+	@rm -f $(RESET_SYNC_OUT)/reset_sync.tsv $(RESET_SYNC_OUT)/reset_sync.rst
+	$(call reset_sync_merge,$(RESET_SYNC_OUT),$(call reset_sync_def,$(RESET_SYNC_BUILD)))
+
+# Tabulate a probe and fail on each broken copy of it. Then, on the build's own data, expect a
+# session to stop on a build without sign-off runs, on a wrong register name, on a register that
+# reaches no port, and on constraints that leave llr_ready untimed, and the table to stop on a
+# copy of the top's DEF without the first register.
+reset_sync_probe = $(RESET_SYNC_OUT)_selftest
+reset_sync_expect_stop = status=$$?; if [ $$status -eq 2 ]; then echo "self-test reset sync, $(1): exit 2 as expected"; \
+    else echo "self-test reset sync, $(1): exit $$status, expected 2"; exit 1; fi
+reset-sync-report-selftest: reset-sync-report
+	cd $(ROOT) && python3 $(RECORDS)/reset_sync.py --self-test
+	@rm -rf $(reset_sync_probe) && mkdir -p $(reset_sync_probe)/empty $(reset_sync_probe)/sessions
+	@( $(call reset_sync_session,SS,$(reset_sync_probe)/empty,$(reset_sync_probe)/sessions,$(RESET_SYNC_REGISTERS),$(call level_sdc_rel,canberra_fec,func)) ); \
+	    $(call reset_sync_expect_stop,build without sign-off runs)
+	@( $(call reset_sync_session,SS,$(RESET_SYNC_BUILD),$(reset_sync_probe)/sessions,u_core_reset.distribution u_core_reset.final_stage,$(call level_sdc_rel,canberra_fec,func)) ); \
+	    $(call reset_sync_expect_stop,wrong register name)
+	@( $(call reset_sync_session,SS,$(RESET_SYNC_BUILD),$(reset_sync_probe)/sessions,u_core_reset.stage1,$(call level_sdc_rel,canberra_fec,func)) ); \
+	    $(call reset_sync_expect_stop,register that reaches no port)
+	@printf 'source %s\nset_false_path -to [get_ports llr_ready]\n' $(ROOT)/$(call level_sdc_rel,canberra_fec,func) \
+	    > $(reset_sync_probe)/untimed.sdc
+	@( $(call reset_sync_session,SS,$(RESET_SYNC_BUILD),$(reset_sync_probe)/sessions,$(RESET_SYNC_REGISTERS),$(reset_sync_probe)/untimed.sdc) ); \
+	    $(call reset_sync_expect_stop,llr_ready untimed)
+	@instance=$$(awk -F '\t' '$$3 == "$(firstword $(RESET_SYNC_REGISTERS))" { print $$4; exit }' $(RESET_SYNC_OUT)/SS.tsv); \
+	    grep -v -F -e "- $$instance " $(call reset_sync_def,$(RESET_SYNC_BUILD)) > $(reset_sync_probe)/removed.def; \
+	    removed=$$(( $$(wc -l < $(call reset_sync_def,$(RESET_SYNC_BUILD))) - $$(wc -l < $(reset_sync_probe)/removed.def) )); \
+	    if [ -z "$$instance" ] || [ $$removed -ne 1 ]; then echo "self-test reset sync: removed $$removed lines for '$$instance'"; exit 1; fi; \
+	    echo "self-test reset sync: copied the top's DEF without $$instance"
+	@cp $(RESET_SYNC_OUT)/SS.tsv $(RESET_SYNC_OUT)/FF.tsv $(reset_sync_probe)/
+	@( $(call reset_sync_merge,$(reset_sync_probe),$(reset_sync_probe)/removed.def) ); \
+	    $(call reset_sync_expect_stop,DEF without the register)
+	@rm -f $(reset_sync_probe)/removed.def
+	@echo "reset-sync-report-selftest: the report passed on the build and every self-test ran as expected"
