@@ -12,8 +12,9 @@ correlation_runs := $(foreach level,$(LAYOUT_LEVELS),$(foreach corner,$(CORRELAT
 # Time the flow's final database at sign-off's 20 worst endpoints of each level and corner, once
 # as release 1.2's flow did (the router's extraction, read after the constraints) and once as the
 # flow does now (extraction by extract.tcl, read before them), and tabulate both against sign-off.
-# Sign-off's 10 worst input-port and 10 worst output-port paths are timed by the present method
-# alone, and the run fails when any of them is more than 5 ps from sign-off at either corner.
+# Sign-off's 10 worst input-port and 10 worst output-port paths of each clock are timed by the
+# present method alone. The run fails when any of them is more than 5 ps from sign-off at either
+# corner, and when sign-off reports no path of a clock's delayed ports.
 CORRELATION_PORT_COUNT := 10
 CORRELATION_PORT_LIMIT := 5
 flow-correlation: $(foreach run,$(correlation_runs),$(CORRELATION_OUT)/$(run).rst)
