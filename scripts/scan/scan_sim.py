@@ -284,8 +284,9 @@ def run_level(level, build, simulator, timeout, work, netlist_override=None, eng
     write_bench(bench, level, ports, expected, cycles, settings)
     flavours = os.path.join(work, "flavour_cells.v")
     write_flavour_cells(flavours)
-    macros = sorted(os.path.join(ROOT, "tb", "macros", name) for name in os.listdir(os.path.join(ROOT, "tb", "macros"))
-                    if name.endswith(".v"))
+    # the benches' macro models, with the derivative's 256x256
+    macros = sorted(os.path.join(ROOT, "tb", folder, name) for folder in ("macros", "wide")
+                    for name in os.listdir(os.path.join(ROOT, "tb", folder)) if name.endswith(".v"))
     for name in CELL_FILES:
         if not os.path.isfile(os.path.join(CELL_DIR, name)):
             raise CheckError("missing cell model " + os.path.join(CELL_DIR, name))

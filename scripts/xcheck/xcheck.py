@@ -49,8 +49,9 @@ def run(level, build, simulator, timeout, work, plusargs, cut=None):
             raise CheckError("missing cell model " + os.path.join(scan_sim.CELL_DIR, name))
     flavours = os.path.join(work, "flavour_cells.v")
     scan_sim.write_flavour_cells(flavours)
-    macro_dir = os.path.join(ROOT, "tb", "macros")
-    macros = sorted(os.path.join(macro_dir, name) for name in os.listdir(macro_dir) if name.endswith(".v"))
+    # the benches' macro models, with the derivative's 256x256
+    macros = sorted(os.path.join(ROOT, "tb", folder, name) for folder in ("macros", "wide")
+                    for name in os.listdir(os.path.join(ROOT, "tb", folder)) if name.endswith(".v"))
     bench = os.path.join(HERE, settings["bench"] + ".sv")
     file_list = os.path.join(work, "files.f")
     with open(file_list, "w") as listing:
