@@ -2,7 +2,7 @@
 
 .PHONY: check-floorplan-fec_engine check-floorplan-canberra_fec check-floorplan-selftest
 check-floorplan-fec_engine check-floorplan-canberra_fec: check-floorplan-%: $(BUILD)/%/place/3_place.def
-	cd $(ROOT) && python3 scripts/check_floorplan.py --level $* --build $(BUILD)
+	cd $(ROOT) && python3 scripts/check_floorplan.py --level $* --build $(BUILD) $(if $(VARIANT),--variant $(VARIANT))
 
 check-floorplan-selftest: $(BUILD)/fec_engine/place/3_place.def
 	cd $(ROOT) && python3 scripts/check_floorplan.py --self-test --build $(BUILD)

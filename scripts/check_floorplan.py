@@ -205,13 +205,20 @@ def pin_edge(component, master):
     return edge
 
 
-def read_settings(level):
+# What a design variant changes in the targets: the derivative's engine holds one 256x256 per
+# bank in place of two 256x128.
+VARIANT_TARGETS = {"wide": {"fec_engine": {"macro_count": 7}}}
+
+
+def read_settings(level, variant=None):
     settings = {}
-    with open(os.path.join(ROOT, "flow", level + ".tcl")) as handle:
-        for line in handle:
-            match = re.match(r"^set\s+(\w+)\s+(\S+)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+    names = [level + ".tcl"] + ([level + "-" + variant + ".tcl"] if variant else [])
+    for name in names:
+        with open(os.path.join(ROOT, "flow", name)) as handle:
+            for line in handle:
+                match = re.match(r"^set\s+(\w+)\s+(\S+)\s*$", line)
+                if match:
+                    settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -624,6 +631,7 @@ def main():
     parser.add_argument("--level", choices=sorted(TARGETS))
     parser.add_argument("--build", default=os.path.join(ROOT, "build"))
     parser.add_argument("--def", dest="placed", help="placed DEF to check in place of the build's")
+    parser.add_argument("--variant", choices=sorted(VARIANT_TARGETS), help="a design variant's targets")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
     try:
@@ -637,7 +645,10 @@ def main():
             if not os.path.exists(path):
                 raise Failed("missing %s" % path)
         masters = load_masters(args.level, args.build)
-        report = check_level(args.level, floorplan_def, placed_def, masters, read_settings(args.level))
+        if args.variant:
+            TARGETS[args.level].update(VARIANT_TARGETS[args.variant].get(args.level, {}))
+        report = check_level(args.level, floorplan_def, placed_def, masters,
+                             read_settings(args.level, args.variant))
         return 1 if report.misses else 0
     except Failed as error:
         print("check failed to run: %s" % error)
