@@ -185,12 +185,13 @@ $(HANDOFF)/scan_chains.rst: $(BUILD)/canberra_fec/cts/scan_chains.txt $(BUILD)/f
 $(HANDOFF)/pin_order.rst: $(call final_of,canberra_fec).def $(HANDOFF_SCRIPTS)/pin_order.py
 	@mkdir -p $(@D)
 	cd $(ROOT) && python3 scripts/handoff/pin_order.py --def $< --top canberra_fec --out $@
+PIN_ORDER_DOC := doc/pin_order$(VARIANT_SUFFIX).rst
 handoff-pin-order: $(HANDOFF)/pin_order.rst
-	@if cmp -s $< $(ROOT)/doc/pin_order.rst; then echo "doc/pin_order.rst matches the final DEF"; \
-	else echo "doc/pin_order.rst differs from the final DEF: run make pin-order and commit it"; exit 1; fi
+	@if cmp -s $< $(ROOT)/$(PIN_ORDER_DOC); then echo "$(PIN_ORDER_DOC) matches the final DEF"; \
+	else echo "$(PIN_ORDER_DOC) differs from the final DEF: run make pin-order and commit it"; exit 1; fi
 pin-order: $(HANDOFF)/pin_order.rst
-	cp $< $(ROOT)/doc/pin_order.rst
-	@echo "wrote doc/pin_order.rst"
+	cp $< $(ROOT)/$(PIN_ORDER_DOC)
+	@echo "wrote $(PIN_ORDER_DOC)"
 
 # Run each script on inputs with a known flaw and expect it to fail. The view read-back takes the
 # top's abstract with one pin renamed.

@@ -89,7 +89,7 @@ $(BUILD)/%/floorplan/2_spares.odb: $(BUILD)/%/floorplan/2_spares.sha256
 
 # global placement with scan stitching and design repair
 $(BUILD)/%/place/3_1_global.sha256: $(BUILD)/%/floorplan/2_spares.odb FORCE
-	$(call content_stamp,$@,$(call layout_common,$*) $(FLOW)/global_place.tcl $(FLOW)/spare_groups.tcl $(FLOW)/stages.tcl $(FLOW)/scan_stitch.tcl $(FLOW)/scan_procs.tcl \
+	$(call content_stamp,$@,$(call layout_common,$*) $(FLOW)/global_place.tcl $(FLOW)/reset_place.tcl $(FLOW)/spare_groups.tcl $(FLOW)/stages.tcl $(FLOW)/scan_stitch.tcl $(FLOW)/scan_procs.tcl \
 	    $(call layout_sdc,$*) $< $(call layout_blocks,$*),$(LAYOUT_VERSION))
 $(BUILD)/%/place/3_1_global.odb: $(BUILD)/%/place/3_1_global.sha256
 	$(call run_layout,$*,global_place)
