@@ -990,6 +990,132 @@ top's own cells in the vertical channel. With the earlier grid the same
 trace gave 19.0 mV in the engine's M6 pins alone, because the nearest M7
 straps stood 5.3 um from the pins' centres.
 
+Wide-bank derivative
+--------------------
+
+The derivative serves a chip whose memory set offers a 256-word by 256-bit
+SRAM, ``fakeram7_256x256`` (33.25 x 84.0 um, no write mask, the timing model
+of the 256x128). A bank word of the engine is 256 bits, so each APP bank is
+one macro instead of two 256x128 side by side. Function, ports, clocks,
+modes, the long-life set-up, the 909 ps grade and every target stay those of
+the base. The base stays as released, and the derivative is built, signed
+off and released beside it.
+
+============================  =====================  =====================
+Figure                        Base                   Derivative
+============================  =====================  =====================
+APP macros per engine         4 of 256x128           2 of 256x256
+Macros per engine             9                      7
+Macros in the block           41                     33
+Bank macro data pins          256 on 75.8 um,        512 on 76.4 um,
+                              3.5 a micron           6.9 a micron
+============================  =====================  =====================
+
+The derivative differs from the base only in its bank memory. Its file set
+takes ``rtl/wide/fec_engine_app.v``, the base's APP memory with the bank
+block replaced, and the 256x256 wrapper ``rtl/wide/fec_sram_256x256.v``,
+which clocks the macro through a gate opened by its enable as the base's
+wrappers do. ``make wide-check`` fails when the derivative's design files
+stop following the base's or when its APP memory differs from the base's
+outside the bank block. You build it with ``make VARIANT=wide``, in
+``build/wide``, from the constraints ``constraints/*-wide.*`` and the
+settings ``flow/fec_engine-wide.tcl`` and ``flow/canberra_fec-wide.tcl``,
+which the flow reads after each level's own. Sign-off judges it by the same
+configurations and locked limits, under the names ``fec_engine-wide`` and
+``canberra_fec-wide``.
+
+Engine floorplan
+~~~~~~~~~~~~~~~~
+
+Each bank now delivers and takes a whole word on one 74 um pin edge, at
+twice the base's pin density. The data flow sets the columns. Both banks
+feed the 32 lanes, the rotator and the APP update, which write both banks
+from one shared write word, so the two banks face one lane column from
+either side: bank 0 mirrored with its pins east, bank 1 as drawn with its
+pins west. The minima SRAM and the message signs keep the control column
+east of bank 1, as in the base. The three FIFO register files stack at the
+west edge, with their pins facing a column as narrow as the floorplan check
+allows, 4 um beyond the halo.
+
+In front of a bank's pin edge the horizontal tracks are these, per micron
+of edge.
+
+==========  ==========  ==================================================
+Layer       Tracks      Use in front of the 256x256
+==========  ==========  ==================================================
+M2          25.9        cell pins and rails of the rows beside the halo
+M4          20.8        6.9 taken by the pins' own wires, 13.9 free
+M6          15.6        about 13.4 beside the supply straps (one pair of
+                        0.288 um straps every 5.4 um)
+==========  ==========  ==================================================
+
+A pin's wire leaves on its own M4 track, one in three, and turns onto M3
+(27.8 tracks a micron) or M5 (20.8, less the 0.12 um strap pairs every
+5.4 um) within the column. The lane column takes 2 x 512 data nets and the
+two banks' address, enable and clock on 76 um of height from both sides. At
+43.3 um wide it holds about 1,200 M3 and 840 M5 tracks across, against 1,024
+nets that must spread vertically from the edges. Every macro keeps a halo
+of four rows (1.08 um), and the rows stop five rows (1.35 um) short of each
+macro's foot and head, since with the rows cut at the halo a rail on its
+edge under bank 0 and the FIFO had no via up. A soft hold-buffer strip of
+1.15 um stands in front of each bank's pin edge.
+
+====================  =========  =========  ======================================
+Column (west to       Weight     Width      Content
+east)
+====================  =========  =========  ======================================
+FIFO logic            0.45       5.7 um     the FIFO pins' cells
+FIFO register files   macro      8.4 um     three 64x64, pins west
+Bank 0                macro      33.3 um    256x256, pins east
+Lanes                 3.4        43.3 um    lanes, rotator, APP update, banks'
+                                            capture and write registers
+Bank 1                macro      33.3 um    256x256, pins west
+Minima                macro      33.3 um    64x256, pins east
+Control               1.45       18.5 um    schedule, minima and sign logic
+Message signs         macro      16.7 um    256x128, pins west
+====================  =========  =========  ======================================
+
+The weights differ from the base's 1.0, 1.5 and 1.5, and 1.2. A first
+placement at the base's weights left the FIFO column with 38 um2 of cells
+in 1,080 um2, while the lane logic spilled into the strips under bank 1 and
+the control logic under the minima SRAM, where global routing was short of
+tracks at the macros' corners. The outline follows from 54% utilization at
+1.6:1, 201.0 x 127.2 um against the base's 201.3 x 127.4 um, under the
+26,000 um2 goal. The pins keep the base's sides and places, facing the top's
+channels.
+
+The engine has seven macro clock pins instead of nine. The flow reads the
+engine's clock window from its own timing report, and the top's hub taps
+follow from that window, so no figure of the base's window is set in the
+derivative's scripts. Its insertion split (``constraints/insertion_split-wide.txt``)
+is derived from the derivative's measured trees as given in the release
+record.
+
+Spare groups keep the base's mix and count. Two stand in the control
+column, four in the lane column, one below and one above the minima SRAM,
+and six along each strip, whose west ends stand in for the FIFO column, too
+narrow for a group beside the FIFO's hold strip. The points are set by hand
+from the derivative's columns, since they must avoid the macros, their
+halos and the hold strips. ``make spare-reach`` judges them.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top keeps the base's plan with the derivative's engine. The scripts
+derive from the engine's outline the engines' places in the array, the
+channel positions, the bands around the array and the outline at 52%
+utilization and 1.6:1, and the hub's taps from the engine's clock window.
+These are set by hand: the channel width of 10.8 um (the 12 um limit less a
+margin for the trunk and the monitor loop), the bands' shares of the space
+around the array (0.55 west and south), the pin places, the spare points and
+the M8 strap offset. The derivative's engine is 0.32 um narrower and 0.27 um
+lower than the base's, so the engines and channels move by less than 0.5 um
+against these settings, and the hand-set figures are kept. The reset
+synchronizer stays with the placer, as in the base. ``make
+check-floorplan-canberra_fec``, ``make spare-reach`` and sign-off's grid and
+IR checks judge the result.
+
+
 Verification
 ------------
 

@@ -41,3 +41,15 @@ set spare_points {
     {10.0 12.0} {35.0 12.0} {60.0 12.0} {100.0 12.0} {140.0 12.0} {180.0 12.0}
 }
 
+
+# clock tree
+# Repeat the tree's wires every 100 um, as at the top. At the base's 200 um the root of the
+# select gate's tree drove its four branch buffers across 100 um of the lane column and the
+# strip under bank 1, and the farthest branch's input edge took 61.6 ps at SS against 60.
+set clock_buffer_distance 100
+
+# routing
+# Mend slew and load once more after the setup repair on the global routes: it remapped a gate
+# to an AND5x1 that drove five loads 40 um away at 112 ps at SS, and no later stage mends data
+# slew.
+set limits_after_setup_repair 1

@@ -14,19 +14,27 @@ early_path = $(patsubst $(ROOT)/%,%,$(abspath $(1)))
 
 .PHONY: early-fec_engine early-synth-fec_engine early-canberra_fec
 early-fec_engine: $(ENGINE_PLACED_DEF)
-	cd $(ROOT) && signoff run signoff/fec_engine.toml --early $(call early_path,$<)
+	cd $(ROOT) && signoff run signoff/fec_engine.toml $(SIGNOFF_VARS) --early $(call early_path,$<)
 
 early-synth-fec_engine: $(BUILD)/fec_engine/synth/synth.v
-	cd $(ROOT) && signoff run signoff/fec_engine.toml --early $(call early_path,$<)
+	cd $(ROOT) && signoff run signoff/fec_engine.toml $(SIGNOFF_VARS) --early $(call early_path,$<)
 
 early-canberra_fec: $(BUILD)/canberra_fec/synth/synth.v views-fec_engine
-	cd $(ROOT) && signoff run signoff/canberra_fec.toml --early $(call early_path,$<)
+	cd $(ROOT) && signoff run signoff/canberra_fec.toml $(SIGNOFF_VARS) --early $(call early_path,$<)
 
 # Add the flow's checks of both levels to CI
-.PHONY: ci-flow
+.PHONY: ci-flow ci-flow-wide
 ci-flow: synth-fec_engine equivalence-fec_engine early-fec_engine synth-canberra_fec equivalence-canberra_fec \
     early-canberra_fec floorplan-fec_engine place-fec_engine check-floorplan-fec_engine check-floorplan-selftest \
     scan-sim-fec_engine
+
+# The derivative's engine through placement, the project's bench runs on its RTL, and the function
+# checks of both its levels
+ci-flow-wide:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory VARIANT=wide synth-fec_engine equivalence-fec_engine \
+	    early-fec_engine floorplan-fec_engine place-fec_engine check-floorplan-fec_engine \
+	    bench engine-bench engine-main-bench top-main-bench top-main-bench-inject-met grade-misses \
+	    alarm-race-check norm-loop-check signoff-ci
 
 # Scale the final layout pictures of both levels into doc/images for the documents
 .PHONY: doc-pictures

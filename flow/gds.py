@@ -7,6 +7,39 @@ import sys
 import klayout.db as db
 
 
+def shapes_of(layout, cell):
+    """The cell's own shapes by layer, in a form that compares across layouts."""
+    found = {}
+    for index in layout.layer_indexes():
+        texts = sorted(str(shape) for shape in cell.shapes(index).each())
+        if texts:
+            info = layout.get_info(index)
+            found[(info.layer, info.datatype)] = texts
+    return found
+
+
+def rename_clashes(layout, block):
+    """Rename each cell of a block whose name the layout already gives a different drawing.
+
+    The block's vias are drawn by its own run, and the top's run may draw a via of the same name
+    with other enclosures. Cells that the layout holds only as placeholders, and cells drawn
+    alike, keep their names.
+    """
+    prefix = block.top_cell().name
+    renamed = 0
+    for cell in list(block.each_cell()):
+        if not layout.has_cell(cell.name) or cell.cell_index() == block.top_cell().cell_index():
+            continue
+        ours = layout.cell(cell.name)
+        if ours.is_ghost_cell() or ours.is_empty() or ours.child_cells() or cell.child_cells():
+            continue
+        if shapes_of(layout, ours) != shapes_of(block, cell):
+            print(f"gds: {cell.name} of block {prefix} differs from the top's, renamed {prefix}_{cell.name}")
+            cell.name = f"{prefix}_{cell.name}"
+            renamed += 1
+    return renamed
+
+
 def main():
     parser = argparse.ArgumentParser(description="Stream a routed DEF to GDS with the layouts of its cells.")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
@@ -38,10 +71,17 @@ def main():
         layout.read(path)
         print(f"gds: read {path}")
     for path in args.blocks:
+        block = db.Layout()
+        block.read(path)
+        renamed = rename_clashes(layout, block)
+        if renamed:
+            block_path = args.out + ".block.gds"
+            block.write(block_path)
+            path = block_path
         block_options = db.LoadLayoutOptions()
         block_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
         layout.read(path, block_options)
-        print(f"gds: read block {path}")
+        print(f"gds: read block {path}, {renamed} of its cells renamed")
 
     # every cell needs a layout, but those that may stand empty
     allowed = re.compile(args.empty) if args.empty else None

@@ -6,6 +6,11 @@ read_mode_sdc func $::env(FLOW_SDC_FUNC)
 set_dont_use $dont_use
 run_hook repair
 
+# Fix the registers that the level places by hand
+if {[info exists reset_synchronizer_place]} {
+    source [file dirname [info script]]/reset_place.tcl
+}
+
 # place for the flop locations
 global_placement -density $place_density
 

@@ -24,6 +24,11 @@ report_stage "global route, before repair" $results/route/5_1_global.before.rpt
 global_route -start_incremental
 repair_limits
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+# Mend slew and load again where a level asks, since a gate that the setup repair remaps can
+# drive a long net.
+if {[info exists limits_after_setup_repair] && $limits_after_setup_repair} {
+    repair_limits
+}
 repair_timing -hold -hold_margin [dict get $hold_margin $corner]
 detailed_placement
 global_connect
