@@ -60,7 +60,7 @@ signoff-ci:
 # Everything that CI runs
 ci: docs-check period-check period-check-selftest power-top-workload-selftest model-check vectors-check bench top-main-bench top-main-bench-inject-met grade-misses alarm-race-check alarm-race-check-selftest norm-loop-check norm-loop-check-selftest engine-bench engine-main-bench regfile-gate-check \
     regfile-gate-check-selftest sram-gate-check sram-gate-check-selftest flow-correlation-selftest eco-probe-ci signoff-ci ci-flow \
-    wide-check wide-check-selftest ci-flow-wide
+    wide-check wide-check-selftest congestion-map-selftest ci-flow-wide
 	@echo "ci: all checks ran"
 
 # Build the views, reports and read-backs that chip integration takes, and fail at the end if

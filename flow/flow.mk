@@ -41,7 +41,7 @@ ci-flow-wide:
 doc_picture = $(BUILD)/$(1)/final/6_final.png
 doc-pictures: $(foreach level,$(LEVELS),$(call doc_picture,$(level)))
 	@$(foreach level,$(LEVELS),convert $(call doc_picture,$(level)) -resize 880x -strip -colors 64 \
-	    PNG8:$(ROOT)/doc/images/$(level)_final.png && echo "wrote doc/images/$(level)_final.png" &&) true
+	    PNG8:$(ROOT)/doc/images/$(level)$(VARIANT_SUFFIX)_final.png && echo "wrote doc/images/$(level)$(VARIANT_SUFFIX)_final.png" &&) true
 
 # Draw the top's clock nets alone, coloured by layer, into doc/images
 .PHONY: doc-clock-picture
@@ -50,8 +50,8 @@ doc-clock-picture: $(BUILD)/canberra_fec/final/6_final.def $(FLOW)/picture_clock
 	    PICTURE_RESOLUTION=0.25 PICTURE_LEFS="$(wildcard $(PLATFORM_LEF)/fake*.lef) $(ENGINE_VIEWS)/fec_engine.lef" \
 	    openroad -exit -no_init flow/picture_clock.tcl > $(BUILD)/canberra_fec/logs/picture_clock.log 2>&1
 	convert $(BUILD)/canberra_fec/final/6_final_clock.png -resize 880x -strip -colors 64 \
-	    PNG8:$(ROOT)/doc/images/canberra_fec_clock.png
-	@echo "wrote doc/images/canberra_fec_clock.png"
+	    PNG8:$(ROOT)/doc/images/canberra_fec$(VARIANT_SUFFIX)_clock.png
+	@echo "wrote doc/images/canberra_fec$(VARIANT_SUFFIX)_clock.png"
 
 # Repair probe of the engine
 include $(ROOT)/flow/repair_probe.mk

@@ -238,3 +238,16 @@ reset-sync-report-selftest: reset-sync-report
 	    $(call reset_sync_expect_stop,DEF without the register)
 	@rm -f $(reset_sync_probe)/removed.def
 	@echo "reset-sync-report-selftest: the report passed on the build and every self-test ran as expected"
+
+# Draw the engine's routing usage from its routed DEF, with the global route's overflowed edges
+# marked, into doc/images for the documents
+.PHONY: doc-congestion-map congestion-map-selftest
+CONGESTION_MAP := doc/images/fec_engine$(VARIANT_SUFFIX)_congestion.png
+doc-congestion-map: $(BUILD)/fec_engine/route/5_route.def
+	cd $(ROOT) && python3 $(RECORDS)/congestion_map.py --def $< \
+	    --congestion $(BUILD)/fec_engine/route/5_1_global.congestion.rpt --out $(BUILD)/records/fec_engine_congestion.png
+	convert $(BUILD)/records/fec_engine_congestion.png -resize 800x -strip PNG8:$(ROOT)/$(CONGESTION_MAP)
+	@echo "wrote $(CONGESTION_MAP)"
+
+congestion-map-selftest:
+	cd $(ROOT) && python3 $(RECORDS)/congestion_map.py --self-test
