@@ -1034,8 +1034,9 @@ from one shared write word, so the two banks face one lane column from
 either side: bank 0 mirrored with its pins east, bank 1 as drawn with its
 pins west. The minima SRAM and the message signs keep the control column
 east of bank 1, as in the base. The three FIFO register files stack at the
-west edge, with their pins facing a column as narrow as the floorplan check
-allows, 4 um beyond the halo.
+west edge, with their pins facing a column narrower than the base's, just
+wide enough to keep two pairs of the core grid's M5 straps clear of the
+FIFO's own grid.
 
 In front of a bank's pin edge the horizontal tracks are these, per micron
 of edge.
@@ -1053,7 +1054,7 @@ A pin's wire leaves on its own M4 track, one in three, and turns onto M3
 (27.8 tracks a micron) or M5 (20.8, less the 0.12 um strap pairs every
 5.4 um) within the column. The lane column takes 2 x 512 data nets and the
 two banks' address, enable and clock on 76 um of height from both sides. At
-43.3 um wide it holds about 1,200 M3 and 840 M5 tracks across, against 1,024
+41.4 um wide it holds about 1,150 M3 and 800 M5 tracks across, against 1,024
 nets that must spread vertically from the edges. Every macro keeps a halo
 of four rows (1.08 um), and the rows stop five rows (1.35 um) short of each
 macro's foot and head, since with the rows cut at the halo a rail on its
@@ -1064,10 +1065,10 @@ edge under bank 0 and the FIFO had no via up. A soft hold-buffer strip of
 Column (west to       Weight     Width      Content
 east)
 ====================  =========  =========  ======================================
-FIFO logic            0.45       5.7 um     the FIFO pins' cells
+FIFO logic            0.6        7.6 um     the FIFO pins' cells
 FIFO register files   macro      8.4 um     three 64x64, pins west
 Bank 0                macro      33.3 um    256x256, pins east
-Lanes                 3.4        43.3 um    lanes, rotator, APP update, banks'
+Lanes                 3.25       41.4 um    lanes, rotator, APP update, banks'
                                             capture and write registers
 Bank 1                macro      33.3 um    256x256, pins west
 Minima                macro      33.3 um    64x256, pins east
@@ -1079,7 +1080,9 @@ The weights differ from the base's 1.0, 1.5 and 1.5, and 1.2. A first
 placement at the base's weights left the FIFO column with 38 um2 of cells
 in 1,080 um2, while the lane logic spilled into the strips under bank 1 and
 the control logic under the minima SRAM, where global routing was short of
-tracks at the macros' corners. The outline follows from 54% utilization at
+tracks at the macros' corners. At 5.7 um the FIFO column kept one strap
+pair, and the FIFO's write clock root, 3.5 um along the rails from it,
+dropped 0.98% against the engine's 0.8%. The outline follows from 54% utilization at
 1.6:1, 201.0 x 127.2 um against the base's 201.3 x 127.4 um, under the
 26,000 um2 goal. The pins keep the base's sides and places, facing the top's
 channels.

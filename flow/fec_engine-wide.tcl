@@ -12,15 +12,17 @@ set row_halo_y [expr {5 * 0.27}]
 # on one 74 um edge: bank 0 mirrored with its pins east, bank 1 as drawn with its pins west, so
 # that both banks meet the 32 lanes, their rotator and their APP update in one column between
 # them. The minima and the message signs keep the control column east of bank 1, as in the base.
-# The FIFO register files keep the west edge, with the narrowest column that the floorplan check
-# lets face a pin edge (4 um beyond the halo): at the base's weight it held 38 um2 of cells in
-# 1,080 um2, while the lane column overflowed into the strips under bank 1 and the control
-# column under the minima SRAM, where global routing was short of tracks.
+# The FIFO register files keep the west edge, with a column narrower than the base's: at the
+# base's weight it held 38 um2 of cells in 1,080 um2, while the lane column overflowed into the
+# strips under bank 1 and the control column under the minima SRAM, where global routing was
+# short of tracks. The column keeps two pairs of the core grid's M5 straps clear of the FIFO's
+# grid. At 5.7 um it kept one, and the FIFO's write clock root, 3.5 um along the rails from it,
+# dropped 0.98% against the engine's 0.8%.
 set columns {
-    {logic fifo_lanes 0.45}
+    {logic fifo_lanes 0.6}
     {macro R0 fakeregfile_64x64 {u_fifo0 u_fifo1 u_fifo2}}
     {macro MY fakeram7_256x256 {u_app0}}
-    {logic lanes 3.4}
+    {logic lanes 3.25}
     {macro R0 fakeram7_256x256 {u_app1}}
     {macro MY fakeram7_64x256 {u_minima}}
     {logic control 1.45}
@@ -31,7 +33,7 @@ set columns {
 # which is twice as wide as each of the base's two, one below and one above the minima SRAM, and
 # six along each of the north and south strips, whose west ends stand in for the FIFO column,
 # too narrow for a group beside the FIFO's hold strip. Set from the columns of the derivative's
-# floorplan (fifo_lanes 2.2 to 7.9 um, lanes 51.7 to 95.0 um, control 163.6 to 182.1 um, the
+# floorplan (fifo_lanes 2.2 to 9.8 um, lanes 53.6 to 95.0 um, control 163.6 to 182.1 um, the
 # minima SRAM at x 130.4 to 163.6 um and y 40.2 to 87.0 um, the banks at y 21.6 to 105.6 um);
 # derive them again if the columns move.
 set spare_points {
