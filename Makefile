@@ -50,10 +50,11 @@ settings_overrides={'report_level': 2, 'halt_level': 2}) or print('rendered', f)
 	    $(wildcard doc/*.rst runs/*.rst) tests/cases/README.rst tools/README.rst
 
 # Run the function checks of the sign-off command at both levels
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 signoff-ci:
 	@status=0; for level in $(LEVELS); do \
-	    echo "== signoff $$level: lock, design, bench, coverage, mutants"; \
-	    signoff run signoff/$$level.toml $(SIGNOFF_VARS) --only lock,design,bench,coverage,mutants \
+	    echo "== signoff $$level$(VARIANT_SUFFIX): $(SIGNOFF_CI_CHECKS)"; \
+	    signoff run signoff/$$level.toml $(SIGNOFF_VARS) --only $(SIGNOFF_CI_CHECKS) \
 	        --out $(BUILD_REL)/signoff/ci_$$level || status=1; \
 	done; exit $$status
 
