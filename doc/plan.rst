@@ -1054,7 +1054,7 @@ A pin's wire leaves on its own M4 track, one in three, and turns onto M3
 (27.8 tracks a micron) or M5 (20.8, less the 0.12 um strap pairs every
 5.4 um) within the column. The lane column takes 2 x 512 data nets and the
 two banks' address, enable and clock on 76 um of height from both sides. At
-41.4 um wide it holds about 1,150 M3 and 800 M5 tracks across, against 1,024
+42.6 um wide it holds about 1,180 M3 and 820 M5 tracks across, against 1,024
 nets that must spread vertically from the edges. Every macro keeps a halo
 of four rows (1.08 um), and the rows stop five rows (1.35 um) short of each
 macro's foot and head, since with the rows cut at the halo a rail on its
@@ -1065,14 +1065,14 @@ edge under bank 0 and the FIFO had no via up. A soft hold-buffer strip of
 Column (west to       Weight     Width      Content
 east)
 ====================  =========  =========  ======================================
-FIFO logic            0.6        7.6 um     the FIFO pins' cells
+FIFO logic            0.6        7.3 um     the FIFO pins' cells
 FIFO register files   macro      8.4 um     three 64x64, pins west
 Bank 0                macro      33.3 um    256x256, pins east
-Lanes                 3.25       41.4 um    lanes, rotator, APP update, banks'
+Lanes                 3.5        42.6 um    lanes, rotator, APP update, banks'
                                             capture and write registers
 Bank 1                macro      33.3 um    256x256, pins west
 Minima                macro      33.3 um    64x256, pins east
-Control               1.45       18.5 um    schedule, minima and sign logic
+Control               1.45       17.6 um    schedule, minima and sign logic
 Message signs         macro      16.7 um    256x128, pins west
 ====================  =========  =========  ======================================
 
@@ -1082,7 +1082,10 @@ in 1,080 um2, while the lane logic spilled into the strips under bank 1 and
 the control logic under the minima SRAM, where global routing was short of
 tracks at the macros' corners. At 5.7 um the FIFO column kept one strap
 pair, and the FIFO's write clock root, 3.5 um along the rails from it,
-dropped 0.98% against the engine's 0.8%. The outline follows from 54% utilization at
+dropped 0.98% against the engine's 0.8%. The lane column's width also
+puts the core grid's last M5 strap pair before bank 1 clear of the bank's
+own grid: 1.1 um narrower, the column's east edge was fed from 4.8 um away,
+and a clock root buffer there dropped 0.98% on VSS. The outline follows from 54% utilization at
 1.6:1, 201.0 x 127.2 um against the base's 201.3 x 127.4 um, under the
 26,000 um2 goal. The pins keep the base's sides and places, facing the top's
 channels.

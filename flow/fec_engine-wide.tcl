@@ -17,27 +17,29 @@ set row_halo_y [expr {5 * 0.27}]
 # strips under bank 1 and the control column under the minima SRAM, where global routing was
 # short of tracks. The column keeps two pairs of the core grid's M5 straps clear of the FIFO's
 # grid. At 5.7 um it kept one, and the FIFO's write clock root, 3.5 um along the rails from it,
-# dropped 0.98% against the engine's 0.8%.
+# dropped 0.98% against the engine's 0.8%. The lane column is as wide as puts the core grid's
+# last M5 pair before bank 1 clear of the bank's grid: 1.1 um narrower, it fed the lane column's
+# east edge from 4.8 um away, and a gated tree's root buffer there dropped 0.98% on VSS.
 set columns {
     {logic fifo_lanes 0.6}
     {macro R0 fakeregfile_64x64 {u_fifo0 u_fifo1 u_fifo2}}
     {macro MY fakeram7_256x256 {u_app0}}
-    {logic lanes 3.25}
+    {logic lanes 3.5}
     {macro R0 fakeram7_256x256 {u_app1}}
     {macro MY fakeram7_64x256 {u_minima}}
     {logic control 1.45}
     {macro R0 fakeram_256x128 {u_sign}}
 }
 
-# Spare groups: two in the control column, four in the lane column,
+# Spare groups: two in the FIFO column and two in the control column, four in the lane column,
 # which is twice as wide as each of the base's two, one below and one above the minima SRAM, and
-# six along each of the north and south strips, whose west ends stand in for the FIFO column,
-# too narrow for a group beside the FIFO's hold strip. Set from the columns of the derivative's
-# floorplan (fifo_lanes 2.2 to 9.8 um, lanes 53.6 to 95.0 um, control 163.6 to 182.1 um, the
-# minima SRAM at x 130.4 to 163.6 um and y 40.2 to 87.0 um, the banks at y 21.6 to 105.6 um);
+# six along each of the north and south strips. Without the FIFO column's pair, the FIFO's read
+# address registers lay 53.8 um from the nearest group against the 35 um reach. Set from the columns of the derivative's
+# floorplan (fifo_lanes 2.2 to 9.5 um, lanes 53.2 to 95.8 um, control 164.5 to 182.1 um, the
+# minima SRAM at x 131.2 to 164.5 um and y 40.2 to 87.0 um, the banks at y 21.6 to 105.6 um);
 # derive them again if the columns move.
 set spare_points {
-    {62.0 42.0} {62.0 85.0} {83.0 42.0} {83.0 85.0} {172.7 42.0} {172.7 85.0}
+    {3.9 42.0} {3.9 85.0} {62.0 42.0} {62.0 85.0} {83.0 42.0} {83.0 85.0} {172.7 42.0} {172.7 85.0}
     {146.7 30.0} {146.7 96.0}
     {10.0 115.0} {35.0 115.0} {60.0 115.0} {100.0 115.0} {140.0 115.0} {180.0 115.0}
     {10.0 12.0} {35.0 12.0} {60.0 12.0} {100.0 12.0} {140.0 12.0} {180.0 12.0}
@@ -51,6 +53,10 @@ set spare_points {
 set clock_buffer_distance 100
 
 # routing
+# The routed stage puts a repeater in front of each clock pin whose edge at FF passes this aim.
+# Three branch inputs of two gated trees took 60.4 to 61.2 ps at SS against 60, and read 51.5 to
+# 54.0 ps at FF, under the base's aim of 55.
+set clock_slew_aim 50
 # Mend slew and load once more after the setup repair on the global routes: it remapped a gate
 # to an AND5x1 that drove five loads 40 um away at 112 ps at SS, and no later stage mends data
 # slew.
