@@ -60,3 +60,11 @@ override ENGINE_BENCH_DESIGN := $(call variant_rtl,$(addprefix $(ROOT)/,$(shell 
 override TOP_GATE_DESIGN = $(TOP_GATE_CELLS) $(TOP_GATE_BUILD)/flavour_cells.v $(sort $(wildcard $(ROOT)/tb/macros/*.v)) \
     $(ROOT)/tb/wide/fakeram7_256x256.v $(TOP_GATE_BUILD)/canberra_fec.v $(TOP_GATE_BUILD)/fec_engine.v
 endif
+
+# Check that the base's build holds release 1.4.1's layouts, which stand in for its power and IR
+# checks (tb/pending)
+.PHONY: base-check base-check-selftest
+base-check:
+	cd $(ROOT) && python3 scripts/base_check.py --build $(ROOT)/build
+base-check-selftest:
+	cd $(ROOT) && python3 scripts/base_check.py --build $(ROOT)/build --self-test
