@@ -14,6 +14,21 @@ canberra_fec,setup_slack_ns,0.019786
 canberra_fec,synth_cells,6649
 canberra_fec,timed_endpoints,13096
 canberra_fec,wire_length_um,321601
+canberra_fec-wide,bench_position_cycles,624.38
+canberra_fec-wide,bench_throughput_mbps,9472
+canberra_fec-wide,cell_area_um2,2757.49
+canberra_fec-wide,core_area_um2,207801
+canberra_fec-wide,die_area_um2,211867
+canberra_fec-wide,excepted_endpoints,256
+canberra_fec-wide,exceptions,10
+canberra_fec-wide,hold_slack_ns,0.013997
+canberra_fec-wide,max_delays_ns,10.909
+canberra_fec-wide,period_ns,0.909
+canberra_fec-wide,power_mw,268.036
+canberra_fec-wide,setup_slack_ns,0.020278
+canberra_fec-wide,synth_cells,6696
+canberra_fec-wide,timed_endpoints,13092
+canberra_fec-wide,wire_length_um,320216
 fec_engine,bench_position_cycles,621.64
 fec_engine,cell_area_um2,5295.92
 fec_engine,core_area_um2,24253.7
@@ -27,3 +42,16 @@ fec_engine,setup_slack_ns,0.051941
 fec_engine,synth_cells,23593
 fec_engine,timed_endpoints,30718
 fec_engine,wire_length_um,321492
+fec_engine-wide,bench_position_cycles,621.64
+fec_engine-wide,cell_area_um2,5243.93
+fec_engine-wide,core_area_um2,24160.7
+fec_engine-wide,die_area_um2,25559.6
+fec_engine-wide,excepted_endpoints,0
+fec_engine-wide,exceptions,2
+fec_engine-wide,hold_slack_ns,0.015243
+fec_engine-wide,period_ns,0.909
+fec_engine-wide,power_mw,62.8218
+fec_engine-wide,setup_slack_ns,0.032378
+fec_engine-wide,synth_cells,23688
+fec_engine-wide,timed_endpoints,30674
+fec_engine-wide,wire_length_um,305068
