@@ -11,7 +11,9 @@ schedule, row R20 from the mutant runs of the sign-off, row R21 from the
 review of the first full pass, rows R22 and R23 from the recovery of
 release 1.2, rows R24 to R26 from the review of release 1.2, rows R27
 and R28 from the change request of release 1.3, rows R29 to R32 from
-the 1.1 GHz grade of release 1.4, and rows R33 and R34 from release 1.4.1.
+the 1.1 GHz grade of release 1.4, rows R33 and R34 from release 1.4.1, and
+rows R35 to R40 from the wide-bank derivative of release 1.5 and the review
+of release 1.4.1.
 
 A state of "met" was seen in ``make model-check``, ``make bench`` and ``make
 engine-bench`` on this revision, where the code script, the model tests, the
@@ -462,3 +464,88 @@ figures come from the first whole sign-off runs in the Runs record.
        output-port paths of each level within 5 ps, with its self-test
      - met in release 1.4.1 (record of release 1.4.1); on release 1.4's
        layouts the extended check fails at every output-port path at SS
+   * - R35
+     - The derivative's bank macro delivers 512 data pins on one 74 um edge,
+       6.9 a micron, twice the base's density. At the base's column weights
+       the lane logic spilled into the strip under bank 1 and the minima
+       logic under the minima SRAM, and global routing left 18 edges over
+       the adjusted capacity at those corners (9 after its repair).
+     - major
+     - Both banks face one lane column from either side; the FIFO column
+       shrinks to what its pins need and two strap pairs, the lane column
+       widens to 42.6 um, and the rows stop one row further from the
+       SRAMs' feet (specification, Wide-bank derivative).
+     - global route of the derivative's engine with no overflow,
+       ``make doc-congestion-map``, the floorplan check, DRC after detailed
+       routing
+     - partly met in release 1.5: no DRC after detailed routing, the
+       floorplan check passes; global route leaves 6 edges one track over
+       the adjusted capacity, all with free tracks (17 before its repair;
+       the base 20 and 77), so the target of no overflow stays open
+   * - R36
+     - The derivative's engine clocks seven macro pins instead of nine and
+       builds another tree, so a split or hub taps carried over from the
+       base would rest on the base's window.
+     - moderate
+     - The hub taps follow the engine's own clock report, and the
+       derivative has its own insertion split, checked against its
+       measured trees.
+     - the sign-off clock insertion script with the derivative's split, flat
+       skew at SS
+     - met in release 1.5: insertion 513.8 ps (engine 272.0 of 330, top
+       226.7 of 240), flat skew 87.2 ps at SS
+   * - R37
+     - The derivative changes scripts that the base shares (floorplan, global
+       placement, routing, the GDS merge, the make includes), any of which
+       could move the released base.
+     - major
+     - Each layout change takes effect only under a setting of the
+       derivative's own settings files; the base's build is compared with
+       release 1.4.1's checksums.
+     - ``make base-check`` (netlists and final DEFs of both levels), the
+       base's ``make signoff`` at the release
+     - met in release 1.5: the base's netlists and DEFs equal release
+       1.4.1's byte for byte; the locked engine limits' 256x256 rating
+       stops the base's power and IR checks (tool rows in tb/pending)
+   * - R38
+     - The GDS merge kept the top's drawing of a via cell that a block drew
+       differently under the same name. The derivative's top failed
+       sign-off's GDS comparison (``fec_engine is not drawn as in its
+       library``); in the base four of the engine's via cells were replaced
+       in the same way, which the comparison did not flag.
+     - major
+     - A block's cell whose name the top draws differently is renamed with
+       the block's name, so the engine keeps its own drawing.
+     - sign-off's ``gds/cells`` of drc and lvs at both tops
+     - met in release 1.5 at the derivative's top and, on an lvs run of the
+       base's top with the new merge, at the base
+   * - R39
+     - At FF the correlation compared the 10 worst output-hold paths of a
+       level, at the top all APB outputs, so no ``core_clk`` output was
+       compared there (``dec_data[20]`` read 23.8 ps apart on release 1.4's
+       constraints).
+     - moderate
+     - ``make flow-correlation`` compares the 10 worst input-port and
+       output-port paths of each clock at each corner, and fails on a clock
+       without rows.
+     - ``make flow-correlation`` and its self-test in CI
+     - met for the base: release 1.4's data fails (``dec_data[20]`` 19.7 ps
+       apart at FF), and the base's release build passes with every port
+       path of each clock within 0.2 ps; open for the derivative, where the
+       flow finds no hold path at FF to a 256x256 data input that sign-off
+       lists among its 20 worst, so the check cannot run
+   * - R40
+     - The core reset's port enable gates ``llr_ready`` and ``dec_valid``
+       from one register that the placer puts anywhere along the south band.
+       In the derivative it moved 66 um west when the engine changed, and
+       its path to ``dec_valid`` became the top's worst at -0.8 ps.
+     - major
+     - The derivative keeps the synchronizer's registers in a box at the
+       south mouth of the vertical channel, derived from the south engines;
+       the base leaves them to the placer, as released. No RTL changes.
+     - ``make reset-sync-report`` (place and port slacks of both registers)
+     - met in release 1.5: the derivative's enable register stands at
+       306.9, 52.9 um and keeps +18.6 ps to ``llr_ready`` and +40.9 ps to
+       ``dec_valid`` flat at SS; the base's at 295.2, 53.2 um keeps +29.7 and
+       +34.7 ps; in neither is a path from the synchronizer the top's worst
+

@@ -6,11 +6,50 @@ ASAP7 for the 1.1 GHz grade, ``clk`` at 909 ps, under the long-life set-up.
 It holds four hardened copies of ``fec_engine`` under one top level with five
 SRAMs of its own, and you place it as one hard macro. These notes give what
 you need to place, power, clock, constrain and test it from its views alone.
-They describe release 1.4.1, whose layouts are those of commit 6dada30. Unless
+They describe release 1.4.1, whose layouts are those of commit 6dada30, and
+which release 1.5 keeps as its base; the section below gives what differs
+in release 1.5's wide-bank derivative. Unless
 a figure names another run or other parasitics, it was measured by
 ``make handoff`` and by the sign-off runs of both levels on a build whose
 layouts are identical to those of the release build of that commit, with the
 parasitics that the layout flow extracted, which equal sign-off's.
+
+The wide-bank derivative
+------------------------
+
+Release 1.5 also offers a derivative of the block for a chip whose memory set
+has a 256-word by 256-bit SRAM: each engine holds one ``fakeram7_256x256``
+per APP bank, seven macros an engine and 33 in the block. Its function,
+ports, pin sides, clocks, modes, resets, scan chains and port budgets are
+those of the base below, and you integrate it the same way. Its views come
+from ``make VARIANT=wide handoff`` (in ``build/wide/handoff``), measured on
+the layouts of commit 59deb9f with the parasitics of its sign-off runs
+(run signoff-11). Where it differs:
+
+==============================  ========================  ========================
+Figure                          Base                      Derivative
+==============================  ========================  ========================
+Outline of the block            581.850 x 365.310 um      580.824 x 364.770 um
+Outline of an engine            201.312 x 127.440 um      200.988 x 127.170 um
+Pin order                       doc/pin_order.rst         doc/pin_order-wide.rst
+Insertion, clk to the latest    505.6 ps                  513.8 ps
+sink at SS
+Insertion, clk to an engine's   228.5 ps                  226.7 ps
+``clk`` pin at SS
+Engine, below its ``clk`` pin   277.1 ps                  272.0 ps (280.3 ps from
+at SS                                                     the engine's own pin)
+Flat skew at SS and FF          80.9 and 49.1 ps          87.2 and 48.8 ps
+Block power, share run          289.53 mW                 268.04 mW
+Static IR, engine and top       0.621% and 0.767%         0.624% and 0.968%
+==============================  ========================  ========================
+
+The derivative's top keeps the core reset synchronizer's registers in a box
+at the south mouth of the vertical channel; the base leaves them to the
+placer. Both keep the top's clock trunks on M6 and M7 and the engines' on M5
+and M6 (144 and 148 trunk nets, no miss). The derivative's views and GDS
+carry the same cell names as the base's; take the pin order and the LEF from
+the derivative's own hand-off, since its outline is 1.0 um narrower and
+0.5 um lower, which moves every pin.
 
 Changes in release 1.4.1
 ------------------------

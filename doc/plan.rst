@@ -1116,10 +1116,16 @@ margin for the trunk and the monitor loop), the bands' shares of the space
 around the array (0.55 west and south), the pin places, the spare points and
 the M8 strap offset. The derivative's engine is 0.32 um narrower and 0.27 um
 lower than the base's, so the engines and channels move by less than 0.5 um
-against these settings, and the hand-set figures are kept. The reset
-synchronizer stays with the placer, as in the base. ``make
-check-floorplan-canberra_fec``, ``make spare-reach`` and sign-off's grid and
-IR checks judge the result.
+against these settings, and the hand-set figures are kept but one spare
+point: the east band's group beside the reorder SRAM, which stands 0.9 um
+further west, found no place and stands east of the SRAM. The scripts also
+derive the reset synchronizer's place. Its three registers stay in a region
+20 um wide and 10 um deep at the south mouth of the vertical channel, one
+halo below the south engines and centred between them, since the port enable
+gates ``llr_ready`` on the west edge and ``dec_valid`` on the east edge. The
+base leaves them to the placer, as released. ``make
+check-floorplan-canberra_fec``, ``make spare-reach``, ``make
+reset-sync-report`` and sign-off's grid and IR checks judge the result.
 
 
 Verification

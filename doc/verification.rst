@@ -774,6 +774,32 @@ the engine, 27 of 30 and 18 of 20 mutants at the top and 27 of 30 and 19 of
 list is unchanged, and ``make grade-misses`` still sees its three rows fail
 as listed.
 
+Release 1.5
+-----------
+
+Release 1.5 adds the wide-bank derivative beside the base. Its RTL differs
+from the base's only in the APP memory's bank block, which instantiates one
+256x256 wrapper per bank (``rtl/wide``); ``make wide-check`` fails when the
+derivative's APP memory differs from the base's outside that block or its
+design files stop following the base's. The benches are the locked ones, run
+on the derivative's file set with a behavioural model of the 256x256 written
+in the form of the other macro models (``tb/wide``). On the derivative
+(``make VARIANT=wide``) the twelve top runs, the eleven engine runs, the
+engine's and the top's main benches with the top's injected faults, the race
+bench and the normalization loop check all pass, and ``make grade-misses``
+sees the race phase fail as listed; CI runs these and the function checks of
+both derivative levels without the mutants. Sign-off's runs on the
+derivative (run signoff-11) gave 621.64 cycles per position and 9,472 Mb/s,
+99.5% of lines and 99.1% of branches at the top and 99.8% and 99.6% in the
+engine, 24 of 24 gate-level runs at each level, and 27 of 30 and 19 of 20
+mutants in the engine. At the top it caught 26 of 30 and 18 of 20: the
+survivor that the base's draw lacks holds the 256x256 wrapper's clock-gate
+enable of ``u_engine0``'s bank 1 at 1, which only clocks the macro in idle
+cycles and which no bench of function observes, the same kind as the
+reorder SRAM's survivor in both designs. The target of at least 27 of 30
+is therefore missed by one at the derivative's top. The base's benches,
+coverage and mutants are those of release 1.4.1 (run signoff-10).
+
 What is not checked
 -------------------
 
@@ -807,3 +833,5 @@ What is not checked
 * The normalization loop check reaches the engines' ``norm_load`` by name,
   so it runs on the RTL only, and no run had a shift open during a reset or
   restart.
+* A mutant that holds an SRAM's clock-gate enable at 1 survives every bench,
+  since the benches watch function and not the clock that idle cycles add.

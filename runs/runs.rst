@@ -56,6 +56,13 @@ grade-3     6dada30     final        +52.0      0          +15.1   --        0  
 grade-3     6dada30     final        +19.8      0          +15.4   --        0      2,547.3 top     top probe passes on this layout
 signoff-9   94ec7c4     sign-off     +51.9      0          +15.1   --        0      5,295.9 engine  SIGNOFF PASS, --release PASS; 68.2 mW
 signoff-9   94ec7c4     sign-off     +19.8      0          +15.4   --        0      2,547.3 top     SIGNOFF PASS, --release PASS; spare reach met
+wide-1      8ac6fe4     final        +56.6      0          +13.4   9 edges   0      5,267.2 engine  derivative at the base's weights; spills at corners
+wide-2      59deb9f     final        +32.4      0          +15.2   6 edges   0      5,243.9 engine  derivative's columns; IR 0.62%, slews met
+wide-2      59deb9f     final        +20.3      0          +14.0   --        0      2,757.5 top     reset synchronizer in a box at the channel mouth
+signoff-10  c1207c4     sign-off     +51.9      0          +15.1   --        0      5,295.9 engine  base: layouts of 1.4.1; power and IR stopped (tool)
+signoff-10  c1207c4     sign-off     +19.8      0          +15.4   --        0      2,547.3 top     base: levels open on the engine's tool rows
+signoff-11  59deb9f     sign-off     +32.4      0          +15.2   --        0      5,243.9 engine  derivative SIGNOFF PASS, --release PASS; 62.8 mW
+signoff-11  59deb9f     sign-off     +20.3      0          +14.0   --        0      2,757.5 top     derivative SIGNOFF PASS; spare reach 65.5 um
 ==========  ==========  ===========  =========  =========  ======  ========  =====  ==============  =========================================
 
 Records
@@ -95,3 +102,6 @@ Records
 * ``release-1.4.1.rst``: the port budgets read from the mean, the top's
   spare groups after global placement with its probe, the spare reach, and
   the release runs of version 1.4.1.
+* ``release-1.5.rst``: the wide-bank derivative beside the unchanged base,
+  its floorplan and top, the base against the derivative, and the release
+  runs of version 1.5.
