@@ -161,12 +161,17 @@ module fec_apb (
         access_wdata <= wdata;
     end
 
-    // Raise the acknowledge when the registers are done, and drop it after the request
+    // Raise the acknowledge when the registers are done, and drop it after the request. An access
+    // whose request falls before it is done was cut by the APB side's reset: it ends without an
+    // acknowledge, so that the next request is captured and not answered with its result.
+    reg cut;
+
     always @(posedge clk) begin
         if (!core_reset_n) begin
             access_valid <= 1'b0;
             active <= 1'b0;
             ack <= 1'b0;
+            cut <= 1'b0;
         end else begin
             access_valid <= capture;
             if (capture)
@@ -174,6 +179,10 @@ module fec_apb (
             else if (access_done)
                 active <= 1'b0;
             if (access_done)
+                cut <= 1'b0;
+            else if (active & ~request_seen)
+                cut <= 1'b1;
+            if (access_done & request_seen & ~cut)
                 ack <= 1'b1;
             else if (!request_seen)
                 ack <= 1'b0;

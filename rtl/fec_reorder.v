@@ -49,8 +49,10 @@ module fec_reorder (
     reg [7:0]   sram_address;
     wire [63:0] read_data;
 
-    // Take a granted word
-    wire [3:0] take = out_valid & out_ready;
+    // Take a granted word, unless it was granted during a restart: such a word belongs to the old
+    // chain, and the engine drops it once granted
+    reg        dropping;
+    wire [3:0] take = out_valid & out_ready & ~{4{dropping}};
     wire taking = |take;
     wire [3:0] column_last;
     wire [19:0] column_next;
@@ -68,7 +70,8 @@ module fec_reorder (
 
     wire [7:0] take_address = column_address[7:0] | column_address[15:8] | column_address[23:16] | column_address[31:24];
 
-    // Grant an engine in turn that offered in the last cycle and whose slot has room
+    // Grant an engine in turn that offered in the last cycle and whose slot has room, and during a
+    // restart grant every offer, so that no old-chain word is still offered when the new chain starts
     reg [3:0] valid_in;
 
     always @(posedge clk) begin
@@ -79,7 +82,7 @@ module fec_reorder (
     end
 
     wire [3:0] slot_done = (write_slot & done1) | (~write_slot & done0);
-    wire [3:0] eligible = valid_in & ~slot_done & ~out_ready;
+    wire [3:0] eligible = valid_in & (~slot_done | {4{restart_hold}}) & ~out_ready;
     wire [3:0] grant_vector;
     wire [1:0] grant_engine;
 
@@ -90,16 +93,18 @@ module fec_reorder (
         .granted (grant_engine)
     );
 
-    wire grant = |eligible & ~restart_hold;
+    wire grant = |eligible;
 
     always @(posedge clk) begin
         if (!reset_n) begin
             out_ready <= 4'd0;
             last_engine <= 2'd3;
+            dropping <= 1'b0;
         end else begin
-            out_ready <= grant_vector & {4{~restart_hold}};
+            out_ready <= grant_vector;
             if (grant)
                 last_engine <= grant_engine;
+            dropping <= restart_hold;
         end
     end
 
