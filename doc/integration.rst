@@ -246,8 +246,8 @@ Resets
 
 Both resets are active low and asynchronous at the pins. Each enters a
 two-flop synchronizer in its own domain, and the flops take the synchronized
-reset synchronously. With ``test_mode`` high the synchronizers are bypassed,
-so that the tester drives reset directly.
+reset synchronously. With ``test_mode`` high the first stage of each
+synchronizer is bypassed, so a reset acts one clock edge sooner.
 
 ==========  ==========================================  ================================
 Reset       Minimum length                              Alone, it does this
@@ -351,9 +351,9 @@ Scan and test
 Every functional flop is a mux-D scan flop on a chain of its own clock
 domain, stitched by placement. The shift mode holds ``scan_en`` and
 ``test_mode`` at 1, with both clocks at 10 ns from the tester, and the
-functional mode holds both at 0. ``test_mode`` also bypasses the reset
-synchronizers. ASAP7's scan flop has only an inverted output, so a chain may
-invert its data.
+functional mode holds both at 0. ``test_mode`` also bypasses the first stage
+of each reset synchronizer. ASAP7's scan flop has only an inverted output,
+so a chain may invert its data.
 
 The spare flops are on no chain, with SE, SI and D tied low. The ALARM flop,
 ``u_regs.signal_degrade``, is built from the RTL in release 1.4 and sits on

@@ -29,7 +29,7 @@ apb_prdata      out   32     APB read data, valid with apb_pready
 apb_pready      out   1      APB transfer complete
 apb_pslverr     out   1      APB error, valid with apb_pready
 scan_en         in    1      scan shift enable
-test_mode       in    1      test mode, bypasses the reset synchronizers
+test_mode       in    1      test mode, bypasses the first reset synchronizer stage
 scan_in         in    36     scan inputs, engine k 8k to 8k+7, core 32-34, APB 35
 scan_out        out   36     scan outputs, bit for bit with scan_in
 ==============  ====  =====  ======================================================
@@ -58,7 +58,8 @@ word's code bit k. An LLR is a 4-bit two's complement value, positive for
 bit 0. Frame 0 is the first frame after reset or after a restart completes.
 
 ``llr_ready`` is low while the core domain is in reset (from the edge at
-which the synchronized reset asserts) and while a restart is in progress.
+which the synchronized reset asserts) and during a restart, once the frame
+being received is complete.
 It is also low when both input buffers are full, which happens when the
 engines are held up by the output.
 
@@ -208,7 +209,9 @@ Histogram read during clearing
 
 Restart against traffic
   See section Restart of the specification. RESTART_PENDING is high from the
-  write until ``llr_ready`` may rise again.
+  write until ``llr_ready`` may rise again. To start the new chain at a known
+  frame, stop ``llr_valid`` at a frame boundary before you write RESTART, and
+  offer the new chain once RESTART_PENDING reads 0.
 
 Resets
 ------

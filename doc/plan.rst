@@ -114,11 +114,12 @@ A variable position p is in one of three states during shift n:
 * frozen, when 0 <= p < t. It is decided, and read but never written.
 * active, when p >= t. It is read and updated.
 
-Position p is loaded before shift p starts (before shift 0 for position 0)
-and decided at the end of shift p + 3 (window index t = p). It is retired
-(decisions sent out and corrected bits counted) during shift p + 4, while it
-is frozen. Every position therefore takes part in four shifts before it is
-decided, the first positions of a chain included.
+Position p is loaded before shift p starts (before shift 0 for position 0).
+Loading sets each APP value P to its channel LLR L, sign-extended to 7 bits.
+Position p is decided at the end of shift p + 3 (window index t = p). It is
+retired (decisions sent out and corrected bits counted) during shift p + 4,
+while it is frozen. Every position therefore takes part in four shifts
+before it is decided, the first positions of a chain included.
 
 Layer update
 ~~~~~~~~~~~~
@@ -356,8 +357,8 @@ in order.
 norm_valid may come at any time after a start, and the offset and scale of
 the last pulse before cfg_start are in force for that shift. The engine
 applies the scale as given, since the monitor sends only 4 to 8. After
-cfg_restart or a reset the engine is at the chain start, and a decision word
-already offered stays offered until out_ready takes it.
+cfg_restart the engine is at the chain start, and a decision word already
+offered stays offered until out_ready takes it. A reset drops it.
 
 mon_ready is high when the next position is loaded, the retirement of the
 current shift and its counts are done, and offset and scale for the next
@@ -426,7 +427,7 @@ HIST_UNSAT   0 to 255    count of engine-shifts whose U_e >> 2 equals the word
 HIST_CORR    0 to 247    count of engine-shifts whose corrected count >> 3
                          equals the word
 HIST_CORR    248 to 251  sum of corrected bits of engine 0 to 3
-HIST_CORR    252         number of shifts counted
+HIST_CORR    252         number of shifts of the block counted (one a shift)
 ===========  ==========  ====================================================
 
 Every word adds modulo 2^32. Every shift of every engine is counted, the
@@ -456,13 +457,18 @@ Restart
 
 Writing RESTART ends the current chain. The stager accepts input to the end
 of the frame it is receiving (discarding that frame), then holds
-``llr_ready`` low. The engines, stager and reorder return to the chain
-start, discarding all old-chain data, without waiting for a shift. A word
-already offered on ``dec_data`` stays offered until it is taken, and no other
-old-chain word follows it. Then ``llr_ready`` rises, and the next accepted
-word is word 0 of position 0 of the new chain. Configuration and histograms
-are kept. Counts of the old chain that arrive during the restart start no
-boundary and are not added to the histograms.
+``llr_ready`` low. A write that reaches the core between frames discards
+none. The engines, stager and reorder return to the chain start, discarding
+all old-chain data, without waiting for a shift. A word already offered on
+``dec_data`` stays offered until it is taken, and no other old-chain word
+follows it. Then ``llr_ready`` rises without waiting for that word to be
+taken, and the next accepted word is word 0 of position 0 of the new chain.
+A RESTART written while RESTART_PENDING is high has no further effect. To
+start the new chain at a known frame, stop ``llr_valid`` at a frame boundary
+before you write RESTART, and offer the new chain once RESTART_PENDING reads
+0. Configuration and histograms are kept. Counts of the old chain that
+arrive during the restart start no boundary and are not added to the
+histograms.
 
 Signal-degrade alarm
 ~~~~~~~~~~~~~~~~~~~~
@@ -504,10 +510,11 @@ Clock          Port    func                                 shift
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Each passes
 through a two-flop synchronizer in its own domain, and the functional flops
 take the synchronized reset synchronously, because ASAP7 has no scan flop
-with an asynchronous reset. With ``test_mode`` high the synchronizers are
-bypassed, so that the tester controls reset directly. The ready and valid
-outputs of every port are gated by the synchronized reset, so no port
-accepts or offers a transfer from the edge at which its logic enters reset.
+with an asynchronous reset. With ``test_mode`` high the first stage of each
+reset synchronizer is bypassed, so a reset acts one clock edge sooner. The
+ready and valid outputs of every port are gated by the synchronized reset,
+so no port accepts or offers a transfer from the edge at which its logic
+enters reset.
 Every clock-gate wrapper ORs the synchronized reset into its enable, so that
 gated flops are clocked during reset.
 
