@@ -14,6 +14,7 @@ include tb/bench.mk
 include tb/engine_main_bench.mk
 include tb/top_main_bench.mk
 include tb/alarm_race.mk
+include tb/directed.mk
 include tb/regfile_gate.mk
 include tb/sram_gate.mk
 include tb/grade_misses.mk
@@ -59,7 +60,8 @@ signoff-ci:
 	done; exit $$status
 
 # Everything that CI runs
-ci: docs-check period-check period-check-selftest power-top-workload-selftest model-check vectors-check bench top-main-bench top-main-bench-inject-met grade-misses alarm-race-check alarm-race-check-selftest norm-loop-check norm-loop-check-selftest engine-bench engine-main-bench regfile-gate-check \
+ci: docs-check period-check period-check-selftest power-top-workload-selftest model-check vectors-check bench top-main-bench top-main-bench-inject-met grade-misses alarm-race-check alarm-race-check-selftest \
+    restart-word-check restart-word-check-selftest apb-cut-check apb-cut-check-selftest norm-loop-check norm-loop-check-selftest engine-bench engine-main-bench regfile-gate-check \
     regfile-gate-check-selftest sram-gate-check sram-gate-check-selftest flow-correlation-selftest eco-probe-ci signoff-ci ci-flow \
     wide-check wide-check-selftest congestion-map-selftest ci-flow-wide
 	@echo "ci: all checks ran"

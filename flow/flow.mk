@@ -34,7 +34,7 @@ ci-flow-wide:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory VARIANT=wide synth-fec_engine equivalence-fec_engine \
 	    early-fec_engine floorplan-fec_engine place-fec_engine check-floorplan-fec_engine \
 	    bench engine-bench engine-main-bench top-main-bench top-main-bench-inject-met grade-misses \
-	    alarm-race-check norm-loop-check signoff-ci SIGNOFF_CI_CHECKS=lock,design,bench,coverage
+	    alarm-race-check restart-word-check apb-cut-check norm-loop-check signoff-ci SIGNOFF_CI_CHECKS=lock,design,bench,coverage
 
 # Scale the final layout pictures of both levels into doc/images for the documents
 .PHONY: doc-pictures

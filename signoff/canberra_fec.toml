@@ -126,6 +126,21 @@ top = "alarm_race_tb"
 files = ["tb/alarm_race_tb.sv", "tb/fec_port_assertions.sv"]
 plusargs = ["+seed=1"]
 
+# A restart while the engines offer decision words to the reorder: with the output ready, in eleven
+# trials spread over one pclk period and at 46 points after a frame boundary, and with the output
+# stalled until every buffer is full.
+[[extra_bench]]
+top = "restart_word_tb"
+files = ["tb/restart_word_tb.sv", "tb/fec_port_assertions.sv"]
+plusargs = ["+test=ready", "+test=boundary", "+test=stalled"]
+
+# presetn at its minimum length across a histogram read that waits for the clearing after a core
+# reset, then a read or a write at once, and a control whose read starts after the clearing.
+[[extra_bench]]
+top = "apb_cut_tb"
+files = ["tb/apb_cut_tb.sv", "tb/fec_port_assertions.sv"]
+plusargs = ["+test=read", "+test=write", "+test=control"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
