@@ -107,7 +107,9 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 # the four bands, where the registers of the stager, the reorder and the monitor gather, and in
 # the arms of the channels and beside their crossing, where a group fits between the engines'
 # clearances. The group at 255 um in the west arm covers the monitor's input registers, which
-# stand there in the 909 ps layout. Derive the points again if the engines or the APB pins move.
+# stand there in the 909 ps layout. The group at 212 um in the south band covers the restart
+# sequencer, which the placer draws west of the register block under engine 2 (74.1 um from the
+# nearest group without it). Derive the points again if the engines or the APB pins move.
 set spare_mix {
     {inv INVx2_ASAP7_75t_R 2 lo}
     {inv INVx4_ASAP7_75t_R 1 lo}
@@ -134,6 +136,7 @@ set spare_points {
     {280.0 326.0} {380.0 326.0} {480.0 326.0}
     {512.0 85.0} {540.0 120.0} {512.0 186.0} {540.0 250.0}
     {299.2 130.0} {299.2 255.0} {190.0 187.4} {255.0 187.4} {330.0 187.4} {410.0 187.4}
+    {212.0 44.0}
 }
 set spare_search_reach 10.0
 set spare_macro_clearance 3.0
@@ -159,6 +162,14 @@ set late_net_width 2
 # dec_valid, the scan inputs of the north engines and the reorder's select.
 set repair_effort high
 set place_density 0.60
+# Keep the core reset synchronizer's registers in a box at the south mouth of the vertical
+# channel, 20 um wide and 10 um deep, derived from the south engines' places. Its port enable
+# gates llr_ready on the west edge and dec_valid on the east edge. Left to the placer beside the
+# APB pins, its path to llr_ready read +25.2, +10.3 and -7.0 ps in three layouts that differed
+# only in one spare group, and in the derivative the enable register moved 66 um west with a
+# change of the engine.
+set reset_synchronizer_place {u_engine2 u_engine3 10.0 10.0}
+set reset_synchronizer_registers {u_core_reset.distribution$_DFF_P_ u_core_reset.stage2$_DFF_P_ u_core_reset.stage1$_DFF_P_}
 # Keep the timing-driven placement's buffers: the input bus crosses the die, and routed setup
 # was 60 ps worse without them.
 set keep_resize_below_overflow 1.0
