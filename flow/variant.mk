@@ -61,7 +61,7 @@ override TOP_GATE_DESIGN = $(TOP_GATE_CELLS) $(TOP_GATE_BUILD)/flavour_cells.v $
     $(ROOT)/tb/wide/fakeram7_256x256.v $(TOP_GATE_BUILD)/canberra_fec.v $(TOP_GATE_BUILD)/fec_engine.v
 endif
 
-# Check that the base's build holds release 1.4.1's layouts, which stand in for its power and IR
+# Check that the base's build holds release 1.4.1's engine layout, which stands in for its power and IR
 # checks (tb/pending)
 .PHONY: base-check base-check-selftest
 base-check:

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Check that the base's build holds release 1.4.1's layouts
+"""Check that the base's build holds release 1.4.1's engine layout
 
-Compares the synthesized netlists, final DEFs and final netlists of both levels in a build with
-the checksums of release 1.4.1 (runs/release-1.4.1.sha256). A missing file or a differing one
-fails.
+Compares the engine's synthesized netlist, final DEF and final netlist in a build with the
+checksums of release 1.4.1 (runs/release-1.4.1.sha256), whose engine power and IR passed. The
+top's files listed there are left out, since the top's RTL has changed since. A missing file or a
+differing one fails.
 
     base_check.py --build BUILD
     base_check.py --self-test
@@ -26,7 +27,8 @@ def read_sums(path):
             if line.startswith("#") or not line.strip():
                 continue
             digest, name = line.split()
-            sums.append((digest, name))
+            if name.startswith("fec_engine/"):
+                sums.append((digest, name))
     if not sums:
         raise SystemExit("base-check: %s lists no file" % path)
     return sums
