@@ -4,11 +4,13 @@ TOP_PROBE := $(BUILD)/top_probe
 TOP_PROBE_VARIANTS := moved added
 TOP_PROBE_LIMITS := --setup-limit 10 --hold-limit 10 --cell-limit 2
 
-# The groups are numbered by their corners, south to north and then west to east. spare_g16
-# stands in the west arm of the channel among the monitor's input registers, and is still clear
-# 5 sites east. The added aim lies in the west band beside the LLR input pins, between the
-# stager's groups at 140 and 200 um and 46 um from the nearest aims.
-TOP_PROBE_MOVE ?= spare_g16 5
+# The groups are numbered by their corners, south to north and then west to east. The moved
+# group is the one at 255 um in the west arm of the channel, among the monitor's input registers,
+# still clear 5 sites east: spare_g17 in the base, after its group under engine 2, and spare_g15
+# in the derivative, whose group east of the reorder SRAM stands north of the channel's groups.
+# The added aim lies in the west band beside the LLR input pins, between the stager's groups at
+# 140 and 200 um and 46 um from the nearest aims.
+TOP_PROBE_MOVE ?= $(if $(VARIANT),spare_g15 5,spare_g17 5)
 TOP_PROBE_ADD ?= 25.0 170.0
 top_probe_move_moved = $(TOP_PROBE_MOVE)
 top_probe_add_added = $(TOP_PROBE_ADD)
