@@ -756,50 +756,6 @@ without one. At 0.909 ns it met at offsets 25 and 24, one such cycle seen,
 in about 2 s; at 0.8, 1.0 and 1.1 ns it met as well. Its self-test builds
 the bench on a copy of the register block whose clear wins, which fails.
 
-Two more directed benches drive the top at its ports with ``pclk`` at 10 ns.
-``restart_word_tb`` writes RESTART while the engines offer decision words to
-the reorder. Its ready run holds ``dec_ready`` high, sends frames 0 to 5 of
-the restart case's first stream and 6 words of frame 6, and writes RESTART so
-that it reaches the core about 460 cycles after the last word of frame 5,
-early in the retirement of position 0. It then sends the rest of the frame,
-waits until RESTART_PENDING reads 0 and sends 7 frames of the second stream.
-The run makes 11 trials, each after a core reset and with the input started
-one cycle later against ``pclk``, so that the restart reaches the reorder
-across one ``pclk`` period. The boundary run sends frames 0 to 5 alone and
-writes RESTART at 46 points spread evenly so that the restart reaches the
-engines 440 to 620 cycles after the last word of frame 5, one trial a point
-with the input started 1 to 11 cycles after a ``pclk`` edge. The stalled run
-holds ``dec_ready`` low for 8,000 cycles while the workload stream is
-offered, checks that the input has stopped at a frame boundary, writes
-RESTART there, and sends the same new chain with ``dec_ready`` high. Every
-run requires the output to be the old-chain words taken before the write
-completed, plus the word then offered, followed by the 504 words of the new
-chain in order, and reports the first word that differs. In ``make
-restart-word-check`` a witness bound into the top records which engines
-offered a word as each restart reached the reorder and as the restart pulse
-reached the engines. The ready run fails unless a trial met all four at the
-reorder, and the boundary run unless a point met all four at the pulse.
-
-``apb_cut_tb`` resets the core for 32 cycles of ``clk`` and 8 of ``pclk``,
-starts a read of HIST_CORR[252] 7 ``pclk`` cycles later, which waits for the
-clearing, and 2 cycles after the read's setup phase holds ``presetn`` alone
-low for 8 ``pclk`` cycles. In the first cycle after ``presetn`` rises the
-read run reads ID, which must complete without an error and return
-0xCBFEC001, and the write run writes 0x2B to FIXED_NORM, which must complete
-without an error and read back 0x23. The control run makes both accesses
-with the histogram read started 40 ``pclk`` cycles after the core reset, when
-the clearing is over.
-
-The self-tests of both benches build them on a copy of the RTL whose reorder
-holds its grants during a restart and stores every granted word, or whose
-APB block acknowledges an access on its completion alone, and require the
-ready, boundary, stalled, read and write runs to fail with their messages.
-At 0.909 ns the ready run took about 3 s, the boundary run about 14 s and
-every other run under 1 s. The witness saw all four engines offering in 5 of
-the 11 ready trials, 458 to 467 cycles after frame 5, and at the pulse in 7
-of the 46 boundary points, which reached the engines 442 to 620 cycles after
-frame 5. Without the reorder's mend, 35 of the 46 boundary points fail.
-
 ``norm_loop_check`` is bound into the top in ``make norm-loop-check``. For
 each shift it takes the cycle in which the last of the four engines'
 ``mon_valid`` is seen and the cycle in which ``norm_load`` has loaded in all
@@ -849,6 +805,60 @@ reorder SRAM's survivor in both designs. The target of at least 27 of 30
 is therefore missed by one at the derivative's top. The base's benches,
 coverage and mutants are those of release 1.4.1 (run signoff-10).
 
+Release 1.5.1
+-------------
+
+Release 1.5.1 mends the reorder's grants during a restart and the APB
+crossing's acknowledge of an access cut by ``presetn`` (design review, R41
+and R42), and adds a bench for each, an extra bench of the top's sign-off
+run by ``make restart-word-check`` and ``make apb-cut-check`` in CI for both
+designs. The locked benches and the race bench are unchanged and pass on
+the mended RTL.
+
+Two directed benches drive the top at its ports with ``pclk`` at 10 ns.
+``restart_word_tb`` writes RESTART while the engines offer decision words to
+the reorder. Its ready run holds ``dec_ready`` high, sends frames 0 to 5 of
+the restart case's first stream and 6 words of frame 6, and writes RESTART so
+that it reaches the core about 460 cycles after the last word of frame 5,
+early in the retirement of position 0. It then sends the rest of the frame,
+waits until RESTART_PENDING reads 0 and sends 7 frames of the second stream.
+The run makes 11 trials, each after a core reset and with the input started
+one cycle later against ``pclk``, so that the restart reaches the reorder
+across one ``pclk`` period. The boundary run sends frames 0 to 5 alone and
+writes RESTART at 46 points spread evenly so that the restart reaches the
+engines 440 to 620 cycles after the last word of frame 5, one trial a point
+with the input started 1 to 11 cycles after a ``pclk`` edge. The stalled run
+holds ``dec_ready`` low for 8,000 cycles while the workload stream is
+offered, checks that the input has stopped at a frame boundary, writes
+RESTART there, and sends the same new chain with ``dec_ready`` high. Every
+run requires the output to be the old-chain words taken before the write
+completed, plus the word then offered, followed by the 504 words of the new
+chain in order, and reports the first word that differs. In ``make
+restart-word-check`` a witness bound into the top records which engines
+offered a word as each restart reached the reorder and as the restart pulse
+reached the engines. The ready run fails unless a trial met all four at the
+reorder, and the boundary run unless a point met all four at the pulse.
+
+``apb_cut_tb`` resets the core for 32 cycles of ``clk`` and 8 of ``pclk``,
+starts a read of HIST_CORR[252] 7 ``pclk`` cycles later, which waits for the
+clearing, and 2 cycles after the read's setup phase holds ``presetn`` alone
+low for 8 ``pclk`` cycles. In the first cycle after ``presetn`` rises the
+read run reads ID, which must complete without an error and return
+0xCBFEC001, and the write run writes 0x2B to FIXED_NORM, which must complete
+without an error and read back 0x23. The control run makes both accesses
+with the histogram read started 40 ``pclk`` cycles after the core reset, when
+the clearing is over.
+
+The self-tests of both benches build them on a copy of the RTL whose reorder
+holds its grants during a restart and stores every granted word, or whose
+APB block acknowledges an access on its completion alone, and require the
+ready, boundary, stalled, read and write runs to fail with their messages.
+At 0.909 ns the ready run took about 3 s, the boundary run about 14 s and
+every other run under 1 s. The witness saw all four engines offering in 5 of
+the 11 ready trials, 458 to 467 cycles after frame 5, and at the pulse in 7
+of the 46 boundary points, which reached the engines 442 to 620 cycles after
+frame 5. Without the reorder's mend, 35 of the 46 boundary points fail.
+
 What is not checked
 -------------------
 
@@ -884,3 +894,19 @@ What is not checked
   restart.
 * A mutant that holds an SRAM's clock-gate enable at 1 survives every bench,
   since the benches watch function and not the clock that idle cycles add.
+* ``restart_word_tb`` aims its ready run at the retirement's timing in the
+  present RTL (462 cycles after frame 5). The make runs' witness fails when no
+  trial meets all four engines offering, but sign-off's runs have no witness,
+  so a drift of that timing would leave them passing without the case.
+* In the boundary run 11 of the 46 points had no engine offering at the
+  restart pulse, and these pass without the reorder's mend too.
+* The restart bench accepts the old-chain words taken between the core
+  taking RESTART and the end of the APB write if they match the old stream,
+  since the ports cannot show that moment exactly.
+* The reorder drops the offered words of all four engines within the eight
+  guard cycles after ``cfg_restart``, about four cycles to spare. This was
+  reasoned from the RTL; the stalled and boundary runs exercise it, and no
+  proof or bench aims at the margin.
+* ``apb_cut_tb`` runs one phase of ``pclk`` against ``clk``. The APB mend
+  needs the core to see the request fall, which the minimum ``presetn``
+  length gives; a shorter ``presetn`` is not tested.
