@@ -13,7 +13,8 @@ release 1.2, rows R24 to R26 from the review of release 1.2, rows R27
 and R28 from the change request of release 1.3, rows R29 to R32 from
 the 1.1 GHz grade of release 1.4, rows R33 and R34 from release 1.4.1, and
 rows R35 to R40 from the wide-bank derivative of release 1.5 and the review
-of release 1.4.1.
+of release 1.4.1, and rows R41 and R42 from defects of the top's RTL found
+after release 1.5.
 
 A state of "met" was seen in ``make model-check``, ``make bench`` and ``make
 engine-bench`` on this revision, where the code script, the model tests, the
@@ -500,13 +501,15 @@ figures come from the first whole sign-off runs in the Runs record.
        could move the released base.
      - major
      - Each layout change takes effect only under a setting of the
-       derivative's own settings files; the base's build is compared with
-       release 1.4.1's checksums.
-     - ``make base-check`` (netlists and final DEFs of both levels), the
-       base's ``make signoff`` at the release
+       derivative's own settings files; the base's engine build is compared
+       with release 1.4.1's checksums.
+     - ``make base-check`` (the engine's netlists and final DEF, since the
+       top's RTL changed in release 1.5.1), the base's ``make signoff`` at
+       the release
      - met in release 1.5: the base's netlists and DEFs equal release
-       1.4.1's byte for byte; the locked engine limits' 256x256 rating
-       stops the base's power and IR checks (tool rows in tb/pending)
+       1.4.1's byte for byte; in release 1.5.1 the base engine's still do;
+       the locked engine limits' 256x256 rating stops the base's power and
+       IR checks (tool rows in tb/pending)
    * - R38
      - The GDS merge kept the top's drawing of a via cell that a block drew
        differently under the same name. The derivative's top failed
@@ -540,12 +543,42 @@ figures come from the first whole sign-off runs in the Runs record.
        In the derivative it moved 66 um west when the engine changed, and
        its path to ``dec_valid`` became the top's worst at -0.8 ps.
      - major
-     - The derivative keeps the synchronizer's registers in a box at the
-       south mouth of the vertical channel, derived from the south engines;
-       the base leaves them to the placer, as released. No RTL changes.
+     - Both designs keep the synchronizer's registers in a box at the
+       south mouth of the vertical channel, derived from the south engines
+       (the base from release 1.5.1, where left to the placer its path to
+       ``llr_ready`` read +25.2, +10.3 and -7.0 ps over three layouts that
+       differed in one spare group). No RTL changes.
      - ``make reset-sync-report`` (place and port slacks of both registers)
-     - met in release 1.5: the derivative's enable register stands at
-       306.9, 52.9 um and keeps +18.6 ps to ``llr_ready`` and +40.9 ps to
-       ``dec_valid`` flat at SS; the base's at 295.2, 53.2 um keeps +29.7 and
-       +34.7 ps; in neither is a path from the synchronizer the top's worst
-
+     - met in release 1.5.1: the base's enable register stands at 289.2,
+       52.9 um and keeps +19.0 ps to ``llr_ready`` and +26.4 ps to
+       ``dec_valid`` flat at SS, the derivative's at 288.7, 51.6 um keeps
+       +35.8 and +55.6 ps; in neither is a path from the synchronizer the
+       top's worst
+   * - R41
+     - An engine keeps an offered decision word across ``cfg_restart``. The
+       reorder held its grants during the restart and then, with its write
+       columns cleared, granted that word and stored it as column 0 of the
+       new chain: output frame 0 of the new chain began with the two halves
+       of an old-chain word and every later word of that chain came two
+       words late, with the output ready and with it stalled until every
+       buffer was full.
+     - serious
+     - While a restart is in progress the reorder grants every offered word,
+       whatever its slot, and drops it (specification, Output reorder).
+     - ``make restart-word-check`` (ready, boundary and stalled runs) with its
+       self-test, in CI and as an extra bench of the top's sign-off
+     - met in release 1.5.1
+   * - R42
+     - The core side of the APB crossing is not reset by ``presetn``. An
+       access cut by ``presetn`` while it waited in the core (a histogram
+       read during the clearing after a core reset) later raised its
+       acknowledge, which answered the first access after ``presetn``: a
+       read returned the cut read's data and a write was lost, both without
+       an error.
+     - serious
+     - The core ends an access whose request fell before it completed
+       without an acknowledge, and then takes the next request
+       (specification, APB interface).
+     - ``make apb-cut-check`` (read, write and control runs) with its
+       self-test, in CI and as an extra bench of the top's sign-off
+     - met in release 1.5.1

@@ -6,25 +6,25 @@ ASAP7 for the 1.1 GHz grade, ``clk`` at 909 ps, under the long-life set-up.
 It holds four hardened copies of ``fec_engine`` under one top level with five
 SRAMs of its own, and you place it as one hard macro. These notes give what
 you need to place, power, clock, constrain and test it from its views alone.
-They describe release 1.4.1, whose layouts are those of commit 6dada30, and
-which release 1.5 keeps as its base; the section below gives what differs
-in release 1.5's wide-bank derivative. Unless
-a figure names another run or other parasitics, it was measured by
-``make handoff`` and by the sign-off runs of both levels on a build whose
-layouts are identical to those of the release build of that commit, with the
-parasitics that the layout flow extracted, which equal sign-off's.
+They describe the base of release 1.5.1, whose engine is release 1.4.1's
+(the layout of commit 6dada30) and whose top is laid out from the mended RTL
+of release 1.5.1 (commit 2539048); the section below gives what differs in
+the wide-bank derivative. Unless a figure names another run or other
+parasitics, it was measured by ``make handoff`` and by the sign-off runs of
+both levels in the release build (run signoff-12), with the parasitics that
+the layout flow extracted, which equal sign-off's.
 
 The wide-bank derivative
 ------------------------
 
-Release 1.5 also offers a derivative of the block for a chip whose memory set
+Release 1.5.1 also offers a derivative of the block for a chip whose memory set
 has a 256-word by 256-bit SRAM: each engine holds one ``fakeram7_256x256``
 per APP bank, seven macros an engine and 33 in the block. Its function,
 ports, pin sides, clocks, modes, resets, scan chains and port budgets are
 those of the base below, and you integrate it the same way. Its views come
 from ``make VARIANT=wide handoff`` (in ``build/wide/handoff``), measured on
-the layouts of commit 59deb9f with the parasitics of its sign-off runs
-(run signoff-11). Where it differs:
+the layouts of commit 2539048 with the parasitics of its sign-off runs
+(run signoff-13). Where it differs:
 
 ==============================  ========================  ========================
 Figure                          Base                      Derivative
@@ -32,24 +32,47 @@ Figure                          Base                      Derivative
 Outline of the block            581.850 x 365.310 um      580.824 x 364.770 um
 Outline of an engine            201.312 x 127.440 um      200.988 x 127.170 um
 Pin order                       doc/pin_order.rst         doc/pin_order-wide.rst
-Insertion, clk to the latest    505.6 ps                  513.8 ps
+Insertion, clk to the latest    507.2 ps                  493.1 ps
 sink at SS
-Insertion, clk to an engine's   228.5 ps                  226.7 ps
+Insertion, clk to an engine's   228.8 ps                  211.8 ps
 ``clk`` pin at SS
-Engine, below its ``clk`` pin   277.1 ps                  272.0 ps (280.3 ps from
+Engine, below its ``clk`` pin   276.8 ps                  275.8 ps (280.3 ps from
 at SS                                                     the engine's own pin)
-Flat skew at SS and FF          80.9 and 49.1 ps          87.2 and 48.8 ps
-Block power, share run          289.53 mW                 268.04 mW
-Static IR, engine and top       0.621% and 0.767%         0.624% and 0.968%
+Flat skew at SS and FF          81.5 and 47.3 ps          77.7 and 46.3 ps
+Block power, share run          289.53 mW (release        267.68 mW
+                                1.4.1)
+Static IR, engine and top       0.621% and 0.767%         0.624% and 0.742%
+                                (release 1.4.1)
 ==============================  ========================  ========================
 
-The derivative's top keeps the core reset synchronizer's registers in a box
-at the south mouth of the vertical channel; the base leaves them to the
-placer. Both keep the top's clock trunks on M6 and M7 and the engines' on M5
+Both tops keep the core reset synchronizer's registers in a box at the
+south mouth of the vertical channel. Both keep the top's clock trunks on M6 and M7 and the engines' on M5
 and M6 (144 and 148 trunk nets, no miss). The derivative's views and GDS
 carry the same cell names as the base's; take the pin order and the LEF from
 the derivative's own hand-off, since its outline is 1.0 um narrower and
 0.5 um lower, which moves every pin.
+
+Changes in release 1.5.1
+------------------------
+
+Two defects of the top's RTL are mended, in both designs. A RESTART written
+while the engines offer decision words no longer passes an old-chain word
+into the new chain: the reorder takes and drops every word offered during
+the restart. The first access after ``presetn`` now completes normally even
+when ``presetn`` cut an access that was still waiting in the core, such as a
+histogram read during the clearing after a core reset. No port, register,
+reset length or timing rule changes, and you need to change nothing in your
+software or your sequences.
+
+Both tops are laid out again from the mended RTL; the engines are
+unchanged. The base's top places its core reset synchronizer in the
+derivative's box and holds 27 spare groups, 459 spares, one more than
+before, in the south band under ``u_engine2`` beside the restart sequencer.
+On the south edge the top's chain and test pins move 0.384 um east in the
+base, and 0.672 um east in the derivative, whose ``pclk`` and ``presetn``
+move 2.592 um east. The outlines, every other pin, every pin's layer and the
+supply stripes are unchanged. Take the pin order from this release's
+documents.
 
 Changes in release 1.4.1
 ------------------------
@@ -114,7 +137,7 @@ Group                 Pins                          x along the south edge
 ``u_engine2`` chains  bits 16 to 23                 109.068 to 110.508 um
 APB                   ``apb_*``, ``pclk``,          254.124 to 261.996 um
                       ``presetn``
-Top chains and test   bits 32 to 35, ``scan_en``,   320.076 to 320.940 um
+Top chains and test   bits 32 to 35, ``scan_en``,   320.460 to 321.324 um
                       ``test_mode``
 ``u_engine3`` chains  bits 24 to 31                 481.740 to 483.180 um
 ``u_engine1`` chains  bits 8 to 15                  523.692 to 525.132 um
@@ -147,24 +170,32 @@ nominal supply.
 Level           VDD     VSS     Run
 ==============  ======  ======  ===============================================
 fec_engine      0.621%  0.577%  IR check of sign-off run ``fec_engine_full`` on
-                                the release 1.4.1 layouts
-canberra_fec    0.690%  0.767%  IR check of sign-off run ``canberra_fec_full``
-                                on the top's final layout
+                                the engine of release 1.4.1, which this
+                                release keeps
+canberra_fec    0.690%  0.767%  IR check of the same run on release 1.4.1's
+                                top, with the engines' currents
 Both levels     1.311%  1.344%  sum of the two rows
 Left for the    0.689%  0.656%  2% less both levels
 chip's grid
 ==============  ======  ======  ===============================================
 
-Each level is within its share, and the IR checks of both levels passed.
-The engine's worst drops are 4.35 mV on VDD and 4.04 mV on VSS, at two of its
-FIFO macros. The top's worst drops are 4.83 mV on VDD and 5.37 mV on VSS of
-700 mV, both at ``u_engine0``.
+Each level is within its share. The engine's worst drops are 4.35 mV on VDD
+and 4.04 mV on VSS, at two of its FIFO macros. The top's worst drops were
+4.83 mV on VDD and 5.37 mV on VSS of 700 mV, both at ``u_engine0``.
 
 The drops are estimates. Each level's currents come from its power check, in
 which the SRAMs draw the power of their typical-only models, 49.8 of the
 engine's 68.2 mW in the engine's share run at 909 ps (22.5 mW of it the fixed
 power that the limits give the SRAMs). The top's power check counts each
 engine at that figure and gives 289.5 mW for the block, both at TT.
+
+In the base of release 1.5.1 the engine's power and IR checks are stopped by
+the locked limits' rating of the derivative's 256x256 SRAM, so its engine
+figures are those of release 1.4.1, whose engine layout it keeps, and the
+top's check counts the top's own currents alone. On the new top it reads
+0.568% on VDD and 0.622% on VSS (4.35 mV at the clock trunk's first buffer
+beside the ``clk`` port), against 0.690% and 0.767% with the engines in
+release 1.4.1, whose drops the table keeps as the estimate for the chip.
 
 Clocks
 ------
@@ -196,25 +227,25 @@ is that of the flops' late arrivals, the skew that you see at the boundary.
 Port  Corner  Late insertion, min /  Boundary  Spread  Flow, boundary
               mean / max (ps)        (ps)      (ps)    / spread (ps)
 ====  ======  =====================  ========  ======  ==============
-clk   SS      479.1 / 493.2 / 505.6  445.6     26.5    445.6 / 26.5
-clk   FF      297.3 / 314.1 / 326.5  293.6     29.1    293.6 / 29.1
-pclk  SS      56.0 / 56.6 / 57.1     50.4      1.1     50.4 / 1.1
-pclk  FF      32.1 / 32.7 / 33.3     30.3      1.1     30.3 / 1.1
+clk   SS      482.8 / 493.1 / 507.2  445.3     24.4    445.3 / 24.4
+clk   FF      301.6 / 314.9 / 328.3  294.3     26.7    294.3 / 26.7
+pclk  SS      54.0 / 55.0 / 55.6     49.0      1.6     49.0 / 1.6
+pclk  FF      30.7 / 31.5 / 32.1     29.2      1.4     29.2 / 1.4
 ====  ======  =====================  ========  ======  ==============
 
 The functional and the shift mode give the same figures, since both clocks
-reach their sinks through the same tree in either mode. ``clk`` reaches 30,852
-sinks, of which 30,799 are flops, and ``pclk`` reaches 67 flops. The design
+reach their sinks through the same tree in either mode. ``clk`` reaches 30,855
+sinks, of which 30,802 are flops, and ``pclk`` reaches 67 flops. The design
 specification allows 590 ps at SS to every sink (section Budgets), and the
-largest is 505.6 ps, at ``u_sign_memory.word[78]`` in ``u_engine2``.
+largest is 507.2 ps, at ``u_monitor.corrected_in[37]`` in the top.
 Since release 1.2.1 the flow extracts the routed layout as sign-off does, so
 the flow's figures equal sign-off's.
 
 The top's clock runs from the ``clk`` port along the horizontal channel to a
 hub at the crossing of the channels, which drives the four engines' ``clk``
 pins and one path to each band of the top's flops. Each engine's ``clk`` pin
-is reached from the top's ``clk`` port 227.2 ps to 228.5 ps late at SS
-(149.6 ps to 150.8 ps at FF), inside the 240 ps that the design
+is reached from the top's ``clk`` port 226.5 ps to 228.8 ps late at SS
+(149.9 ps to 151.1 ps at FF), inside the 240 ps that the design
 specification gives the top. Below its pin an engine adds the following, in
 the top as placed and on its own with its own timing view.
 
@@ -222,24 +253,25 @@ the top as placed and on its own with its own timing view.
 Engine clk pin     Corner  Late insertion, min /  Boundary  Spread  Flow, boundary
                            mean / max (ps)        (ps)      (ps)    / spread (ps)
 =================  ======  =====================  ========  ======  ==============
-in the top, worst  SS      257.1 / 266.0 / 277.1  260.8     20.0    260.8 / 20.0
-in the top, worst  FF      155.4 / 164.4 / 175.7  162.7     20.4    162.7 / 20.4
+in the top, worst  SS      256.8 / 265.7 / 276.8  260.7     20.0    260.7 / 20.0
+in the top, worst  FF      155.1 / 164.1 / 175.4  162.5     20.4    162.5 / 20.4
 alone              SS      264.0 / 272.9 / 284.0  245.3     20.0    245.3 / 20.0
 alone              FF      157.7 / 166.8 / 178.1  155.4     20.4    155.4 / 20.4
 =================  ======  =====================  ========  ======  ==============
 
 The worst engine in the top is ``u_engine2`` at both corners, and below
-their pins the four engines differ by at most 0.3 ps at SS. The engine's
-deepest sink at SS is 284.0 ps below its pin on its own and 277.1 ps in the
+their pins the four engines differ by at most 0.5 ps at SS. The engine's
+deepest sink at SS is 284.0 ps below its pin on its own and 276.8 ps in the
 top, 46 ps inside the 330 ps that the design specification gives an engine,
-and the top reaches the engine pins 11.5 ps inside its 240 ps. The block's
-largest insertion of 505.6 ps stays 84.4 ps within the 590 ps limit. The
+and the top reaches the engine pins 11.2 ps inside its 240 ps. The block's
+largest insertion of 507.2 ps stays 82.8 ps within the 590 ps limit. The
 limit and both shares are kept in ``constraints/insertion_split.txt``, which
 the timing scripts and these notes read. The table of every run is
 ``build/handoff/insertion_signoff.tsv``, and ``build/handoff/insertion.tsv``
 holds the same runs with the flow's parasitics. These figures are those of
-release 1.4.1, from the parasitics of sign-off runs ``fec_engine_full`` and
-``canberra_fec_full``, and both tables hold the same figures.
+release 1.5.1's base, from the parasitics of sign-off runs
+``fec_engine_full`` and ``canberra_fec_full``, and both tables hold the same
+figures.
 
 Resets
 ------
@@ -323,7 +355,9 @@ sign-off runs, what the top needs at each group. For an output it is the
 time after the engine's mean clock arrival until which the top's captures
 need the old value, with the shared clock path credited, and for an input
 the earliest arrival of new data at the top's driver. Each lies within its
-hold budget.
+hold budget. ``mon_*`` keeps 5.4 ps at SS, at ``u_engine3``'s
+``mon_corrected[4]``, under the 6 ps that release 1.4.1 kept as the margin
+of every budget (open item below).
 
 ===========================  ======  ================  =======  ================
 Engine ports                 Dir     Setup, maximum    Minimum  Flat hold, SS /
@@ -331,18 +365,18 @@ Engine ports                 Dir     Setup, maximum    Minimum  Flat hold, SS /
 ===========================  ======  ================  =======  ================
 ``in_data``, ``in_valid``    input   0.53 of the       0        --
                                      period, 481.8 ps
-``in_ready``                 output  half, 454.5 ps    -40 ps   -196.8 / -105.8
+``in_ready``                 output  half, 454.5 ps    -40 ps   -203.1 / -111.8
 ``out_ready``                input   half, 454.5 ps    0        --
-``out_data``, ``out_valid``  output  0.53 of the       -40 ps   +23.2 / +10.5
+``out_data``, ``out_valid``  output  0.53 of the       -40 ps   +27.3 / +21.6
                                      period, 481.8 ps
 ``norm_*``, ``cfg_*``        input   half, 454.5 ps    0        --
-``mon_*``                    output  half, 454.5 ps    -45 ps   +29.8 / +11.1
+``mon_*``                    output  half, 454.5 ps    -45 ps   +39.6 / +13.9
 ``rst_n``                    input   half, 454.5 ps    0        --
-``scan_en``                  input   0.56 of the       -40 ps   +392.8 / +198.8
+``scan_en``                  input   0.56 of the       -40 ps   +294.4 / +151.0
                                      period, 509.0 ps
-``scan_in``                  input   0.56 of the       -40 ps   +79.8 / +41.2
+``scan_in``                  input   0.56 of the       -40 ps   +79.2 / +41.0
                                      period, 509.0 ps
-``scan_out``                 output  half, 454.5 ps    -40 ps   -69.2 / -32.4
+``scan_out``                 output  half, 454.5 ps    -40 ps   -77.5 / -35.5
 ===========================  ======  ================  =======  ================
 
 Scan and test
@@ -513,8 +547,8 @@ the register map leaves unread (``apb_paddr[1:0]`` and ``apb_pwdata[31:12]``),
 ==============  ======  ==================  =================  ===============
 View            Corner  Pins, LEF/Liberty   Setup slack (ps)   Hold slack (ps)
 ==============  ======  ==================  =================  ===============
-canberra_fec    SS      323 / 323           231.0              116.5
-canberra_fec    FF      323 / 323           572.4              53.5
+canberra_fec    SS      323 / 323           189.7              115.8
+canberra_fec    FF      323 / 323           551.1              53.2
 fec_engine      SS      247 / 247           484.4              156.4
 fec_engine      FF      247 / 247           701.4              78.9
 ==============  ======  ==================  =================  ===============
@@ -525,21 +559,21 @@ Open items
 =====================  ======================================================
 Item                   State
 =====================  ======================================================
-Whole sign-off         closed in release 1.4.1: ``make signoff`` from a clean
-                       checkout gave SIGNOFF PASS for both levels with every
-                       project script passing, the top's spare reach
-                       included, and both levels passed their ``--release``
-                       runs (run signoff-9).
-Port budgets           closed in release 1.4.1: counted from the mean clock
-                       arrival as a number, so that the flow and sign-off
-                       read them alike. Earlier releases were judged 46 ps
-                       too leniently at the top's outputs at SS.
-Spare reach            closed in release 1.4.1: every register of the top
-                       within 47.9 um of a group, of the engine within
-                       29.4 um.
-Cell counts            open: 32,649 cells per engine and 15,253 at the top
-                       outside the spares, against targets of 32,000 and
-                       15,000.
+Whole sign-off         open for the base of release 1.5.1: every check passes
+                       but the engine's power and IR, which sign-off stops
+                       on the locked limits' 256x256 rating, and the checks
+                       that read them (run signoff-12). The derivative gave
+                       SIGNOFF PASS with every project script (run
+                       signoff-13).
+Port budgets           counted from the mean clock arrival as a number since
+                       release 1.4.1. Open: the base's ``mon_*`` keeps 5.4 ps
+                       over its need at SS, under the 6 ps margin.
+Spare reach            closed: every register of the top within 50.9 um of a
+                       group in the base and 56.0 um in the derivative, of
+                       the engine within 29.4 and 31.3 um.
+Cell counts            open: 32,649 cells per engine and 15,754 at the top
+                       outside the spares in the base, against targets of
+                       32,000 and 15,000.
 Main bench race phase  open: the locked bench's race phase finds no meeting
                        at 909 ps; a race bench of its own tests the rule.
 Memories               placeholders in the GDS and typical-only timing

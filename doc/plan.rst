@@ -389,6 +389,9 @@ on ``dec_data`` with ``dec_valid`` and ``dec_ready`` as 32-bit words: for
 frame f, the 42 words of chain 0, then of chains 1, 2 and 3. The decision
 word of column j goes out as bits 31 to 0 first, then bits 63 to 32. When
 both frames are in use, retirement waits, and so does the next shift.
+While a restart is in progress the reorder grants every offered word,
+whether or not its frame has room, and drops it, so that no old-chain word
+is still offered when the new chain starts.
 
 Each engine's word is captured beside the engine and taken to the SRAM's
 write register through a one-hot AND-OR of the four captures, so that each
@@ -494,8 +497,10 @@ APB interface
 
 The APB3 slave runs on ``apb_clk``. Every read and write goes through a
 four-phase request and acknowledge handshake with two-flop synchronizers in
-each direction, and ``apb_pready`` stays low until it completes. Register
-details are in the interface description.
+each direction, and ``apb_pready`` stays low until it completes. An access
+whose request falls before the core has completed it, because ``presetn``
+cut it, ends without an acknowledge, and the core then takes the next
+request. Register details are in the interface description.
 
 Clocks, resets and test
 -----------------------
@@ -676,16 +681,17 @@ stand beside the register block (``u_regs`` and ``u_apb``), over the APB
 pins and up the south arm of the vertical channel, and the others along the
 engines' edges in the four bands, in the arms of the channels and beside
 their crossing. From release 1.4.1 one more stands in the west arm of the
-horizontal channel, where the monitor's input registers lie. A change of
-about 20 cells in the register block then uses no more than a quarter of the
-spares within 50 um of it.
+horizontal channel, where the monitor's input registers lie, and from
+release 1.5.1 one in the south band under engine 2, where the restart
+sequencer lies. A change of about 20 cells in the register block then uses
+no more than a quarter of the spares within 50 um of it.
 
 ============  ======  =====  =============  ===============================
 Level         Groups  Cells  Share of the   Register to nearest group
                              placed cells
 ============  ======  =====  =============  ===============================
 fec_engine    20      340    1.0%           at most 35 um
-canberra_fec  26      442    2.8%           at most 60 um, and at least 80
+canberra_fec  27      459    2.8%           at most 60 um, and at least 80
                                             spares within 50 um of the
                                             register block
 ============  ======  =====  =============  ===============================
@@ -1123,16 +1129,19 @@ margin for the trunk and the monitor loop), the bands' shares of the space
 around the array (0.55 west and south), the pin places, the spare points and
 the M8 strap offset. The derivative's engine is 0.32 um narrower and 0.27 um
 lower than the base's, so the engines and channels move by less than 0.5 um
-against these settings, and the hand-set figures are kept but one spare
-point: the east band's group beside the reorder SRAM, which stands 0.9 um
-further west, found no place and stands east of the SRAM. The scripts also
-derive the reset synchronizer's place. Its three registers stay in a region
-20 um wide and 10 um deep at the south mouth of the vertical channel, one
-halo below the south engines and centred between them, since the port enable
-gates ``llr_ready`` on the west edge and ``dec_valid`` on the east edge. The
-base leaves them to the placer, as released. ``make
-check-floorplan-canberra_fec``, ``make spare-reach``, ``make
-reset-sync-report`` and sign-off's grid and IR checks judge the result.
+against these settings, and the hand-set figures are kept but two spare
+points. The east band's group beside the reorder SRAM, which stands 0.9 um
+further west, found no place and stands east of the SRAM, 10 um north of
+its middle, where the reorder's write data registers gather. The base's
+group for the restart sequencer in the south band is left out, since the
+derivative's sequencer sits beside the register block. The scripts also
+derive the reset synchronizer's place, in both designs. Its three registers
+stay in a region 20 um wide and 10 um deep at the south mouth of the
+vertical channel, one halo below the south engines and centred between
+them, since the port enable gates ``llr_ready`` on the west edge and
+``dec_valid`` on the east edge. ``make check-floorplan-canberra_fec``,
+``make spare-reach``, ``make reset-sync-report`` and sign-off's grid and IR
+checks judge the result.
 
 
 Verification

@@ -63,6 +63,17 @@ signoff-10  c1207c4     sign-off     +51.9      0          +15.1   --        0  
 signoff-10  c1207c4     sign-off     +19.8      0          +15.4   --        0      2,547.3 top     base: levels open on the engine's tool rows
 signoff-11  59deb9f     sign-off     +32.4      0          +15.2   --        0      5,243.9 engine  derivative SIGNOFF PASS, --release PASS; 62.8 mW
 signoff-11  59deb9f     sign-off     +20.3      0          +14.0   --        0      2,757.5 top     derivative SIGNOFF PASS; spare reach 65.5 um
+mend-1      98485d3     final        +20.1      0          +15.7   --        0      2,535.0 top     base on the mended RTL; spare reach 74.1 um
+mend-1      98485d3     final        +20.8      0          +11.9   --        0      2,526.7 top     derivative on the mended RTL; reach 60.1 um
+mend-2      98485d3     final        +10.3      0          +15.1   --        0      -- top          base, group at (212, 44): reset path to llr_ready
+mend-3      98485d3     final        -7.0       -7.0       +15.5   --        0      2,548.2 top     base, group at (220, 40): the same path misses
+mend-4      98485d3     final        -166.4     -166.4     +13.5   --        0      -- top          derivative, group (540, 250) to (530, 236): dropped
+mend-5      2539048     final        +21.9      0          +14.6   --        0      2,582.2 top     base: synchronizer box and group (212, 44); kept
+mend-5      2539048     final        +23.5      0          +13.7   --        0      2,501.4 top     derivative: group east of the SRAM at y 196; kept
+signoff-12  e902117     sign-off     +51.9      0          +15.1   --        0      5,295.9 engine  base: 1.4.1's engine; power and IR stopped (tool)
+signoff-12  e902117     sign-off     +21.8      0          +14.6   --        0      2,582.2 top     base on the mended RTL; levels open (tool)
+signoff-13  e902117     sign-off     +32.4      0          +15.2   --        0      5,243.9 engine  derivative SIGNOFF PASS, --release PASS; 62.8 mW
+signoff-13  e902117     sign-off     +23.6      0          +13.7   --        0      2,501.4 top     derivative SIGNOFF PASS; spare reach 56.0 um
 ==========  ==========  ===========  =========  =========  ======  ========  =====  ==============  =========================================
 
 Records
@@ -105,3 +116,5 @@ Records
 * ``release-1.5.rst``: the wide-bank derivative beside the unchanged base,
   its floorplan and top, the base against the derivative, and the release
   runs of version 1.5.
+* ``release-1.5.1.rst``: the restart and APB defects of the top's RTL, the
+  tops laid out again, and the release runs of version 1.5.1.
