@@ -38,88 +38,105 @@ and [doc/images/fec_engine_congestion.png](doc/images/fec_engine_congestion.png)
 
 ## Status
 
-Release 1.5 holds two designs at the 1.1 GHz grade. The base is release
-1.4.1 unchanged: its netlists and final DEFs equal 1.4.1's byte for byte
-(`make base-check`). The wide-bank derivative takes one 256x256 SRAM per APP
-bank, built with `make VARIANT=wide` and signed off under the names
-`fec_engine-wide` and `canberra_fec-wide` (specification, Wide-bank
-derivative; runs/release-1.5.rst).
+Release 1.5.1 mends two defects of the top level's RTL, which both designs
+share: a RESTART written while the engines offered decision words passed an
+old-chain word into the new chain, and the first access after `presetn`
+could take the answer of an access that `presetn` had cut (design review,
+R41 and R42). Each has a bench of its own, run in CI and by sign-off, that
+fails on the RTL before the mend. Both tops are laid out again from the
+mended RTL; the engines are unchanged, the base's still equal to release
+1.4.1's byte for byte (`make base-check`). The wide-bank derivative takes one
+256x256 SRAM per APP bank, built with `make VARIANT=wide` and signed off
+under the names `fec_engine-wide` and `canberra_fec-wide` (specification,
+Wide-bank derivative).
 
-The derivative's layouts are those of commit 59deb9f. From a clean checkout
-of it, beside the locked limits, `make VARIANT=wide signoff
-SIGNOFF_FLAGS=--record` (run signoff-11) gave SIGNOFF PASS for both levels,
-and every project script passed but the top's spare reach, 65.5 um against
-60 um; `make VARIANT=wide handoff` passed. The base's `make signoff` (run
-signoff-10, commit c1207c4, the same base stages) passed every check and
-script that the locked 256x256 rating lets run: the locked engine limits,
-which both designs share, rate the derivative's 256x256, and sign-off stops
-the power and IR checks of a layout without one. These stand as tool rows in
+The layouts are those of commit 2539048. From a clean checkout of commit
+e902117 (the same stages), beside the locked limits, `make VARIANT=wide
+signoff SIGNOFF_FLAGS=--record` (run signoff-13) gave SIGNOFF PASS for both
+derivative levels with every project script passing, the top's spare reach
+included, and exit 0. On the same build the base's `make signoff
+SIGNOFF_FLAGS=--record` (run signoff-12) passed every check and script that
+the locked 256x256 rating lets run: the locked engine limits, which both
+designs share, rate the derivative's 256x256, and sign-off stops the power
+and IR checks of an engine without one. These stand as tool rows in
 tb/pending, with `make base-check` in their place, so the base's sign-off
-reads FAIL on them alone and its `--release` is not run.
-
+reads OPEN on them alone and its `--release` is not run.
 `signoff run --release` passed at both derivative levels on the same build,
 the lock and the record judged: `fec_engine-wide` with 29 checks and
-`canberra_fec-wide` with 30. The figures below come from runs signoff-9,
-signoff-10 and signoff-11; the probes, the correlation and the cell counts
-were taken on the same layouts. Open: the derivative's top spare reach, its
-top probe, its engine's repair probe and global route overflow (R35), its
-flow correlation, one mutant at its top, the cell targets of both designs,
-the base's power and IR under the locked 256x256 rating, the locked main
-bench's race phase at 909 ps, and R11 and R12.
+`canberra_fec-wide` with 30.
+The figures below come from runs signoff-12 and signoff-13 and the
+project's scripts on the same build (runs/release-1.5.1.rst). Open: the top
+probes of both designs, the base's `mon_*` hold budget margin (5.4 ps
+against 6), the derivative's engine repair probe, global route overflow
+(R35) and flow correlation, one mutant at the derivative's top, the cell
+targets of both designs, the base's power and IR under the locked 256x256
+rating, the locked main bench's race phase at 909 ps, and R11 and R12.
 
-| Target | Base, 1.4.1 (signoff-9) | Base, 1.5 (signoff-10) | Derivative, 1.5 (signoff-11) |
-|---|---|---|---|
-| Macros, block | 41 | 41 | 33 |
-| Throughput, at least 9,240 Mb/s | 9,472 Mb/s | 9,472 Mb/s | 9,472 Mb/s |
-| Cycles per position, at most 640 | 621.64 at the engine's share | 621.64 | 621.64 |
-| Setup at SS, at least +20 ps engine, +10 ps top | +51.9 and +19.8 ps | +51.9 and +19.8 ps | +32.4 and +20.3 ps |
-| Hold at FF, at least +10 ps | +15.1 and +15.4 ps | +15.1 and +15.4 ps | +15.2 and +14.0 ps |
-| Flat setup and hold, not negative | +17.3 and +15.1 ps | +17.3 and +15.1 ps | +17.4 and +14.0 ps |
-| Flat skew at SS, at most 95 ps | 80.9 ps | 80.9 ps | 87.2 ps (48.8 ps at FF) |
-| Insertion at most 590 ps, engine 330, top 240 | 505.6 (277.1, 228.5) ps | 505.6 (277.1, 228.5) ps | 513.8 (272.0, 226.7) ps |
-| Engine power on the share run, at most 70.4 mW | 68.16 mW | not measured (tool row) | 62.82 mW |
-| Block power on the share run, at most 299.2 mW | 289.53 mW | not measured (tool row) | 268.04 mW |
-| Engine power on the top's workload, at most 40.4 mW | 37.40 mW | 37.40 mW (1.4.1's run, same layout) | 35.69 mW |
-| Leakage, engine and top | 1.213 and 0.685 mW | 0.685 mW at the top | 0.954 and 0.689 mW |
-| SLVT at most 25% | 6.88% and 5.94% | 6.88% and 5.94% | 6.80% and 5.53% |
-| Static IR 0.8% engine, 1.2% top, 2% together | 0.621%, 0.767%, 1.388% | not measured in the engine (tool row) | 0.624%, 0.968%, 1.592% |
-| Spare reach: engine 35 um, top 60 um, 80 spares by the register block | 29.4 and 47.9 um, 90 | 29.4 and 47.9 um, 90 | 31.3 um; top 65.5 um (missed); 90 |
-| Engine die area, goal 26,000 um2 | 25,655 um2 | 25,655 um2 | 25,560 um2 |
-| Engine global route, no overflow | 20 edges over (77 before repair) | 20 (77) | 6 edges over (17 before repair), open |
-| Flow and sign-off within about 5 ps, 20 worst endpoints and port paths of each clock | 0.6 ps; ports 0.15 ps | 0.6 ps; ports 0.2 ps, each clock | cannot run: the flow finds no hold path at FF to a 256x256 data input that sign-off lists among its 20 worst (open) |
-| Engine hold budgets at least 6 ps over their need | 15.2 ps at least | 15.2 ps (1.4.1's run) | 11.9 ps at least (out_data at SS) |
-| Top stable: a group moved and one added | +20.2/+15.7 and +20.5/+15.4 ps | as 1.4.1 | missed: moved +3.8/+15.5 ps, added +20.4/+13.9 ps, cells -1.02% and +0.73% |
-| Engine repair stable: a group moved | -0.20% and +0.43% cells | as 1.4.1 | missed: cells +0.27% and -0.46%, clock power -9.81% (limit 5%) |
-| Mutants, top and engine (27/30 and 18/20, 27/30 and 19/20) | as bound | as bound | top 26/30 (missed by one) and 18/20, engine 27/30 and 19/20 |
-| Placed cells outside the spares: 32,000, 15,000, 143,000 | 32,649, 15,253, 145,849 | the same | 32,143, 15,529, 144,101, open |
+| Target | Base, 1.4.1 (signoff-9) | Base, 1.5.1 (signoff-12) | Derivative, 1.5 (signoff-11) | Derivative, 1.5.1 (signoff-13) |
+|---|---|---|---|---|
+| Macros, block | 41 | 41 | 33 | 33 |
+| Throughput, at least 9,240 Mb/s | 9,472 Mb/s | 9,472 Mb/s | 9,472 Mb/s | 9,472 Mb/s |
+| Cycles per position, at most 640 | 621.64 at the engine's share | 621.64 | 621.64 | 621.64 |
+| Setup at SS, at least +20 ps engine, +10 ps top | +51.9 and +19.8 ps | +51.9 and +21.8 ps | +32.4 and +20.3 ps | +32.4 and +23.6 ps |
+| Hold at FF, at least +10 ps | +15.1 and +15.4 ps | +15.1 and +14.6 ps | +15.2 and +14.0 ps | +15.2 and +13.7 ps |
+| Flat setup and hold, not negative | +17.3 and +15.1 ps | +18.3 and +14.6 ps | +17.4 and +14.0 ps | +22.8 and +13.7 ps |
+| Flat skew at SS, at most 95 ps | 80.9 ps | 81.5 ps (47.3 ps at FF) | 87.2 ps (48.8 ps at FF) | 77.7 ps (46.3 ps at FF) |
+| Insertion at most 590 ps, engine 330, top 240 | 505.6 (277.1, 228.5) ps | 507.2 (276.8, 228.8) ps | 513.8 (272.0, 226.7) ps | 493.1 (275.8, 211.8) ps |
+| Engine power on the share run, at most 70.4 mW | 68.16 mW | not measured (tool row) | 62.82 mW | 62.82 mW |
+| Block power on the share run, at most 299.2 mW | 289.53 mW | not measured (tool row) | 268.04 mW | 267.68 mW |
+| Engine power on the top's workload, at most 40.4 mW | 37.40 mW | not measured (tool row); 37.40 mW in 1.4.1 on the same engine | 35.69 mW | 35.69 mW |
+| Leakage, engine and top | 1.213 and 0.685 mW | 0.683 mW at the top | 0.954 and 0.689 mW | 0.954 and 0.681 mW |
+| SLVT at most 25% | 6.88% and 5.94% | 6.88% and 5.16% | 6.80% and 5.53% | 6.80% and 5.46% |
+| Static IR 0.8% engine, 1.2% top, 2% together | 0.621%, 0.767%, 1.388% | not measured in the engine (tool row); top 0.622% without the engines' currents | 0.624%, 0.968%, 1.592% | 0.624%, 0.742%, 1.366% |
+| Spare reach: engine 35 um, top 60 um, 80 spares by the register block | 29.4 and 47.9 um, 90 | 29.4 and 50.9 um, 105 | 31.3 um; top 65.5 um (missed); 90 | 31.3 and 56.0 um, 90 |
+| Engine die area, goal 26,000 um2 | 25,655 um2 | 25,655 um2 | 25,560 um2 | 25,560 um2 |
+| Engine global route, no overflow | 20 edges over (77 before repair) | 20 (77), same engine | 6 edges over (17 before repair), open | 6 (17), same engine, open |
+| Flow and sign-off within about 5 ps, 20 worst endpoints and port paths of each clock | 0.6 ps; ports 0.15 ps | 0.6 ps; ports 0.2 ps, each clock | cannot run (open) | cannot run: as in 1.5, no flow hold path at FF to a 256x256 data input (open) |
+| Engine hold budgets at least 6 ps over their need | 15.2 ps at least | missed: 5.4 ps at `mon_*` at SS | 11.9 ps at least (out_data at SS) | 7.3 ps at least (out_data at SS) |
+| Top stable: a group moved and one added | +20.2/+15.7 and +20.5/+15.4 ps | missed: cells -2.38% and -4.34% (timing +20.0/+12.7 and +20.0/+15.1 ps) | missed: moved +3.8/+15.5 ps | missed: added +1.1/+12.4 ps (moved +20.4/+15.1 ps, cells +0.40% and +0.65%) |
+| Engine repair stable: a group moved | -0.20% and +0.43% cells | as 1.4.1, same engine | missed: clock power -9.81% | as 1.5, same engine |
+| Mutants, top and engine (27/30 and 18/20, 27/30 and 19/20) | as bound | top 27/30 and 19/20, engine 27/30 and 19/20 | top 26/30 (missed by one) and 18/20 | top 26/30 (missed by one) and 19/20, engine 27/30 and 19/20 |
+| Placed cells outside the spares: 32,000, 15,000, 143,000 | 32,649, 15,253, 145,849 | 32,649, 15,754, 146,350 | 32,143, 15,529, 144,101 | 32,143, 15,175, 143,747 |
 
 The sign-off figures are those of `signoff run` in `make signoff`; the flat
 figures are the project's scripts on sign-off's parasitics in the same run.
 The SRAMs have typical-only models, so every figure through an SRAM, power
-included, is an estimate. The base's top IR of release 1.5 reads 0.671%
-without the engines' currents, which its engine run no longer measures. The
-wider macro saves power and wire: the derivative's engine draws 62.82 mW
-against 68.16 mW, mostly in its SRAMs, and its global route is 5% shorter
-(runs/release-1.5.rst).
+included, is an estimate. The base's top holds its core reset synchronizer
+in the derivative's box from this release and one spare group more, which
+cost about 300 cells of repair; its top probe misses on cells, the repairs
+trading slew repair against timing repair over every band, and the
+derivative's on the added group, which sits on the path from the stager to
+`llr_ready` (runs/release-1.5.1.rst).
 
 What is closed and what is open:
 
 | Item | State |
 |---|---|
-| Specification, interface, review table (R1 to R40) | written; R11, R12 and R35 (the derivative's global route overflow) open |
+| Specification, interface, review table (R1 to R42) | written; R11, R12 and R35 (the derivative's global route overflow) open |
 | Reference model, code script, vectors | `make model-check` and `make vectors-check` pass |
-| RTL | frozen; the derivative differs only in its bank memory (`rtl/wide`, checked by `make wide-check`); the base's RTL is unchanged |
-| Benches, coverage, mutants | the locked benches pass on both designs; the main bench's race phase is a listed miss at 909 ps for both; the derivative's top catches 26 of 30 mutants against the base's 27, its extra survivor a power-only clock-gate enable of the 256x256 |
-| Sign-off of the derivative | SIGNOFF PASS at both levels (signoff-11) and `--release` PASS at both; `make signoff` fails on the top's spare reach alone |
-| Derivative's probes and correlation | open: the top probe (a moved group left +3.8 ps), the engine's repair probe (clock power -9.81%), and the flow correlation, which cannot run on a 256x256 hold end |
+| RTL | frozen but for the two mends of release 1.5.1 in the top's reorder and APB crossing; the derivative differs only in its bank memory (`rtl/wide`, checked by `make wide-check`) |
+| Benches, coverage, mutants | the locked benches pass on both designs; the restart and APB benches pass on both and fail on the RTL before the mends (their self-tests); the main bench's race phase is a listed miss at 909 ps for both; the derivative's top catches 26 of 30 mutants against the base's 27, its extra survivor a power-only clock-gate enable of the 256x256 |
+| Sign-off of the derivative | SIGNOFF PASS at both levels and every project script (signoff-13), `make signoff` exit 0; `--release` PASS at both levels |
 | Sign-off of the base | every check passes but the power and IR checks of the engine and what follows from them, stopped by the locked 256x256 rating (tool rows) |
+| Probes and correlation | open: both top probes, the base's `mon_*` hold budget margin, the derivative's engine repair probe (clock power -9.81%, release 1.5), and the derivative's flow correlation, which cannot run on a 256x256 hold end |
 | Cell targets | open at both designs |
 | Channels carry only the clock, monitor loop and power (R12) | open, as in release 1.1 |
-| Metal-only ECO path | the ECO stage and its checks run on a probe in CI (`make eco-probe-ci`) |
+| Metal-only ECO path | the ECO stage and its checks run on a probe in CI (`make eco-probe-ci`), with release 1.3's change list on its own base |
 | Hand-off views | `make handoff` and `make VARIANT=wide handoff` build and read back the views of both designs |
 
 
 ## Release
+
+Version 1.5.1 mends the top's reorder and APB crossing in both designs and
+lays out both tops again; the engines are those of release 1.5. Its layouts
+are those of commit 2539048. From one clean checkout of commit e902117 beside
+the locked limits ran `make signoff SIGNOFF_FLAGS=--record` (run signoff-12)
+and `make VARIANT=wide signoff SIGNOFF_FLAGS=--record` (run signoff-13); the
+checkout then moved to commit 1917833, which changes documents, the pin
+order documents and the top probe's settings and no stage, and there ran
+`make handoff`, `make VARIANT=wide handoff` and `signoff run --release` at
+both derivative levels on the same build (runs/release-1.5.1.rst). The later
+commits change documents and records only.
 
 Version 1.5 holds the base, the layouts of release 1.4.1, and the wide-bank
 derivative, the layouts of commit 59deb9f. From one clean checkout beside the
@@ -152,9 +169,10 @@ runs/release-1.2.rst) passed `make signoff` at both levels and failed
 runs/release-1.1.rst) signed off both levels, `--release` included, with
 every target of that release met. Version 1.0 (commit 3991ff6,
 runs/release-1.0.rst) signed off both levels with the flat skew open at
-112.7 ps. Versions 1.0 to 1.3 ran at 1.0 GHz, and 1.4 and 1.4.1 at 909 ps.
-Version 1.5 adds the derivative beside 1.4.1's base. Every version stays
-buildable from its commit, release 1.3 with its base design and change list. Every release before 1.4.1 was signed off with the
+112.7 ps. Versions 1.0 to 1.3 ran at 1.0 GHz, and 1.4 to 1.5.1 at 909 ps.
+Version 1.5 adds the derivative beside 1.4.1's base, and 1.5.1 mends the
+top's RTL in both. Every version stays buildable from its commit, release
+1.3 with its base design and change list. Every release before 1.4.1 was signed off with the
 port budgets read from a reference register, which sign-off read 46 ps too
 leniently at the top's outputs at SS.
 
@@ -167,8 +185,8 @@ The test command is
 which renders the documents, checks that the design files state the
 grade's period, runs the model checks, the four benches with the top's main
 bench and its injected faults, the listed misses of the grade (each must
-still fail as listed), the race bench and the normalization loop check with
-their self-tests, the register file and reorder SRAM gate checks and their
+still fail as listed), the race bench, the restart and APB benches and the
+normalization loop check with their self-tests, the register file and reorder SRAM gate checks and their
 self-tests, the self-tests of the flow correlation table and of the power
 figure reader, the ECO chain on its probe, the function checks of the
 sign-off command at both levels, and the flow of the engine to its routed
@@ -176,14 +194,16 @@ netlist with equivalence, early sign-off of both levels, the floorplan and
 scan check and the scan shift simulation. For the derivative it runs the
 design file and RTL checks (`make wide-check` with its self-test), the
 engine's flow through placement with equivalence and the floorplan check,
-the project's bench runs and the race and loop checks on its file set, and
+the project's bench runs and the race, restart, APB and loop checks on its
+file set, and
 sign-off's function checks of both its levels without the mutants, which
 its whole sign-off runs. `.ci/run` installs what it needs
 and calls it.
 
 Other targets: `make bench` (the twelve bench runs in the simulator),
 `make top-main-bench`, `make top-main-bench-inject`, `make top-main-bench-netlist NETLIST=...`,
-`make grade-misses`, `make alarm-race-check`, `make norm-loop-check`, `make period-check`,
+`make grade-misses`, `make alarm-race-check`, `make restart-word-check`, `make apb-cut-check`,
+`make norm-loop-check`, `make period-check`,
 `make eco-lookup`, `make eco-lookup-selftest`, `make eco-probe-ci`,
 `make eco-canberra_fec`, `make check-metal-only`, `make check-metal-only-selftest`,
 `make eco-change-selftest`, `make equivalence-eco` (these apply release 1.3's change list
