@@ -34,8 +34,6 @@ top_supply_layer = "M6"
 fakeram_256x128 = 3.0
 fakeram7_64x256 = 3.0
 fakeregfile_64x64 = 1.5
-# the 256x256 holds the two 256x128 of a bank and is rated as both together
-fakeram7_256x256 = 6.0
 
 # each engine retires a position within 640 cycles
 [[goal]]

@@ -1,6 +1,7 @@
-include = "signoff/fec_engine.limits.toml"
+include = "signoff/fec_engine$variant.limits.toml"
 # The base by default; the wide-bank derivative with -D variant=-wide -D build=build/wide
-# (make VARIANT=wide), judged by the same locked limits under the name fec_engine-wide
+# (make VARIANT=wide), named fec_engine-wide and judged by the locked limits of that name,
+# which add the 256x256 rating to the engine's
 name = "fec_engine$variant"
 design = "designs/fec_engine$variant.json"
 

@@ -1,5 +1,5 @@
 # Engine power on the top's workload
-include = "signoff/fec_engine.limits.toml"
+include = "signoff/fec_engine$variant.limits.toml"
 # The base by default; the wide-bank derivative with -D variant=-wide -D build=build/wide
 # (make VARIANT=wide)
 name = "fec_engine_topload$variant"

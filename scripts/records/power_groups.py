@@ -78,13 +78,35 @@ def read_report(run):
         raise InputError(f"{path}: no top or no figures.power_mw")
 
 
-def read_macro_power(limits_dir, level):
-    path = os.path.join(limits_dir, f"{level}.limits.toml")
+# The configuration's name in a run's report: a variant's run is named after its own limits
+# (fec_engine-wide) while its top stays the level's (fec_engine).
+def read_run_name(run, level):
+    with open(os.path.join(run, "report.json")) as handle:
+        name = json.load(handle).get("name", level)
+    if not isinstance(name, str) or not name:
+        raise InputError(f"{run}: the report's name is not a string")
+    return name
+
+
+# The macro power ratings of a limits file, after those of the file it includes, which is looked
+# for by its file name in the same folder.
+def read_macro_power(limits_dir, name, chain=()):
+    path = os.path.join(limits_dir, f"{name}.limits.toml")
     if not os.path.isfile(path):
         raise InputError(f"missing limits {path}")
+    if name in chain:
+        raise InputError(f"limits {path} include themselves")
     with open(path, "rb") as handle:
         limits = tomllib.load(handle)
-    return limits.get("power", {}).get("macro_mw", {})
+    ratings = {}
+    include = limits.get("include")
+    if include is not None:
+        if not isinstance(include, str) or not include.endswith(".limits.toml"):
+            raise InputError(f"{path}: include {include!r} names no limits file")
+        ratings.update(read_macro_power(limits_dir, os.path.basename(include)[:-len(".limits.toml")],
+                                        chain + (name,)))
+    ratings.update(limits.get("power", {}).get("macro_mw", {}))
+    return ratings
 
 
 # Sum one run's instance power by group, and account for the report's total.
@@ -138,7 +160,7 @@ def group_run(run, build, masters, limits_dir, run_power):
     # Name the rest of the report's total as the configured macro power, and only when it matches.
     listed = sum(entry[1] for entry in groups.values())
     difference = power_mw - listed
-    macro_mw = read_macro_power(limits_dir, level)
+    macro_mw = read_macro_power(limits_dir, read_run_name(run, level))
     fixed = []
     for (group, master), (count, _) in sorted(groups.items(), key=lambda item: str(item[0])):
         if group == "sram" and master in macro_mw:
@@ -232,12 +254,18 @@ def write_probe_run(root, broken=None):
             handle.write("\n".join(lines) + "\n")
     listed = 0.1 * (len(instances) - 1) + 0.2
     power = listed + 3.0 + (0.5 if broken == "macro" else 0.0)
+    # A variant's run reads the variant's limits, which include the level's rating of the macro.
+    name = "probe-wide" if broken in ("variant", "no_include") else "probe"
     with open(os.path.join(run, "report.json"), "w") as handle:
-        json.dump({"top": "probe", "figures": {"power_mw": power}}, handle)
+        json.dump({"name": name, "top": "probe", "figures": {"power_mw": power}}, handle)
     limits = os.path.join(root, "limits")
     os.makedirs(limits, exist_ok=True)
     with open(os.path.join(limits, "probe.limits.toml"), "w") as handle:
         handle.write("[power.macro_mw]\nfakeram_256x128 = 3.0\n")
+    with open(os.path.join(limits, "probe-wide.limits.toml"), "w") as handle:
+        if broken != "no_include":
+            handle.write('include = "signoff/probe.limits.toml"\n')
+        handle.write("[power.macro_mw]\nfakeram7_256x256 = 6.0\n")
     return run, limits, lef
 
 
@@ -270,7 +298,17 @@ def self_test():
             failures += 1
         print("self-test: the good probe run grouped as expected" if failures == 0
               else "self-test: the good probe run grouped wrongly")
-    for broken in ["missing", "header", "columns", "number", "stranger", "unknown", "total", "macro"]:
+    with tempfile.TemporaryDirectory() as root:
+        run_folder, limits, lef = write_probe_run(root, "variant")
+        masters = cell_kinds.read_lef([lef])
+        summary = group_run(run_folder, root, masters, limits, {run_folder: read_report(run_folder)})
+        if abs(summary["difference"] - 3.0) > 1e-9 or len(summary["fixed"]) != 1:
+            print(f"self-test: the variant run's fixed macro power is {summary['fixed']}, expected the "
+                  f"included 3.0 mW rating")
+            failures += 1
+        else:
+            print("self-test: the variant probe run takes the rating its limits include")
+    for broken in ["missing", "header", "columns", "number", "stranger", "unknown", "total", "macro", "no_include"]:
         with tempfile.TemporaryDirectory() as root:
             run_folder, limits, lef = write_probe_run(root, broken)
             try:
