@@ -104,6 +104,10 @@ cases:
   may be missed, and the access then completes without an error although
   it took effect just before the reset.
 
+An access set up while ``presetn`` still holds the APB side in reset, up to
+the third ``pclk`` edge after ``presetn`` rises, counts as set up at that
+edge.
+
 An access completes normally when its setup phase begins 6 or more cycles of
 ``pclk`` after ``rst_n`` rose, the core clock running. One that begins
 earlier may complete with an error.
