@@ -9,7 +9,7 @@ canberra_fec,exceptions,10
 canberra_fec,hold_slack_ns,0.0146
 canberra_fec,max_delays_ns,10.909
 canberra_fec,period_ns,0.909
-canberra_fec,power_mw,16.5868
+canberra_fec,power_mw,289.241
 canberra_fec,setup_slack_ns,0.021821
 canberra_fec,synth_cells,6702
 canberra_fec,timed_endpoints,13094
@@ -37,6 +37,7 @@ fec_engine,excepted_endpoints,0
 fec_engine,exceptions,2
 fec_engine,hold_slack_ns,0.015081
 fec_engine,period_ns,0.909
+fec_engine,power_mw,68.1637
 fec_engine,setup_slack_ns,0.051941
 fec_engine,synth_cells,23593
 fec_engine,timed_endpoints,30718
