@@ -507,9 +507,9 @@ figures come from the first whole sign-off runs in the Runs record.
        top's RTL changed in release 1.5.1), the base's ``make signoff`` at
        the release
      - met in release 1.5: the base's netlists and DEFs equal release
-       1.4.1's byte for byte; in release 1.5.1 the base engine's still do;
-       the locked engine limits' 256x256 rating stops the base's power and
-       IR checks (tool rows in tb/pending)
+       1.4.1's byte for byte; in release 1.5.1 the base engine's still do,
+       and the base gives SIGNOFF PASS at both levels under the engine
+       limits of its own variant (run signoff-14)
    * - R38
      - The GDS merge kept the top's drawing of a via cell that a block drew
        differently under the same name. The derivative's top failed

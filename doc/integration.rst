@@ -11,7 +11,7 @@ They describe the base of release 1.5.1, whose engine is release 1.4.1's
 of release 1.5.1 (commit 2539048); the section below gives what differs in
 the wide-bank derivative. Unless a figure names another run or other
 parasitics, it was measured by ``make handoff`` and by the sign-off runs of
-both levels in the release build (run signoff-12), with the parasitics that
+both levels in the release build (run signoff-14), with the parasitics that
 the layout flow extracted, which equal sign-off's.
 
 The wide-bank derivative
@@ -39,10 +39,8 @@ Insertion, clk to an engine's   228.8 ps                  211.8 ps
 Engine, below its ``clk`` pin   276.8 ps                  275.8 ps (280.3 ps from
 at SS                                                     the engine's own pin)
 Flat skew at SS and FF          81.5 and 47.3 ps          77.7 and 46.3 ps
-Block power, share run          289.53 mW (release        267.68 mW
-                                1.4.1)
+Block power, share run          289.24 mW                 267.68 mW
 Static IR, engine and top       0.621% and 0.767%         0.624% and 0.742%
-                                (release 1.4.1)
 ==============================  ========================  ========================
 
 Both tops keep the core reset synchronizer's registers in a box at the
@@ -169,33 +167,24 @@ nominal supply.
 ==============  ======  ======  ===============================================
 Level           VDD     VSS     Run
 ==============  ======  ======  ===============================================
-fec_engine      0.621%  0.577%  IR check of sign-off run ``fec_engine_full`` on
-                                the engine of release 1.4.1, which this
-                                release keeps
-canberra_fec    0.690%  0.767%  IR check of the same run on release 1.4.1's
-                                top, with the engines' currents
+fec_engine      0.621%  0.577%  IR check of sign-off run ``fec_engine_full``
+                                (signoff-14)
+canberra_fec    0.690%  0.767%  IR check of ``canberra_fec_full`` in the same
+                                run, with the engines' currents
 Both levels     1.311%  1.344%  sum of the two rows
 Left for the    0.689%  0.656%  2% less both levels
 chip's grid
 ==============  ======  ======  ===============================================
 
 Each level is within its share. The engine's worst drops are 4.35 mV on VDD
-and 4.04 mV on VSS, at two of its FIFO macros. The top's worst drops were
+and 4.04 mV on VSS, at two of its FIFO macros. The top's worst drops are
 4.83 mV on VDD and 5.37 mV on VSS of 700 mV, both at ``u_engine0``.
 
 The drops are estimates. Each level's currents come from its power check, in
 which the SRAMs draw the power of their typical-only models, 49.8 of the
 engine's 68.2 mW in the engine's share run at 909 ps (22.5 mW of it the fixed
 power that the limits give the SRAMs). The top's power check counts each
-engine at that figure and gives 289.5 mW for the block, both at TT.
-
-In the base of release 1.5.1 the engine's power and IR checks are stopped by
-the locked limits' rating of the derivative's 256x256 SRAM, so its engine
-figures are those of release 1.4.1, whose engine layout it keeps, and the
-top's check counts the top's own currents alone. On the new top it reads
-0.568% on VDD and 0.622% on VSS (4.35 mV at the clock trunk's first buffer
-beside the ``clk`` port), against 0.690% and 0.767% with the engines in
-release 1.4.1, whose drops the table keeps as the estimate for the chip.
+engine at that figure and gives 289.2 mW for the block, both at TT.
 
 Clocks
 ------
@@ -559,12 +548,10 @@ Open items
 =====================  ======================================================
 Item                   State
 =====================  ======================================================
-Whole sign-off         open for the base of release 1.5.1: every check passes
-                       but the engine's power and IR, which sign-off stops
-                       on the locked limits' 256x256 rating, and the checks
-                       that read them (run signoff-12). The derivative gave
-                       SIGNOFF PASS with every project script (run
-                       signoff-13).
+Whole sign-off         closed: SIGNOFF PASS at both levels with every project
+                       script, the base in run signoff-14 and the derivative
+                       in run signoff-13, and ``--release`` PASS at both
+                       levels of each.
 Port budgets           counted from the mean clock arrival as a number since
                        release 1.4.1. Open: the base's ``mon_*`` keeps 5.4 ps
                        over its need at SS, under the 6 ps margin.

@@ -1034,8 +1034,10 @@ outside the bank block. You build it with ``make VARIANT=wide``, in
 ``build/wide``, from the constraints ``constraints/*-wide.*`` and the
 settings ``flow/fec_engine-wide.tcl`` and ``flow/canberra_fec-wide.tcl``,
 which the flow reads after each level's own. Sign-off judges it by the same
-configurations and locked limits, under the names ``fec_engine-wide`` and
-``canberra_fec-wide``.
+configurations, under the names ``fec_engine-wide`` and
+``canberra_fec-wide``, and by the same locked limits, but for the engine's:
+``fec_engine-wide``'s include the base engine's and add the 256x256's power
+rating.
 
 Engine floorplan
 ~~~~~~~~~~~~~~~~

@@ -138,17 +138,53 @@ alone, since the top's chain and test pins had moved; the checkout then
 moved to 1917833, which holds the pin order documents written from these
 layouts, and the base's hand-off passed, its views unchanged.
 
-The base's engine power and IR stay stopped by the locked 256x256 rating
-(tool rows in tb/pending, as in release 1.5), which leaves the IR share
-script, the top's levels check, the block's power record and the engine's
-power on the top's workload unmeasured. ``make base-check`` stands in. The
-base's ``--release`` was not run, since its sign-off stays open on those
-rows and a release admits nothing open.
+In run signoff-12 the base's engine power and IR were stopped by the
+locked engine limits' rating of the derivative's 256x256 (tool rows in
+tb/pending, as in release 1.5), which left the IR share script, the top's
+levels check, the block's power record and the engine's power on the top's
+workload unmeasured, and the base's ``--release`` was not run. The section
+below signs the base off under the corrected limits.
+
+Base sign-off under the corrected engine limits
+-----------------------------------------------
+
+The locked engine limits were corrected: the engine's file no longer rates
+the 256x256, and ``fec_engine-wide.limits.toml`` includes it and rates the
+256x256 at 6.0 mW, every other figure unchanged. Commit 78febae copies both
+files and has each engine configuration, the engine's own and the one on the
+top's workload, include the limits of its variant; it drops the five tool
+rows that the rating caused. The lock check passes for ``fec_engine``,
+``fec_engine-wide``, ``fec_engine_topload``, ``fec_engine_topload-wide`` and
+``canberra_fec``. The derivative's figures do not move, and its lock check
+is all that it needed.
+
+A clean checkout of 78febae took the release build above; no stage was
+redone. Each run had its own folder.
+
+=====================================  ======================================================  ==============
+Run                                    Verdict                                                 Time
+=====================================  ======================================================  ==============
+base, make signoff --record            SIGNOFF PASS at both levels, 28 and 29 checks; every    69 min 8 s,
+(signoff-14)                           project script passes, the IR share script at 1.388%;   layouts kept
+                                       exit 0
+make power-top-workload, base          37.40 mW for the engine on the top's workload           3 min 26 s
+fec_engine --release, at f848261       SIGNOFF PASS, 29 checks passed, record included         4 min 37 s
+canberra_fec --release, at f848261     SIGNOFF PASS, 30 checks passed, levels and record       61 min 35 s
+                                       included; 27 of 30 and 19 of 20 mutants caught
+=====================================  ======================================================  ==============
+
+Commit f848261 records signoff-14 in runs/signoff.csv: the engine's power,
+68.16 mW, and the block's, 289.24 mW, enter the record, where run
+signoff-12 had held the top's own 16.59 mW; no other figure moved. The
+engine's figures equal release 1.4.1's (run signoff-9), its layout being
+that release's byte for byte. The top's IR with the engines' currents reads
+0.690% on VDD and 0.767% on VSS, both at ``u_engine0``, as in release 1.4.1,
+against 0.568% and 0.622% with its own currents alone in signoff-12.
 
 Base against derivative
 -----------------------
 
-Figures of sign-off's runs signoff-12 and signoff-13, the project's scripts
+Figures of sign-off's runs signoff-14 and signoff-13, the project's scripts
 on their parasitics, and ``make cell-kinds`` on the same layouts, beside
 release 1.5's derivative (signoff-11). The engines are unchanged, so their
 figures are release 1.5's.
@@ -164,9 +200,9 @@ hold at FF, engine and top               +15.1 and +14.6 ps      +15.2 and +14.0
 flat setup at SS, hold at FF             +18.3 and +14.6 ps      +17.4 and +14.0 ps      +22.8 and +13.7 ps
 flat skew at SS and FF                   81.5 and 47.3 ps        87.2 and 48.8 ps        77.7 and 46.3 ps
 insertion, engine and top shares         507.2 (276.8, 228.8)    513.8 (272.0, 226.7)    493.1 (275.8, 211.8)
-block power, share run                   -- (tool row)           268.04 mW               267.68 mW
+block power, share run                   289.24 mW               268.04 mW               267.68 mW
 top leakage                              0.683 mW                0.689 mW                0.681 mW
-static IR, top                           0.622% (own currents)   0.968%                  0.742%
+static IR, top                           0.767%                  0.968%                  0.742%
 SLVT share, top                          5.16%                   5.53%                   5.46%
 top spare reach, spares by the block     50.9 um, 105            65.5 um, 90             56.0 um, 90
 mutants, top (all, control)              27/30, 19/20            26/30, 18/20            26/30, 19/20
@@ -231,11 +267,9 @@ was not traced further.
 What failed or went unchecked
 -----------------------------
 
-* The base's engine power and IR checks, and what follows from them (the IR
-  share script, the top's levels check, the block's power record and the
-  engine's power on the top's workload), are stopped by the locked 256x256
-  rating (tool rows); the base's ``--release`` was not run, and its ``make
-  signoff`` exits 2.
+* Run signoff-12 could not measure the base's engine power and IR under
+  the former engine limits; run signoff-14 did, under the corrected ones,
+  and the base's ``--release`` then ran (section above).
 * Both top probes fail: the base's on cells (-2.38% and -4.34% against 2%),
   the derivative's on the added group's setup (+1.1 ps against +10 ps).
 * The base's ``mon_*`` hold budget keeps 5.4 ps over its need at SS, under

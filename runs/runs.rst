@@ -74,6 +74,8 @@ signoff-12  e902117     sign-off     +51.9      0          +15.1   --        0  
 signoff-12  e902117     sign-off     +21.8      0          +14.6   --        0      2,582.2 top     base on the mended RTL; levels open (tool)
 signoff-13  e902117     sign-off     +32.4      0          +15.2   --        0      5,243.9 engine  derivative SIGNOFF PASS, --release PASS; 62.8 mW
 signoff-13  e902117     sign-off     +23.6      0          +13.7   --        0      2,501.4 top     derivative SIGNOFF PASS; spare reach 56.0 um
+signoff-14  78febae     sign-off     +51.9      0          +15.1   --        0      5,295.9 engine  base SIGNOFF PASS, --release PASS; 68.2 mW
+signoff-14  78febae     sign-off     +21.8      0          +14.6   --        0      2,582.2 top     base SIGNOFF PASS, --release PASS; 289.2 mW
 ==========  ==========  ===========  =========  =========  ======  ========  =====  ==============  =========================================
 
 Records

@@ -50,29 +50,29 @@ mended RTL; the engines are unchanged, the base's still equal to release
 under the names `fec_engine-wide` and `canberra_fec-wide` (specification,
 Wide-bank derivative).
 
-The layouts are those of commit 2539048. From a clean checkout of commit
-e902117 (the same stages), beside the locked limits, `make VARIANT=wide
-signoff SIGNOFF_FLAGS=--record` (run signoff-13) gave SIGNOFF PASS for both
-derivative levels with every project script passing, the top's spare reach
-included, and exit 0. On the same build the base's `make signoff
-SIGNOFF_FLAGS=--record` (run signoff-12) passed every check and script that
-the locked 256x256 rating lets run: the locked engine limits, which both
-designs share, rate the derivative's 256x256, and sign-off stops the power
-and IR checks of an engine without one. These stand as tool rows in
-tb/pending, with `make base-check` in their place, so the base's sign-off
-reads OPEN on them alone and its `--release` is not run.
-`signoff run --release` passed at both derivative levels on the same build,
-the lock and the record judged: `fec_engine-wide` with 29 checks and
-`canberra_fec-wide` with 30.
-The figures below come from runs signoff-12 and signoff-13 and the
+The layouts are those of commit 2539048. Each engine is judged by the
+locked limits of its own name: `fec_engine`'s for the base, and
+`fec_engine-wide`'s, which add the 256x256's power rating, for the
+derivative. From a clean checkout of commit e902117 (the same stages),
+beside the locked limits, `make VARIANT=wide signoff SIGNOFF_FLAGS=--record`
+(run signoff-13) gave SIGNOFF PASS for both derivative levels with every
+project script passing, the top's spare reach included, and exit 0. On the
+same build, at commit 78febae, the base's `make signoff
+SIGNOFF_FLAGS=--record` (run signoff-14) gave SIGNOFF PASS for both base
+levels with every project script passing and exit 0. `signoff run
+--release` passed on that build at both derivative levels at commit 1917833
+(`fec_engine-wide` with 29 checks, `canberra_fec-wide` with 30) and at both
+base levels at commit f848261 (`fec_engine` with 29, `canberra_fec` with 30),
+the lock and the record judged.
+The figures below come from runs signoff-13 and signoff-14 and the
 project's scripts on the same build (runs/release-1.5.1.rst). Open: the top
 probes of both designs, the base's `mon_*` hold budget margin (5.4 ps
 against 6), the derivative's engine repair probe, global route overflow
 (R35) and flow correlation, one mutant at the derivative's top, the cell
-targets of both designs, the base's power and IR under the locked 256x256
-rating, the locked main bench's race phase at 909 ps, and R11 and R12.
+targets of both designs, the locked main bench's race phase at 909 ps, and
+R11 and R12.
 
-| Target | Base, 1.4.1 (signoff-9) | Base, 1.5.1 (signoff-12) | Derivative, 1.5 (signoff-11) | Derivative, 1.5.1 (signoff-13) |
+| Target | Base, 1.4.1 (signoff-9) | Base, 1.5.1 (signoff-14) | Derivative, 1.5 (signoff-11) | Derivative, 1.5.1 (signoff-13) |
 |---|---|---|---|---|
 | Macros, block | 41 | 41 | 33 | 33 |
 | Throughput, at least 9,240 Mb/s | 9,472 Mb/s | 9,472 Mb/s | 9,472 Mb/s | 9,472 Mb/s |
@@ -82,12 +82,12 @@ rating, the locked main bench's race phase at 909 ps, and R11 and R12.
 | Flat setup and hold, not negative | +17.3 and +15.1 ps | +18.3 and +14.6 ps | +17.4 and +14.0 ps | +22.8 and +13.7 ps |
 | Flat skew at SS, at most 95 ps | 80.9 ps | 81.5 ps (47.3 ps at FF) | 87.2 ps (48.8 ps at FF) | 77.7 ps (46.3 ps at FF) |
 | Insertion at most 590 ps, engine 330, top 240 | 505.6 (277.1, 228.5) ps | 507.2 (276.8, 228.8) ps | 513.8 (272.0, 226.7) ps | 493.1 (275.8, 211.8) ps |
-| Engine power on the share run, at most 70.4 mW | 68.16 mW | not measured (tool row) | 62.82 mW | 62.82 mW |
-| Block power on the share run, at most 299.2 mW | 289.53 mW | not measured (tool row) | 268.04 mW | 267.68 mW |
-| Engine power on the top's workload, at most 40.4 mW | 37.40 mW | not measured (tool row); 37.40 mW in 1.4.1 on the same engine | 35.69 mW | 35.69 mW |
-| Leakage, engine and top | 1.213 and 0.685 mW | 0.683 mW at the top | 0.954 and 0.689 mW | 0.954 and 0.681 mW |
+| Engine power on the share run, at most 70.4 mW | 68.16 mW | 68.16 mW | 62.82 mW | 62.82 mW |
+| Block power on the share run, at most 299.2 mW | 289.53 mW | 289.24 mW | 268.04 mW | 267.68 mW |
+| Engine power on the top's workload, at most 40.4 mW | 37.40 mW | 37.40 mW | 35.69 mW | 35.69 mW |
+| Leakage, engine and top | 1.213 and 0.685 mW | 1.213 and 0.683 mW | 0.954 and 0.689 mW | 0.954 and 0.681 mW |
 | SLVT at most 25% | 6.88% and 5.94% | 6.88% and 5.16% | 6.80% and 5.53% | 6.80% and 5.46% |
-| Static IR 0.8% engine, 1.2% top, 2% together | 0.621%, 0.767%, 1.388% | not measured in the engine (tool row); top 0.622% without the engines' currents | 0.624%, 0.968%, 1.592% | 0.624%, 0.742%, 1.366% |
+| Static IR 0.8% engine, 1.2% top, 2% together | 0.621%, 0.767%, 1.388% | 0.621%, 0.767%, 1.388% | 0.624%, 0.968%, 1.592% | 0.624%, 0.742%, 1.366% |
 | Spare reach: engine 35 um, top 60 um, 80 spares by the register block | 29.4 and 47.9 um, 90 | 29.4 and 50.9 um, 105 | 31.3 um; top 65.5 um (missed); 90 | 31.3 and 56.0 um, 90 |
 | Engine die area, goal 26,000 um2 | 25,655 um2 | 25,655 um2 | 25,560 um2 | 25,560 um2 |
 | Engine global route, no overflow | 20 edges over (77 before repair) | 20 (77), same engine | 6 edges over (17 before repair), open | 6 (17), same engine, open |
@@ -117,7 +117,7 @@ What is closed and what is open:
 | RTL | frozen but for the two mends of release 1.5.1 in the top's reorder and APB crossing; the derivative differs only in its bank memory (`rtl/wide`, checked by `make wide-check`) |
 | Benches, coverage, mutants | the locked benches pass on both designs; the restart and APB benches pass on both and fail on the RTL before the mends (their self-tests); the main bench's race phase is a listed miss at 909 ps for both; the derivative's top catches 26 of 30 mutants against the base's 27, its extra survivor a power-only clock-gate enable of the 256x256 |
 | Sign-off of the derivative | SIGNOFF PASS at both levels and every project script (signoff-13), `make signoff` exit 0; `--release` PASS at both levels |
-| Sign-off of the base | every check passes but the power and IR checks of the engine and what follows from them, stopped by the locked 256x256 rating (tool rows) |
+| Sign-off of the base | SIGNOFF PASS at both levels and every project script (signoff-14), `make signoff` exit 0; `--release` PASS at both levels |
 | Probes and correlation | open: both top probes, the base's `mon_*` hold budget margin, the derivative's engine repair probe (clock power -9.81%, release 1.5), and the derivative's flow correlation, which cannot run on a 256x256 hold end |
 | Cell targets | open at both designs |
 | Channels carry only the clock, monitor loop and power (R12) | open, as in release 1.1 |
@@ -135,8 +135,15 @@ and `make VARIANT=wide signoff SIGNOFF_FLAGS=--record` (run signoff-13); the
 checkout then moved to commit 1917833, which changes documents, the pin
 order documents and the top probe's settings and no stage, and there ran
 `make handoff`, `make VARIANT=wide handoff` and `signoff run --release` at
-both derivative levels on the same build (runs/release-1.5.1.rst). The later
-commits change documents and records only.
+both derivative levels on the same build. The base's run signoff-12 could not
+measure the engine's power and IR, which the engine limits then stopped on
+their rating of the derivative's 256x256. Commit 78febae copies the
+corrected locked limits and has each engine configuration include those of
+its own variant; on the same build it ran the base's `make signoff
+SIGNOFF_FLAGS=--record` (run signoff-14) and `make power-top-workload`, and
+commit f848261, which records signoff-14, the base's `signoff run --release`
+at both levels (runs/release-1.5.1.rst). The later commits change documents
+only.
 
 Version 1.5 holds the base, the layouts of release 1.4.1, and the wide-bank
 derivative, the layouts of commit 59deb9f. From one clean checkout beside the
